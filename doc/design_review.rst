@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. design_review.rst -- FERRET-ISER review findings and their fixes
+.. ===========================================================================
+
+===========================
+FERRET-ISER Design Review
+===========================
+
+1 Findings
+==========
+
+The plan of FERRET-ISER was reviewed before design work began, by working
+concrete cases through it and recomputing its budgets. Rows R1 to R12 come
+from the first review, rows S1 to S5 from a second review of the revised
+plan, and row D1 from the detailed design of the segmenter. Every fix is now
+part of the FERRET-ISER Specification or the FERRET-ISER Interface
+Specification.
+
+A finding is serious when the design would fail its function or a target,
+and minor when a margin is at risk. The last column names the testbench run
+or the check that must cover the case. The table records no result.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - Nothing came back from the command processor. A read's RDMA Writes
+       could be posted before the array had staged the data, a write's
+       response could free the slot before the array knew that the data had
+       landed, and no work request carried a local buffer.
+     - The command status stream ``cs_`` on the east edge carries a start
+       with the buffer handle, or a final status. Transfers begin only on a
+       start, and every work request carries the handle.
+     - late_cp, with answers late and out of order. workload_full, with
+       descriptors checked against the reference model.
+   * - R2
+     - Serious
+     - A zero-length command (TEST UNIT READY) issued no work request, so
+       it got no completion, no response and no slot free. Enough of them to
+       fill the window closed the session for good.
+     - A final status on ``cs_`` goes straight to the response builder, so
+       every allocated slot gets exactly one response.
+     - errors and window, with zero-length and failed commands among reads
+       and the window still open afterwards.
+   * - R3
+     - Serious
+     - With a context read and a progress write-back between bursts of 16,
+       two segmenters gave 16 work requests in 33 cycles, 970 per 1,000
+       cycles against the goal of 1,000.
+     - Each segmenter holds its next task in registers and loads its
+       context during the current burst. Progress travels with the task
+       (D1).
+     - wr_rate, ``FIGURE wr_per_kcycle`` at least 1,000.
+   * - R4
+     - Serious
+     - A completion from before a core reset matched the next task in its
+       slot after the reset. It gave a false good response, an early STag
+       invalidation and a double free. A session closed and reopened with
+       tasks in flight failed the same way.
+     - A 4-bit epoch, advanced by each core reset, is carried in every
+       ``wr_id`` and ``cq_`` descriptor. Returns with an old epoch or for a
+       free slot are dropped and counted. A session close waits for its
+       tasks.
+     - resets, with completions and statuses from before a core reset
+       delivered after it. window, with a close while tasks are in flight.
+       The message model under ``make model``, with an old-epoch message.
+   * - R5
+     - Serious
+     - Session flags kept in the register file survived a core reset and
+       were unknown at power-up. A stale command passed the window check,
+       and ``cq_tvalid`` went unknown in four-state simulation.
+     - The open and closing flags are flops with reset, and a session open
+       writes the whole table entry.
+     - resets, with a command on a session after a core reset dropped.
+       Four-state simulation, with no control output unknown after reset.
+   * - R6
+     - Serious
+     - A core reset during a response left the transport engine's packet
+       open, and the next response was appended to it. A reset after one
+       receive beat made the parser take the next beat as a header.
+     - The transport engine's ends of the four west streams are reset with
+       ``core_rst_n``.
+     - resets, with a core reset in each beat of a receive packet and of a
+       response, and the bench's transport model reset with it.
+   * - R7
+     - Serious
+     - A core event lasting one cycle was missed or counted at half rate by
+       the control domain, and a control request held for two core cycles
+       was carried out twice.
+     - A phase signal from a control-domain toggle flop. Requests are taken
+       once, results are held for two core cycles, and events are summed
+       (0 to 2) over each control cycle.
+     - saturation and wr_rate, with the counters equal to the model's
+       counts. resets, with a reset in each cycle of a transfer between the
+       clocks.
+   * - R8
+     - Serious
+     - Input registers on an ungated branch and output registers behind two
+       gate levels differed by about 90 ps of insertion, more than the
+       53 ps (5% of the period) allowed around the mean arrival.
+     - Every port register is behind exactly one gate, and the input stages
+       are gated by their ``tvalid``.
+     - Sign-off check clocks at SS and FF, and the port-register skew in
+       the clock tree run.
+   * - R9
+     - Serious
+     - With every SRAM counted at 2.5 mW, the task banks drew 2.6 W/mm2 and
+       the drop reached about 5.5% at 1.25 times full load, with one source
+       point a bump.
+     - Each SRAM counts 2.5 mW times its access rate at full load, which
+       its Liberty gives once its clock is gated per access. The bump grid
+       is aligned to the block origin, and each IR map is read at the banks
+       first.
+     - Sign-off check ir, and the project's drop at 1.25 times full-load
+       power with its map.
+   * - R10
+     - Minor
+     - The required context fields filled all 192 bits and left no room for
+       the session or the direction.
+     - The length takes 24 bits (up to 16 MB). Progress, at first 12 bits
+       in 4 KB units, is now kept out of the context (D1).
+     - The bench's large-transfer cases, with a 16 MB transfer. errors, with
+       a length of 2^24 dropped as malformed.
+   * - R11
+     - Minor
+     - About 380 ungated flops, and input registers clocked in every idle
+       cycle, put the 95% gating share and the idle power at risk.
+     - The input stages sit behind gates that ``tvalid`` opens. Only the
+       gate-enable flops, the phase toggle flop and the synchronizers are
+       ungated.
+     - The project's gating-share and power checks on the final netlist,
+       with workload_idle and workload_full.
+   * - R12
+     - Minor
+     - Channels of 6 um beside the macros got no taps, and the placer filled
+       them with the hold buffers of the SRAM inputs.
+     - Every pin edge of a macro faces the open core or a channel of at
+       least 14 um. Narrower channels get hard placement blockages.
+     - Floorplan check in CI, and the tap rule in sign-off's early run and
+       check placement.
+   * - S1
+     - Serious
+     - After an error the connection flushes the task's later work
+       requests. When the first error report ended the task and freed its
+       slot, a flush report for the old task could match the next task
+       given that slot, because the epoch changes only at a core reset.
+     - An error report only marks the task failed. The task is segmented to
+       its end and ends at the report of its last work request (Interface
+       Specification, section 6.3).
+     - errors, with a late flush report for a slot that would otherwise
+       have been reused.
+   * - S2
+     - Serious
+     - The command processor was never told when a read's buffer could be
+       used again.
+     - Every started task, read or write and failed or not, gets a
+       transfer-done notice on ``cq_`` before its slot can be reused
+       (Interface Specification, section 5.2).
+     - late_cp, workload_full and workload_quarter, each checking a notice
+       for every started task.
+   * - S3
+     - Serious
+     - A reset of both domains brought back an old epoch, so stale statuses
+       and reports were accepted.
+     - The epoch is kept across a control reset alone, advanced by a core
+       reset alone and cleared only while both are in reset. The neighbours
+       discard all earlier work before both resets are released (Interface
+       Specification, sections 8.3 and 8.4).
+     - resets.
+   * - S4
+     - Serious
+     - The response path waited to put a write's data notice on ``cq_``.
+       When the command processor held ``cq_tready`` low until its statuses
+       on ``cs_`` were taken, and ``cs_`` waited for the response path,
+       neither side could move.
+     - Pending notices are held as one bit per slot, so the response path
+       never waits for ``cq_``. The slot is held until its notice has been
+       taken.
+     - late_cp, with ``cq_tready`` low while ``cs_`` delivers statuses.
+   * - S5
+     - Serious
+     - Each rail had a 50 um bump grid of its own, the two offset by 25 um.
+       That needs twice the bumps that a 50 um package pitch allows.
+     - VDD and VSS alternate on one 50 um grid aligned to the block origin.
+       The IR analysis takes its sources at those sites, and the straps are
+       sized for the same-rail spacing of about 71 um.
+     - Sign-off check ir with those sources, and the project's drop at 1.25
+       times full-load power.
+   * - D1
+     - Serious
+     - A segmenter wrote a task's progress back to the context when it
+       turned to another task. A quick re-read of the same slot could take
+       the context before the write-back landed and repeat or skip work
+       requests.
+     - Progress travels with the task in the segmenter's registers and its
+       start queue, and the context is never written after allocation.
+     - wr_rate on 64 KB transfers, and the bench's large-transfer cases.

@@ -1,0 +1,957 @@
+.. ===========================================================================
+.. specification.rst -- FERRET-ISER block specification and plan
+.. ===========================================================================
+
+==========================
+FERRET-ISER Specification
+==========================
+
+1 Design
+========
+
+FERRET-ISER is the iSER target datapath engine for one 200 Gb/s port of the
+storage array adapter. The adapter has two such ports, each with its own
+instance of the block. The block receives SCSI Command PDUs from the
+transport engine as RDMA Send payloads, checks each command against the
+command window of its session, allocates one of 512 task slots and passes a
+command descriptor to the array's command processor. The command processor
+answers with a start or a final status. A started task is split into RDMA
+Write or RDMA Read work requests of at most 4 KB, and the SCSI Response
+follows in a Send with Invalidate once the last work request of the task has
+completed.
+
+Every port, field and register, and the outcome wherever two requests meet on
+one resource, is given in the FERRET-ISER Interface Specification. This
+document does not repeat those rules. It gives the structure of the block,
+its memories, clocks and resets, and the budgets from which the layout is
+built.
+
+The block is one flat level, ``ferret_iser``, in the ASAP7 kit. It holds 12
+SRAM macros and about 50,000 standard-cell instances. The core clock of
+937.5 MHz is 1.2 times the rate of a 200 Gb/s line on a 256-bit bus
+(781.25 MHz), which leaves room for header beats. At 256 bytes a command the
+line carries 97.7 million commands a second, one every 9.6 core cycles, so
+the designed rate of one command every 8 cycles has 20% in hand.
+
+2 Units and Pipeline
+====================
+
+2.1 Units
+---------
+
+Each unit is one module, or a small group of modules, of the RTL. The units
+are listed below.
+
+.. table:: Units
+
+   ======================= ====================== ========== ==========================================
+   Unit                    Module                 Clock      Function
+   ======================= ====================== ========== ==========================================
+   Receive parser          ``rx_parser``          core_clk   Assembles the 28-byte iSER header and the
+                                                             48-byte BHS from three beats, checks
+                                                             them and emits one command record
+   Sequence window         ``seq_window``         core_clk   Session table of 64 sessions, one
+                                                             read-modify-write update a cycle with
+                                                             bypass
+   Task manager            ``task_manager``       core_clk   Free bitmap of 512 slots with a pipelined
+                                                             find-first allocator, slot state, context
+                                                             writes and reads on two banks
+   Transfer segmenter      ``segmenter``          core_clk   Splits a started task into work requests
+                                                             of at most 4 KB, one every two cycles
+   Work request arbiter    ``wr_arbiter``         core_clk   Merges the segmenters onto ``wr_``, one
+                                                             descriptor a cycle
+   Response builder        ``response_builder``   core_clk   Matches ``tc_`` reports and final
+                                                             statuses to slots, reads the context and
+                                                             then the session, sends the response
+   Command queue           ``command_queue``      core_clk   256 descriptors in single-port SRAM with
+                                                             an output prefetch register, and the
+                                                             pending notices
+   Control port            ``control_regs``       ctrl_clk   AXI4-Lite slave, staging and read-back
+                                                             registers, session operations, counters
+   Clock and reset control ``clock_control``      both       Root clock gates and their enable flops,
+                                                             reset synchronizers, phase signal, epoch,
+                                                             test-mode bypasses
+   ======================= ====================== ========== ==========================================
+
+The parameter ``SEGMENTERS`` sets the number of segmenters. It is 2, and may
+be set to 3 or 4 after the first synthesis to bring the cell count nearest to
+50,000. Each segmenter adds half a work request a cycle, so one segmenter
+alone cannot reach the rate of one work request a cycle and is not used.
+
+2.2 Flow of a task
+------------------
+
+A command takes three beats on ``rx_``. The parser checks the packet, and the
+window check reads and updates the session in ``seq_window``. An accepted
+command gets the lowest free slot, its context is written to the bank that
+slot bit 0 selects, and its descriptor is written to the command queue and
+leaves on ``cq_``.
+
+The command processor answers on ``cs_``. A start carries the buffer handle
+and goes to a segmenter, which reads the task context and issues work
+requests on ``wr_``. A final status goes straight to the response builder, so
+every allocated slot gets exactly one response.
+
+The transport engine reports the last work request of every task and every
+work request that fails or is flushed. The report of the last work request
+ends the task. The response builder reads the task context, then makes the
+session update, and sends the three-beat response on ``rs_``. A started task
+also gets a transfer-done notice on ``cq_``. The slot is freed once its
+response has been sent and, for a started task, its notice has been taken.
+
+The cycle-level schedule of each unit, its stalls and bypasses, and the count
+of the completion-to-response latency are given in :doc:`pipeline`.
+
+2.3 Task context and slot state
+-------------------------------
+
+The task context is written once, at allocation. Its fields are listed below.
+
+.. table:: Task context word (192 bits)
+
+   ============ ============= ==============================================
+   Bits         Field         Content
+   ============ ============= ==============================================
+   [31:0]       itt           Initiator task tag
+   [63:32]      stag          Read or write STag of the command
+   [127:64]     raddr         Remote base offset
+   [151:128]    edtl          Expected data transfer length (up to 16 MB)
+   [157:152]    session       Session index
+   [158]        write         1 for a write command
+   [159]        nodata        1 for a no-data command
+   [191:160]    -             Reserved, written as 0
+   ============ ============= ==============================================
+
+Progress is not kept in the context. It travels with the task in the
+registers of its segmenter and in the segmenter's start queue, together with
+the buffer handle. A segmenter holds its current task and the next one in
+registers and loads the next task's context during the current burst. It
+issues at most 16 work requests of one task and then turns to the next task
+if one is waiting, and the unfinished task goes back to its start queue with
+its progress. No
+context word is ever written after allocation, so a read of a slot can never
+race a write-back to it.
+
+The state of each slot is held in flops, one bit per slot for each flag
+below. Every flag is cleared when the slot is freed and by a core reset.
+
+.. table:: Per-slot state flags
+
+   ============ =========================================================
+   Flag         Set when
+   ============ =========================================================
+   busy         The slot is allocated
+   nodata       The command has EDTL = 0
+   started      A start is taken for the slot
+   answered     A final status, or the report of the last work request,
+                is taken
+   failed       A report with error is taken
+   notice       A transfer-done notice is pending, with its error bit
+   ============ =========================================================
+
+2.4 Session update
+------------------
+
+The session table has one update a cycle, shared by the window check, the
+response and the control operations, in the order given in the FERRET-ISER
+Interface Specification, section 8.1. The read is issued in cycle N, the
+data returns in N+1, and the new state is computed and written in N+1. A
+request in N+1 to the same session takes the entry just written through a
+bypass. The update is fixed at one cycle, and its budget is derived in
+section 5.6.
+
+A response raises its session's MaxCmdSN by one in the same update in which
+it takes StatSN, so the response carries the raised MaxCmdSN and the next
+window check on that session sees it. The 64 open flags and 64 closing flags
+are flops with reset, and a session open writes the whole table entry.
+
+2.5 Rates
+---------
+
+The block takes one new command every 8 cycles and issues one work request
+every cycle, sustained. By Little's law, 512 slots at one command every 8
+cycles hold the full rate while the average task turns around within
+512 x 8 = 4,096 cycles.
+
+Each command makes three accesses to one task bank (the context write, the
+segmenter's read and the response builder's read). Each bank therefore has
+3 accesses in 16 cycles at the full rate, 19% of its cycles. The command
+queue has one write and one read for each command, 2 accesses in 8 cycles.
+Both single-port memories have ample room for their rates.
+
+3 Memories
+==========
+
+3.1 Organization
+----------------
+
+The block holds three memories in 12 macros, as listed below.
+
+.. table:: Memories
+
+   ============== ========== ================================ ============================
+   Memory         Words x    Macros                           Arrangement
+                  bits
+   ============== ========== ================================ ============================
+   Task contexts  512 x 192  6 x ``fakeram_256x64``           Bank = slot[0], 3 macros
+                             (16.72 x 42.0 um, single port)   wide per bank
+   Command queue  256 x 256  4 x ``fakeram_256x64``           4 macros wide
+   Session state  64 x 128   2 x ``fakeregfile_64x64``        RF0 = {MaxCmdSN, ExpCmdSN},
+                             (8.36 x 28.0 um, one read and    RF1 = {outstanding count,
+                             one write port)                  StatSN}
+   ============== ========== ================================ ============================
+
+The macro area is 10 x 702.24 + 2 x 234.08 = 7,490.6 um2.
+
+3.2 Wrappers, access and clock gating
+-------------------------------------
+
+Every macro is instantiated through a wrapper. The wrapper holds the macro's
+own clock gate, whose enable is the access enable, so the macro's clock pin
+toggles only in a cycle with an access. The chip enable, read enable and
+write enable are driven only on an access. No SRAM is therefore enabled or
+clocked in an idle cycle. In test mode the wrapper's gate passes the clock,
+and the enables follow whatever the chains hold, so a scan test can write
+the memories and their contents are not kept across it.
+
+Each macro type has its own behavioural model in the project, because the
+kit's model of the register file has the wrong ports. The clock pins of the
+macros are balanced with the registers that they exchange data with, and are
+not placed on a separate macro tree.
+
+3.3 Timing view
+---------------
+
+The macros have one typical view only. It gives a clock-to-output of 218 ps
+and setup and hold of 50 ps, the same at every corner. Timing at the macros
+carries the 10% derate that applies to typical-only views, which makes the
+clock-to-output 240 ps and the setup and hold 55 ps. Every figure that rests
+on these views is an estimate: slack on paths to and from the macros, hold
+repair at their inputs, the session update budget of section 5.6 and the
+SRAM power of section 3.4.
+
+The view gives the same 55 ps of hold at the fast corner, where the cells
+driving the macros are fastest, so the macro inputs need delay cells there.
+The channels of section 6.5 leave room for them.
+
+3.4 Power by access rate
+------------------------
+
+The macros' Liberty charges 1.345 pJ for each clock edge, so one access costs
+2 x 1.345 = 2.69 pJ. A clock pin that toggles every cycle at 937.5 MHz
+therefore draws 2.52 mW, which is the estimate of 2.5 mW for an SRAM accessed
+every cycle. Because the wrappers gate each clock pin per access, each macro
+draws 2.52 mW times its access rate. A register file has two clock pins and
+counts each port on its own.
+
+The table below estimates the SRAM power at full load from the access counts
+of section 2.5.
+
+.. table:: SRAM power at full load (estimate)
+
+   ============== ======== ============================= =========== =========
+   Memory         Macros   Accesses per macro            Power per   Total
+                                                         macro (mW)  (mW)
+   ============== ======== ============================= =========== =========
+   Task contexts  6        3 per 16 cycles (0.1875)      0.47        2.84
+   Command queue  4        2 per 8 cycles (0.25)         0.63        2.52
+   Session state  2        read 0.25, write 0.25         1.26        2.52
+   All            12                                                 7.88
+   ============== ======== ============================= =========== =========
+
+Counting every macro at 2.52 mW would give 30.3 mW. A design that reads the
+context again for each transfer-done notice adds one access per task, about
+0.95 mW over the six task macros. In the idle workload the SRAM power is
+zero. The measured SRAM power comes from the workload's activity at the
+clock pins.
+
+4 Clocks, Modes and Resets
+==========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, both entering on the north edge. They are listed
+below.
+
+.. table:: Clocks
+
+   ========== ============ =========== ================================================
+   Clock      Frequency    Period      Use
+   ========== ============ =========== ================================================
+   core_clk   937.5 MHz    1.06667 ns  Every unit but the control port
+   ctrl_clk   468.75 MHz   2.13333 ns  AXI4-Lite port, staging registers, counters,
+                                       epoch
+   scan clock 200 MHz      5.0 ns      Both clock ports in shift mode
+   ========== ============ =========== ================================================
+
+The chip divides ctrl_clk from core_clk. Their rising edges coincide at the
+block's ports on every second core_clk edge, and the two are timed as
+related synchronous clocks. No synchronizer lies between them.
+
+4.2 Phase rule
+--------------
+
+A core_clk cycle that ends on a ctrl_clk edge is a control phase. The core
+derives a phase signal from a toggle flop in the control domain, which
+changes at every ctrl_clk edge, compared with its value one core cycle
+earlier. The core takes a control request only in a control phase, holds
+every result for the control domain for two core cycles aligned to the
+control cycle, and sums its events over each control cycle (0 to 2) before
+they reach the counters. Every control request is therefore taken once and
+every event counted once. The transfers themselves are given in the
+FERRET-ISER Interface Specification, section 8.5.
+
+4.3 Modes and corners
+---------------------
+
+The block has two modes, as listed below.
+
+.. table:: Modes
+
+   ======== ========= ============ ==============================================
+   Mode     scan_en   test_mode    Clocks
+   ======== ========= ============ ==============================================
+   func     0         0            core_clk and ctrl_clk as in section 4.1
+   shift    1         1            The 200 MHz scan clock on both clock ports
+   ======== ========= ============ ==============================================
+
+In shift mode every clock gate passes the clock through its test enable, and
+the reset synchronizers are bypassed (section 9).
+
+The corners are listed below. Every corner carries 5% on-chip variation,
+early and late, on cells and nets.
+
+.. table:: Corners
+
+   ======== ========== ============== =========================================
+   Corner   Supply     Temperature    Use
+   ======== ========== ============== =========================================
+   SS       0.63 V     100 C          Setup and hold, the specification's
+                                      targets
+   FF       0.77 V     0 C            Hold and setup
+   TT       0.70 V     25 C           Power, IR drop and clock slew
+   ======== ========== ============== =========================================
+
+4.4 Resets
+----------
+
+Each clock domain has its own reset, ``core_rst_n`` for the core and
+``ctrl_rst_n`` for the control domain. Assertion is asynchronous at the port.
+Release is synchronized by a two-flop synchronizer on the domain's own clock
+(``DFFASRHQNx1_ASAP7_75t_R``). Every other flop uses synchronous reset,
+because the kit's scan flops have no asynchronous reset. A domain is in reset
+from the assertion at its port until the second rising edge of its clock
+after the port is released.
+
+Every clock gate of a domain is forced open while the domain is in reset, so
+the synchronous reset reaches every register. Every handshake output of a
+domain (each output ``tvalid`` and ``tready``, ``axil_*ready``,
+``axil_bvalid`` and ``axil_rvalid``) is masked by the domain's synchronized
+reset, which asserts with the port. The outputs therefore fall at the
+assertion itself, and no port accepts a transfer while the logic behind it is
+in reset. A port may take its first transfer in the first cycle after its
+domain leaves reset.
+
+The effect of each reset at the ports and registers is given in the
+FERRET-ISER Interface Specification, section 8.3. In short, a core reset
+alone clears all traffic state and advances the epoch, a control reset alone
+clears the control port's state and counters while traffic goes on, and both
+together do both and clear the epoch. Configuration that the core uses is
+held in the core domain, so a control reset does not disturb traffic.
+
+4.5 Minimum reset length
+------------------------
+
+A reset must clear the registers of its own domain and reach the part of the
+other domain that responds to it. The table below gives the worst case for
+each step, in core_clk cycles after the assertion at the port.
+
+.. table:: Reset steps (worst case)
+
+   ============================================================= ============
+   Step                                                          core_clk
+                                                                 cycles
+   ============================================================= ============
+   Synchronized reset reaches every register through its tree    1
+   Core gates forced open and one core edge taken                2
+   Control gates forced open and one ctrl_clk edge taken         4
+   Control domain registers the core reset (one ctrl_clk edge)   2
+   Epoch enable flop set, then the epoch updated (two edges)     4
+   ============================================================= ============
+
+The longest chain is the core reset's effect on the epoch, with the tree,
+the control domain's registering of the reset and the epoch update, which is
+1 + 2 + 4 = 7 core cycles. The control reset alone needs 1 + 4 = 5. The
+specification doubles the longest chain, to 14 cycles, and rounds it up to
+16. Each reset must be held low for at least 16 core_clk cycles
+(8 ctrl_clk cycles) with both clocks running, alone or together with the
+other. The synchronizer's two cycles after release come on top and are not
+part of this length.
+
+4.6 Epoch
+---------
+
+The epoch is a 4-bit register in the control domain. It is carried in every
+command descriptor, notice and work request identifier, and every ``cs_``
+beat and ``tc_`` report whose epoch differs from it is dropped.
+
+The epoch adds 1 (mod 16) at the ctrl_clk edge at which the control domain
+first sees the synchronized core reset while the control domain itself is
+not in reset. It is cleared at any ctrl_clk edge at which both synchronized
+resets are active. A control reset alone leaves it unchanged. Both resets
+held low together for the minimum length therefore leave an epoch of 0,
+whichever asserts first.
+
+After both resets together the epoch repeats its earlier values, so the
+command processor and the transport engine must discard all earlier work
+before both resets are released. After 16 core resets alone it repeats as
+well, so no neighbour may hold work from before the last 15 core resets.
+
+5 Timing Budgets
+================
+
+5.1 Period, uncertainty and derates
+-----------------------------------
+
+Setup is timed with 32 ps of uncertainty and hold with 8 ps, in every mode
+and on both clocks. With a period of 1,066.7 ps, a register-to-register path
+in the core has 1,066.7 - 32 = 1,034.7 ps at SS, less the flop's setup and
+clock-to-output. The derates are 5% on every cell and net, early and late,
+and 10% on the macros (section 3.3).
+
+5.2 Port budgets
+----------------
+
+The port budgets are fractions of the period of the port's clock, counted
+from the mean clock arrival at the registers of the port. The minimum input
+and output delays are 0. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ================== ========= ========== ========== =========== ================
+   Ports              Clock     Fraction   Exact      Limit       Left inside
+                                                                  after 32 ps
+   ================== ========= ========== ========== =========== ================
+   West streams       core_clk  40%        426.7 ps   427 ps      607.7 ps
+   East streams       core_clk  50%        533.3 ps   533 ps      501.3 ps
+   Control port       ctrl_clk  50%        1,066.7 ps 1.07 ns     1,031.3 ps
+   Shift mode ports   scan      40%        2.0 ns     None        2,968 ps
+                      clock
+   ================== ========= ========== ========== =========== ================
+
+The west streams are ``rx_``, ``wr_``, ``tc_`` and ``rs_``, and the east
+streams ``cq_`` and ``cs_``. The west budget is 40% because the transport
+engine abuts the block, and the east budget is 50% because the command
+processor lies across the die. The constraints use the rounded limits. The
+west and control port limits lie just above their exact fractions, and
+533 ps lies 0.3 ps below 50%, within the rounding of the figure.
+
+In functional mode ``scan_in`` and ``scan_out`` are timed with the east
+budget on core_clk. In shift mode ``scan_in``, ``scan_out`` and every data
+port of the streams and the control port get 2.0 ns, 40% of the shift
+period.
+
+Every port is driven by ``BUFx4_ASAP7_75t_R``. The loads are 3 fF on the west
+streams, the control port, the clocks, resets and test ports, and 10 fF on
+the command processor's streams.
+
+The registers of each interface must lie within 5% of the period of their
+mean clock arrival, which is 53 ps for core_clk ports and 107 ps for ctrl_clk
+ports. Every port register is therefore behind exactly one clock gate
+(section 8.2).
+
+5.3 Paths between the clocks
+----------------------------
+
+Paths between core_clk and ctrl_clk are timed as single-cycle paths of the
+core period, since the timer takes the closest pair of edges. No multicycle
+path is used, although a result is held for two core cycles, so the timing is
+conservative. The tree gives ctrl_clk the same insertion delay as core_clk
+at the registers, within 53 ps at SS, so that these paths need no hold
+repair.
+
+5.4 Root-gate enable path
+-------------------------
+
+A root clock gate sits near the clock root, so its clock arrives early, while
+the flop that drives its enable sits at the leaves. The enable therefore gets
+only part of the period. The table below estimates the budget at SS with an
+RVT tree.
+
+.. table:: Root-gate enable path at SS (estimate)
+
+   ============================================================== ===========
+   Item                                                           ps
+   ============================================================== ===========
+   Period                                                         1,066.7
+   Setup uncertainty                                              -32
+   Clock at the root gate, 80 ps with 5% early derate             +76
+   Clock at the enable flop, 400 ps with 5% late derate           -420
+   Gate setup (``ICGx4``, ENA, 40 to 80 ps slews)                 -80
+   Left for the enable path                                       610.7
+   Flop clock-to-output with derate                               -130
+   Route to the gate with one buffer, about 60 um                 -100
+   Slack                                                          about 380
+   ============================================================== ===========
+
+The enable of a root gate comes straight from a flop, with no logic between,
+because a few gate levels would use up much of this slack. The reset forcing
+of section 4.4 is the only gate on that path.
+
+5.5 Input-stage gate enable
+---------------------------
+
+The input stages of ``rx_``, ``tc_`` and ``cs_`` are gated by their own
+``tvalid``. That path starts from the port budget and ends at a leaf gate,
+whose clock arrives about one gate delay (40 ps) before the registers behind
+it. For the west inputs it leaves
+1,066.7 - 427 - 32 - 80 - 40 = 487.7 ps for the route from the pin to the
+gate. For ``cs_tvalid`` it leaves 381.4 ps. The input-stage gates are placed
+beside their pins.
+
+5.6 Session update
+------------------
+
+The one-cycle session update of section 2.4 starts at the register file's
+read data and ends at its write port and at the bypass register. The table
+below gives its budget at SS.
+
+.. table:: Session update budget at SS (estimate)
+
+   ============================================================== ===========
+   Item                                                           ps
+   ============================================================== ===========
+   Period                                                         1,066.7
+   Setup uncertainty                                              -32
+   Register file clock-to-output, 218 ps with 10% derate          -239.8
+   Register file write setup, 50 ps with 10% derate               -55
+   Left for compare, increment, bypass select and wiring          739.9
+   ============================================================== ===========
+
+The register file's read clock and write clock must arrive with the flops of
+``seq_window``. A later macro clock comes straight off this budget.
+
+5.7 Exceptions
+--------------
+
+The reset ports are asynchronous inputs. In functional mode every path from
+them, to the synchronizers and through the masks of section 4.4 to the
+outputs, is bounded by a maximum delay of 1.0 ns, about one core period,
+without a hold check. Only assertion is asynchronous and release is
+resynchronized, so a bound is enough. In shift mode the resets bypass the
+synchronizers, and the tester holds them still while the clock runs, so
+their paths are bounded by 2.5 ns, half the shift period, again without a
+hold check.
+``test_mode`` and ``scan_en`` are held by case analysis in each mode. No other
+timing exception is planned, and every exception in the constraints carries
+its reason beside it.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle 1.2 times as wide as it is tall, and the core lies 8
+rows (2.16 um) inside it on every side. The core is sized so that the routed
+design fills 54% of it, counting the cells, taps and macros, which is the
+utilization that the placement check reports.
+
+The first estimate of the cell area, with scan flops, taps, repair buffers
+and the clock tree, is 6,500 um2, about 0.13 um2 an instance at 50,000
+instances. The cells and macros then take 6,500 + 7,490.6 = 13,990.6 um2, and
+the core at 54% is 13,990.6 / 0.54 = 25,908 um2. A die of height *H* has a
+core of (1.2 *H* - 4.32) x (*H* - 4.32) um, and setting that equal to
+25,908 um2 gives *H* = 150.9 um. The die is then 181.1 x 150.9 um and the
+core 176.8 x 146.6 um.
+
+6.2 Outline at RTL freeze
+-------------------------
+
+The outline is not yet frozen. At RTL freeze the floorplan script computes it
+again by the same rule from the synthesized netlist. It counts the netlist's
+cell area, the extra area of the scan flops, an allowance of 12% of both for
+repair, the clock tree and hold buffers, the taps of the outline and the
+macros. The core height moves in steps of 8 rows, and the step that comes
+nearest to 54% is taken. The values below then join the locked limits.
+
+.. table:: Frozen outline
+
+   ============================== ===================
+   Item                           Value
+   ============================== ===================
+   Cell area at freeze            Not yet frozen
+   Die width                      Not yet frozen
+   Die height                     Not yet frozen
+   Utilization                    54%
+   Aspect ratio                   1.2
+   ============================== ===================
+
+6.3 Pins
+--------
+
+The transport engine abuts the west edge, the command processor lies across
+the die to the east, and control, clocks, resets and scan enter on the north.
+The south edge has no pins. The pins of each edge are listed below.
+
+.. table:: Pins by edge
+
+   ======== ========================================= ======= ==============
+   Edge     Groups, in order                          Pins    Layers
+   ======== ========================================= ======= ==============
+   West     ``rx_`` 299, ``tc_`` 66, ``wr_`` 258,     954     M4, M6
+            ``rs_`` 331, from north to south
+   East     ``cq_`` 258, ``cs_`` 130                  388     M4, M6
+   North    Scan pairs 0 to 7, ``axil_`` 106,         128     M5, M7
+            ``test_mode``, ``scan_en``, resets and
+            clocks, from west to east, west of bank 0
+   North    Scan pairs 8 to 15, east of bank 0        16      M5, M7
+   ======== ========================================= ======= ==============
+
+Pins alternate between their two layers and sit on the tracks of each. The
+west edge of the core is 146.6 um long. It holds 146.6 / 0.048 = 3,054
+tracks on M4 and 146.6 / 0.064 = 2,290 on M6, 5,344 in all. Its 954 pins use
+18% of them, spread over the whole edge. The east pins lie beside the
+command queue, over its 84 um, where 1,750 M4 and 1,312 M6 tracks give 3,062,
+of which they use 13%. The north-west group spreads over the 43.5 um west of
+bank 0, with 906 M5 and 680 M7 tracks, of which it uses 8%.
+
+6.4 Macro placement
+-------------------
+
+The data flow runs from the west edge into the task banks and back out
+west. Only the command processor's streams go east. The regions are listed
+below.
+
+.. table:: Regions
+
+   ================== ============================================================
+   Region             Contents
+   ================== ============================================================
+   West strip         ``rx_parser``, ``response_builder``, ``wr_arbiter``, the
+                      input stages, the session table macros
+   Centre band        ``task_manager`` and the segmenters, between the two banks
+   North and south    Task bank 0 (north) and bank 1 (south), three macros in a
+                      row each, flush with the core edge
+   East               ``command_queue`` with its four macros, its output stage
+                      and the ``cq_`` and ``cs_`` pins
+   North-west         ``control_regs`` and ``clock_control``, beside the clock,
+                      reset and control port pins
+   ================== ============================================================
+
+Macros are never rotated, so their M4 pins stay on a vertical edge. All pins
+of a macro lie on its west edge in the R0 orientation, and on its east edge
+when mirrored (MY). The floorplan script finds the macros by query and places
+them by the rules below, relative to the core edges, so the positions follow
+the frozen outline.
+
+* The command queue stands as two columns back to back, centred on the core's
+  height, one channel from the east edge. Its west column faces west, where
+  the descriptors come in, and its east column faces east, towards the
+  output stage and the pins.
+* Each task bank is a back-to-back pair followed by one macro facing east.
+  The pair's west macro faces the west strip and its east macro faces the
+  channel to the third macro. The third macro faces the channel to the
+  command queue. Bank 0 is flush with the north edge and bank 1 with the
+  south edge.
+* The session table is stacked at the core's middle height, one channel from
+  the west edge, with its pins facing east into the centre band.
+
+The positions on the estimated core are listed below, measured from the
+core's lower left corner to each macro's lower left corner.
+
+.. table:: Macro positions (first estimate)
+
+   ========================= ====== ================== ===================== ==========
+   Macros (count)            Orient x (um)             y (um)                Pins face
+   ========================= ====== ================== ===================== ==========
+   Session table (2)         MY     16.2               45.3, 73.3            East
+   Task bank 0 (3)           R0,    44.6, 61.3, 94.2   104.6 (flush north)   West,
+                             MY, MY                                          east, east
+   Task bank 1 (3)           R0,    44.6, 61.3, 94.2   0 (flush south)       West,
+                             MY, MY                                          east, east
+   Command queue, west (2)   R0     127.1              31.3, 73.3            West
+   Command queue, east (2)   MY     143.8              31.3, 73.3            East
+   ========================= ====== ================== ===================== ==========
+
+From the east edge, the width is shared out as one channel, the command
+queue's two columns back to back, a channel, the third bank macro, a channel
+and the bank pair. That is 16.2 + 33.44 + 16.2 + 16.72 + 16.2 + 33.44 =
+132.2 um, which leaves a west strip of 176.8 - 132.2 = 44.6 um beside the
+bank rows. The pair's west pins need one channel of open core in front of
+them, so the arrangement holds for a frozen core width down to
+132.2 + 16.2 = 148.4 um.
+
+6.5 Channels and blockages
+--------------------------
+
+Every pin edge of a macro faces the open core or a channel with at least
+14 um of rows. Each macro has a halo of 1.08 um at its sides and 0.54 um at
+its top and bottom, so a channel is 14 + 2 x 1.08 = 16.16 um between macro
+edges, rounded up to 16.2 um on the site grid. Its rows get taps and room for
+the delay cells at the SRAM inputs. The centre band between the two bank rows
+is 146.6 - 2 x 42 = 62.6 um high.
+
+Gaps narrower than a channel get hard placement blockages, and the floorplan
+script stops if a pin edge faces one. The mouths of the channels between two
+macros get soft blockages 8 rows deep, so that the placer does not crowd
+them.
+
+Signals route on M1 to M7. M8 and M9 carry the supply only.
+
+7 Power Grid and Bumps
+======================
+
+7.1 Grid
+--------
+
+The grid layers are listed below.
+
+.. table:: Power grid
+
+   ========= =========== =========== ========== ==========================================
+   Layer     Direction   Width (um)  Pitch (um) Use
+   ========= =========== =========== ========== ==========================================
+   M1, M2    Horizontal  0.018       Rows       Rails along the cell rows
+   M5        Vertical    0.12        5.4        Straps over the core
+   M5        Vertical    0.12        2.16       Straps over the macros, crossing their M4
+                                                supply bars
+   M6        Horizontal  0.288       5.4        Straps over the core
+   M7        Vertical    0.544       10.8       Sparse straps
+   M8        Horizontal  1.6         50         One strap of each rail along each bump row,
+                                                1.0 um apart
+   M9        Vertical    1.6         50         One strap of each rail along each bump
+                                                column, 1.0 um apart
+   ========= =========== =========== ========== ==========================================
+
+M8 and M9 carry the chip's grid over the block. Their straps lie along the
+rows and columns of the bump grid of section 7.2, so the chip's grid joins
+them at the same pitch. A pair whose bump line lies on the core's edge, or
+beyond it, moves inside the core. The block's supply pins are its M9
+straps.
+
+7.2 Bump plan
+-------------
+
+The package's bumps lie on one 50 um grid aligned to the block's origin, the
+lower left corner of the die, and VDD and VSS alternate on it. A site at
+(x, y) carries VDD when (x + y) / 50 is even and VSS when it is odd, so the
+origin is a VDD site. Bumps of the same rail are then 50 x 1.414 = 70.7 um
+apart on the diagonals. Each bump feeds 70.7 x 70.7 = 5,000 um2 of its rail,
+and the farthest point of a rail lies 50 um from its nearest bump.
+
+On the estimated die the sites lie at x = 0, 50, 100 and 150 um and at
+y = 0, 50, 100 and 150 um. That makes 16 sites, 8 of each rail. Each bump is
+one source point of the IR analysis, on the M9 strap of its rail under the
+site, and the floorplan script writes these points for the sign-off
+configuration. Bumps beyond the die also feed the chip's grid but are not
+counted, so the analysis is pessimistic near the east and north edges. The
+M8 and M9 straps are sized for the same-rail spacing of 70.7 um.
+
+7.3 IR drop
+-----------
+
+The static drop must be at most 3% per rail at 1.25 times full-load power.
+Static drop is linear in the current, so the limit is 3 / 1.25 = 2.4% at
+full-load power, or 16.8 mV of the 0.70 V supply at TT. The block is fed
+straight from the bumps over it, so the whole budget is its own.
+
+Full-load power is the power of the final netlist with extracted parasitics
+on the full-load workload, at TT. Each SRAM counts by its access rate
+(section 3.4). The task banks are the densest load, so each IR map is read at
+the banks first. The drop is reported at full load and scaled to 1.25 times
+full load.
+
+8 Clock Gating and Idle Power
+=============================
+
+8.1 Root gates
+--------------
+
+The idle limit counts the clock tree, so gating at the leaves alone is not
+enough. Each unit but the clock and reset control hangs on its own root
+clock gate, an ``ICGx*`` cell placed near the clock root with its test enable
+(``SE``) on ``test_mode``. The root gates are listed below.
+
+.. table:: Root clock gates
+
+   ============================ ========== ===========================================
+   Gate                         Clock      Opened by
+   ============================ ========== ===========================================
+   ``rx_parser``                core_clk   A beat in the input stage, or a packet in
+                                           progress
+   ``seq_window``               core_clk   An update request from any requester
+   ``task_manager``             core_clk   An allocation, a context access or a free
+   ``segmenter`` (each)         core_clk   A task held or waiting in its start queue
+   ``wr_arbiter``               core_clk   A work request offered or not yet taken
+   ``response_builder``         core_clk   A report or status in its input stage, or
+                                           a response in progress
+   ``command_queue``            core_clk   A queued descriptor, a write, or a pending
+                                           notice
+   ``control_regs``             ctrl_clk   An AXI4-Lite request, a session operation
+                                           or a counted event
+   Counters                     ctrl_clk   A core event in the last two core cycles
+   Epoch                        ctrl_clk   A core reset or a control reset
+   ============================ ========== ===========================================
+
+Each root-gate enable comes from a flop (section 5.4). A valid input raises
+its unit's enable for the next cycle. Below the root gates, synthesis adds
+leaf gates on register banks. Only the gate-enable flops, a few flags
+beside them (the input beat flags, the core reset flag and the two phase
+flops) and the reset synchronizers are ungated.
+
+8.2 Input stages and port registers
+-----------------------------------
+
+The input stages of ``rx_``, ``tc_`` and ``cs_`` sit behind leaf gates that
+their own ``tvalid`` opens, so an idle input clocks nothing. These gates
+hang on the clock beside the root gates and not below them, so that a beat is
+taken while its unit is asleep.
+
+Every port register is behind exactly one gate. An input-stage register is
+behind its ``tvalid`` gate, and an output register is behind its unit's root
+gate. Synthesis adds no leaf gate on a port register. The tree can then hold
+the registers of each interface within 5% of the period of their mean
+arrival.
+
+8.3 Gating share
+----------------
+
+At least 95% of all flops must be behind a clock gate whose enable is
+functional, that is, not tied. The share is counted on the final netlist.
+
+8.4 Idle and quarter-load power
+-------------------------------
+
+In the idle workload, sessions are open, no command arrives, and the control
+port reads status registers that are held in flops. No SRAM is enabled or
+clocked, and no core register but the ungated flops of section 8.1
+receives a clock.
+
+Standard-cell power is the power of the final netlist less the macros' power,
+at TT with extracted parasitics, from each workload's activity. Idle
+standard-cell power must be at most 15% of full-load standard-cell power,
+and quarter-load standard-cell power at most 40% of it.
+
+8.5 Threshold voltages
+----------------------
+
+At most 32% of the cells are SLVT, counted over the logic cells of the final
+netlist without taps, fill or decaps, to hold the idle leakage. Flops and
+clock buffers are RVT.
+
+9 Test
+======
+
+The design has full scan, shifted at 200 MHz. The flops are stitched into 16
+chains by location after global placement. Each chain holds flops of one
+clock domain only, and the chains are shared between the domains in
+proportion to their flop counts, with at least one chain each. Chains of one
+domain differ in length by at most one flop. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+The flops of the two reset synchronizers are the only flops outside the
+chains. With ``test_mode`` at 1, each synchronizer's output is bypassed to
+its reset port, so the tester drives the resets directly. Every clock gate
+passes the clock while ``test_mode`` is 1. ``scan_en`` gets its own buffer
+tree.
+
+The scan ports exist in the RTL, with ``scan_out`` tied low until the chains
+are stitched. A shift simulation through every chain checks the stitched
+netlist. Capture uses the scan clock with ``scan_en`` at 0 and ``test_mode``
+at 1. It is not a separate timing mode, because its paths are the functional
+ones at about five times the period.
+
+The SRAM macros have no built-in self-test. Scan covers the logic around
+them.
+
+10 Verification
+===============
+
+The verification plan, with the reference model, the testbench and every
+run, is given in :doc:`verification`. The testbench is written from this
+specification and the FERRET-ISER Interface Specification, by an author
+other than the RTL's. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ================== ==========================================================
+   Run                Purpose
+   ================== ==========================================================
+   workload_full      Full-load workload, activity for power
+   workload_quarter   Quarter-load workload, activity for power
+   workload_idle      Idle workload, activity for power, no SRAM access
+   saturation         Command rate (``FIGURE cmd_per_kcycle``)
+   wr_rate            Work request rate on 64 KB transfers
+                      (``FIGURE wr_per_kcycle``)
+   latency            Uncontended completion-to-response latency
+                      (``FIGURE response_latency_cycles``)
+   window             Window edge cases with serial wrap-around, session
+                      open and close
+   resets             Each reset alone and both together, in mid-traffic, at
+                      the minimum length
+   errors             Malformed packets, failed work requests, failed commands
+   late_cp            Command processor answering late and out of order, with
+                      ``cq_tready`` held low
+   ================== ==========================================================
+
+Two Murphi models run under ``make model``, outside CI. One covers the
+message protocol of one session at the smallest size at which requests
+collide. The other covers the session update of section 2.4 cycle by cycle,
+with its bypass and all three requesters. They check order, the window, lost
+updates and deadlock. No model result is recorded yet. Their findings, and
+each choice that they force, are added to this section, and each
+counterexample becomes a testbench case.
+
+11 Targets
+==========
+
+The targets of the specification are listed below, with the place where each
+is measured. Sign-off's own bars on slew, capacitance, fanout, clock-pin
+slew, placement, routing, DRC and LVS apply as well and are not repeated.
+
+.. table:: Targets
+
+   ================================ ============================== ==================================
+   Target                           Limit                          Measured by
+   ================================ ============================== ==================================
+   core_clk period                  1.06667 ns, setup and hold     Sign-off check slack, func mode,
+                                    met                            SS and FF
+   ctrl_clk period                  2.13333 ns                     Sign-off check slack
+   Shift clock                      5.0 ns (200 MHz)               Sign-off check slack, shift mode
+   Uncertainty                      32 ps setup, 8 ps hold         Sign-off check sdc
+   On-chip variation                5% (10% on the macros)         Sign-off check sdc
+   West port budget                 427 ps in and out              Sign-off checks sdc and slack
+   East port budget                 533 ps in and out              Sign-off checks sdc and slack
+   Control port budget              1.07 ns in and out             Sign-off checks sdc and slack
+   Drivers and loads                BUFx4, 3 fF west and north,    Sign-off check sdc
+                                    10 fF east
+   Port-register skew               53 ps (core), 107 ps (ctrl)    Sign-off check clocks, SS and FF
+   Command rate                     At least 125 per 1,000 cycles  Run saturation, sign-off goals
+   Work request rate                At least 1,000 per 1,000       Run wr_rate, sign-off goals
+                                    cycles
+   Completion-to-response latency   At most 9 cycles               Run latency, sign-off goals
+   Cell count                       About 50,000 instances,        Sign-off check size
+                                    locked count 100,000
+   Outline                          Die aspect 1.2, 54%            Floorplan check in CI
+                                    utilization
+   Pin edges and groups             Section 6.3                    Floorplan check in CI
+   Macro orientation and channels   Not rotated, 14 um or more     Floorplan check in CI
+   Routing layers                   Signals M1 to M7, supply to M9 Sign-off check routing, floorplan
+                                                                   check in CI
+   Reset length                     16 core_clk cycles             Run resets
+   Control outputs after reset      None unknown                   Four-state simulation
+   Scan                             16 chains, one domain each     Floorplan check in CI, shift
+                                                                   simulation
+   SLVT share                       At most 32% of cells           Project script, final netlist
+   Gating share                     At least 95% of flops          Project script, final netlist
+   Idle power                       At most 15% of full-load       Project power script, runs
+                                    standard-cell power            workload_idle and workload_full
+   Quarter-load power               At most 40% of full-load       Project power script, runs
+                                    standard-cell power            workload_quarter and
+                                                                   workload_full
+   SRAM in idle cycles              None enabled or clocked        Run workload_idle
+   Static IR drop                   3% at 1.25 x full load (2.4%   Sign-off check ir with the bump
+                                    at full load)                  sources, project IR script
+   ================================ ============================== ==================================
