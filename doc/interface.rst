@@ -235,8 +235,12 @@ CMD_WINDOW_DROP:
 An accepted command adds 1 to ExpCmdSN and to the session's count of
 outstanding tasks. A dropped command changes nothing and gets no response.
 
-An accepted command is given the lowest-numbered free slot. When no slot is
-free, or the command queue holds 256 entries, the receive stream stalls
+An accepted command is given a free slot. The allocator looks ahead by two
+cycles, so a command gets the lowest slot that was free two cycles before it
+was accepted, and a slot freed in those two cycles can be passed over. Which
+free slot a command gets is therefore not fixed at the ports. When no slot is
+free, or the command queue holds 256 entries (the queue memory, its prefetch
+register and the ``cq_`` output register together), the receive stream stalls
 (``rx_tready`` is 0) until a slot and an entry are available. Accepted
 commands leave on ``cq_`` in the order in which they arrived.
 
@@ -477,9 +481,14 @@ The engine keeps, for each of 64 sessions, ExpCmdSN, MaxCmdSN, StatSN, the
 count of outstanding tasks (accepted, not yet responded), and an open and a
 closing flag. One update a cycle is made to the table. Window checks,
 responses and control operations each make one update. When several are ready
-in one cycle they go in the order response, control operation, window check.
-Each update sees every earlier one, including the update made in the cycle
-before to the same session.
+in one cycle they go in the order response, control operation, window check,
+so a window check waits while a response or a control operation is granted.
+Each update sees every earlier one. There is no stall: an update issued in
+the cycle after an update of the same session takes the entry just written
+through a bypass, and the open and closing flags are taken with the same
+bypass. Responses leave in the order of their updates. When a ``tc_`` report
+and a ``cs_`` final status are taken in one cycle, the report's response goes
+first.
 
 8.2 Session operations
 ----------------------
@@ -495,7 +504,8 @@ Session operations are issued through SESSION_CMD (section 9).
   and the response that takes its count to 0 closes it. Close on a closed or
   closing session fails.
 * Read: copies the session's ExpCmdSN, MaxCmdSN, StatSN and outstanding count
-  into the read-back registers.
+  into the read-back registers. A read of a closed session returns zeros and
+  does not fail.
 
 8.3 Resets
 ----------
@@ -528,7 +538,10 @@ The transport engine's ends of ``rx_``, ``wr_``, ``tc_`` and ``rs_`` are reset
 with ``core_rst_n``, so no packet is left half sent across a core reset.
 After both resets together the epoch repeats its earlier values, so the
 command processor and the transport engine must discard every earlier command,
-start and work request before both resets are released.
+start and work request before both resets are released. After a core reset
+alone, STATUS.epoch takes its new value at the first ``ctrl_clk`` edge of the
+reset, while the reset is still asserted. The first ``rx_`` beat after a core
+reset is taken two cycles after release at the earliest.
 
 8.4 Epoch
 ---------
@@ -546,10 +559,12 @@ Control requests are taken by the core only in a core cycle that ends on a
 cycles aligned to the control cycle. Core events are summed over each control
 cycle (0 to 2) before they reach the counters, so every event is counted once.
 A session operation is handed to the core in one cycle, so it is either taken
-whole or not at all. An operation that is pending when a core reset begins,
-or when a control reset begins before the core has taken it, is dropped whole
-and STATUS.op_dropped is set. An operation that the core has taken completes
-even if a control reset follows, and its result is then lost.
+whole or not at all. An operation that is pending or under way in the core when a core reset
+begins is dropped whole, and STATUS.op_dropped is set. An operation that is
+pending when a control reset begins, before the core has taken it, is dropped
+whole too. The control reset clears STATUS, so op_dropped is then 0. An
+operation that the core has taken completes even if a control reset follows,
+and its result is then lost.
 
 9 Registers
 ===========
@@ -594,8 +609,10 @@ says otherwise.
 
 A write to SESSION_CMD with a value of 1, 2 or 3 starts the operation on the
 session in SESSION_SEL and sets STATUS.op_busy, and clears op_failed and
-op_dropped. It is refused (SLVERR, no effect) while op_busy is 1 or while the
-core is in reset. op_busy clears when the operation is done, with op_failed
+op_dropped. SESSION_SEL and the staging registers are copied at that write,
+so later writes to them do not reach a pending operation. The write is
+refused (SLVERR, no effect) while op_busy is 1 or while the core is in reset.
+A write of 0 does nothing and always answers OKAY. op_busy clears when the operation is done, with op_failed
 set if it failed. A read operation's results are in the RB registers when
 op_busy clears. The open and closing flags follow the session table within
 four ``ctrl_clk`` cycles.

@@ -1,0 +1,35 @@
+// =============================================================================
+// queue_memory.sv -- command queue store, 256 x 256
+// =============================================================================
+
+module queue_memory (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic ram_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (ram_clk)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : gen_ram
+    fakeram_256x64 u_ram (
+      .clk     (ram_clk),
+      .ce_in   (enable),
+      .we_in   (write),
+      .addr_in (address),
+      .wd_in   (write_data[64*i +: 64]),
+      .rd_out  (read_data[64*i +: 64])
+    );
+  end
+
+endmodule
