@@ -543,6 +543,13 @@ alone, STATUS.epoch takes its new value at the first ``ctrl_clk`` edge of the
 reset, while the reset is still asserted. The first ``rx_`` beat after a core
 reset is taken two cycles after release at the earliest.
 
+After 16 core resets alone the epoch repeats too. The command processor and
+the transport engine must therefore deliver or discard every ``cs_`` and
+``tc_`` beat, and forget every command, within 15 core resets after it was
+issued. A core reset sends no transfer-done notice for the tasks that were
+started before it: the command processor releases their buffers itself, once
+the transport engine has flushed their work requests.
+
 8.4 Epoch
 ---------
 
