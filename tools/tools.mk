@@ -1,0 +1,66 @@
+# ===========================================================================
+# tools.mk -- command lines of the team's tools
+# ===========================================================================
+
+THREADS      := 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck --version 2>&1; poppy --version 2>&1)
+
+# ---------------------------------------------------------------------------
+# Slow corner libraries, RVT first, SRAMs last
+# ---------------------------------------------------------------------------
+
+SS_LIBS := $(foreach vt,RVT LVT SLVT, \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+           $(LIB_DIR)/fakeram_256x64.lib \
+           $(LIB_DIR)/fakeregfile_64x64.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# --no-guess stops the run on an SDC line that matches nothing or fails
+SYNTH_TOOL_INPUTS := tools/synth.tcl
+SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+              SYNTH_OUT=$(SYNTH_DIR) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+              PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+            gatesyn --no-guess --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
+             SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_RUN = env $(LAYOUT_ENV) laypnr -threads $(THREADS) -exit
+
+# Messages of a read_sdc that names nothing
+LAYOUT_LOG_FAULTS := STA-0366|STA-0349|STA-0350|STA-0351|STA-0471|does nothing|not found
+
+# ---------------------------------------------------------------------------
+# Simulator
+# ---------------------------------------------------------------------------
+
+# Each run appends its plusargs
+SIM_RUN = poppy sim --threads $(THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 \
+            $(addprefix -I ,$(BENCH_INC)) $(RTL_FILES) $(BENCH_FILES) $(KIT_MODELS)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The reference leaves out scan_out, which only the stitched netlist drives
+EQUIV_REFERENCE_RUN = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+                        --findings $(EQUIV_DIR)/rtl/in/findings.txt -o $(EQUIV_DIR)/rtl/in/reference.v $(RTL_FILES)
+EQUIV_RTL_JOB       := tools/equiv_rtl.yaml.in
+EQUIV_LAYOUT_JOB    := tools/equiv_layout.yaml.in
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBERTY        = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_LIBS),'$(lib)')))
+EQUIV_RUN            = eqcheck --config job.yaml
