@@ -537,8 +537,10 @@ The register file's read clock and write clock must arrive with the flops of
 
 The reset ports are asynchronous inputs. In functional mode every path from
 them, to the synchronizers and through the masks of section 4.4 to the
-outputs, is bounded by a maximum delay of 1.0 ns, about one core period,
-without a hold check. Only assertion is asynchronous and release is
+outputs, is bounded by a maximum delay of one period of the reset's own clock
+(1,066.665 ps for ``core_rst_n`` and 2,133.33 ps for ``ctrl_rst_n``),
+without a hold check. A tighter bound of 1.0 ns cannot hold, because the
+control reset masks ``axil_*`` outputs that carry a 1.07 ns output budget. Only assertion is asynchronous and release is
 resynchronized, so a bound is enough. In shift mode the resets bypass the
 synchronizers, and the tester holds them still while the clock runs, so
 their paths are bounded by 2.5 ns, half the shift period, again without a
