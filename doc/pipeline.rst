@@ -106,6 +106,13 @@ are replaced in cycle N+1 by the bypassed flags when the session was updated
 in cycle N. A control operation is chosen only in a core cycle that ends on a
 ctrl_clk edge.
 
+This flag bypass covers both cases of the FLAGS_AT_ISSUE counterexample
+(FERRET-ISER Protocol Models, section 2.5), a close of an idle session and
+the last response of a closing session, each followed one cycle later by a
+request on that session, because the flags that such an update clears reach
+the bypass register at the edge at which the later request captures the old
+ones, and an update two or more cycles earlier is already in the flag flops.
+
 4 Segmenters
 ============
 
@@ -132,7 +139,10 @@ The arbiter takes one offer in each cycle, round robin, into a skid register
 or straight into the ``wr_`` output register, so two segmenters fill every
 cycle. The start queue holds ``SEGMENTERS`` + 4 entries. A start is taken on
 ``cs_`` only while the queue has room for it and for one returned task of
-each segmenter.
+each segmenter. The slot and buffer handle of every taken ``cs_`` beat are
+registered for the start, and ``cs_tready`` stays low from that beat until
+the start has been written into the queue, so they are never replaced while
+a start is read.
 
 5 Response Path
 ===============
@@ -177,7 +187,15 @@ Each gate is an ``ICGx2_ASAP7_75t_R`` inside ``clock_gate``, with ``SE`` on
 ``clock_control``. A unit asks for the next cycle's clock whenever any of its
 state registers or a request to it will be set in the next cycle. A transfer
 on ``rx_``, ``tc_`` or ``cs_`` sets the enable of the units behind it for the
-next cycle. Every enable is held at 1 while its domain is in reset.
+next cycle, and ``tc_tvalid`` or ``cs_tvalid`` alone sets the enable of the
+task manager. Every enable is held at 1 while its domain is in reset.
+
+The task manager raises ``tc_tready`` and ``cs_tready`` only for a cycle in
+which its gate will be open. ``cs_tready`` must fall at the edge that ends a
+transfer, and that edge is clocked only when the enable was set a cycle
+earlier. In an idle unit both readies are therefore low, and they rise one
+cycle after the valid. ``rx_tready`` needs no such rule, because the parser
+lowers it only while a command waits, and then its clock runs.
 
 .. table:: Clock gates
 

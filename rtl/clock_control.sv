@@ -130,7 +130,7 @@ module clock_control #(
     cs_beat_q                 <= cs_transfer;
     rx_parser_enable_q        <= core_reset_q | wake_rx_parser | rx_transfer;
     seq_window_enable_q       <= core_reset_q | wake_seq_window;
-    task_manager_enable_q     <= core_reset_q | wake_task_manager | tc_transfer | cs_transfer;
+    task_manager_enable_q     <= core_reset_q | wake_task_manager | tc_tvalid | cs_tvalid;
     wr_arbiter_enable_q       <= core_reset_q | wake_wr_arbiter;
     response_builder_enable_q <= core_reset_q | wake_response_builder | tc_transfer | cs_transfer;
     command_queue_enable_q    <= core_reset_q | wake_command_queue | tc_transfer;

@@ -5,7 +5,7 @@
 module ferret_iser
   import ferret_pkg::*;
 #(
-  parameter int SEGMENTERS = 2
+  parameter int SEGMENTERS = 4
 ) (
   // Clocks, resets and test
   input  logic         core_clk,
@@ -425,6 +425,7 @@ module ferret_iser
     .reset_n             (core_logic_reset_n),
     .epoch               (epoch),
     .tc_tdata            (tc_tdata),
+    .tc_tvalid           (tc_tvalid),
     .tc_beat             (tc_beat),
     .tc_tready_q         (tc_tready_q),
     .cs_tdata            (cs_tdata),

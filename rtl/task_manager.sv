@@ -18,6 +18,7 @@ module task_manager
 
   // Transport completions
   input  logic [63:0]           tc_tdata,
+  input  logic                  tc_tvalid,
   input  logic                  tc_beat,
   output logic                  tc_tready_q,
 
@@ -356,8 +357,10 @@ module task_manager
     end
   end
 
+  // Loaded from every taken beat, which keeps the slot check off the enable.
+  // cs_tready holds the next beat back until the start has been queued.
   always_ff @(posedge clk) begin
-    if (cs_start) begin
+    if (cs_beat) begin
       start_slot_q   <= cs_slot;
       start_handle_q <= cs_handle;
     end
@@ -421,8 +424,18 @@ module task_manager
 
   assign queue_pop   = |start_pop_grant;
   assign start_ready = (queue_count_q != '0);
-  assign start_head  = queue_entry_q[queue_head_q];
   assign second_tail = advance(queue_tail_q);
+
+  // The head pointer never passes QUEUE_DEPTH - 1, and the read is written so
+  // that no pointer value leaves the array
+  always_comb begin
+    start_head = queue_entry_q[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head_q == POINTER_WIDTH'(i)) begin
+        start_head = queue_entry_q[i];
+      end
+    end
+  end
 
   assign queue_count_next = queue_count_q
                           + COUNT_WIDTH'(requeue_any)
@@ -467,13 +480,19 @@ module task_manager
   logic tc_ready_next;
   logic cs_ready_next;
   logic room_for_start;
+  logic clocked_next;
+
+  // Ready is raised only for a cycle in which this unit's root gate will be
+  // open, so that every transfer meets the edge that drops ready after it.
+  // An idle unit therefore raises ready one cycle after the valid.
+  assign clocked_next = wake | tc_tvalid | cs_tvalid;
 
   // Five pushes into the response queue can follow before a beat taken now
   // is answered: three from tc_ and two from cs_, which takes a beat at most
   // every other cycle
   assign room_for_start = (32'(queue_count_next) + SEGMENTERS + 1 <= QUEUE_DEPTH);
-  assign tc_ready_next  = (response_room >= 4'd5);
-  assign cs_ready_next  = (response_room >= 4'd5) & room_for_start
+  assign tc_ready_next  = clocked_next & (response_room >= 4'd5);
+  assign cs_ready_next  = clocked_next & (response_room >= 4'd5) & room_for_start
                         & !(cs_tvalid & cs_tready_q) & !start_pending_next & !start_loading_next;
 
   always_ff @(posedge clk) begin
@@ -510,8 +529,7 @@ module task_manager
   assign wake = allocate_next | response_sent_soon | notice_taken_soon | (|segmenter_holding)
               | slot_change | (finder_busy_next != 2'd0) | (allocate_block_q != 2'd0)
               | start_pending_next | start_loading_next | (queue_count_next != '0)
-              | (|event_next) | (|event_now)
-              | (tc_tready_q != tc_ready_next) | (cs_tready_q != cs_ready_next);
+              | (|event_next) | (|event_now);
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -525,5 +543,8 @@ module task_manager
 
   single_requeue: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(requeue));
+
+  start_not_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+    cs_beat |-> !start_pending_q && !start_loading_q);
 
 endmodule
