@@ -36,8 +36,13 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FU
 # Layout
 # ---------------------------------------------------------------------------
 
+# The tree builder's bounds on skew and slew, and its switch that keeps one
+# root gate per unit, are its own options
+CTS_ARGS := -max_skew 30 -max_slew 60 -no_gate_clones
+
 LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
-             SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+             SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+             CTS_ARGS='$(CTS_ARGS)'
 LAYOUT_RUN = env $(LAYOUT_ENV) laypnr -threads $(THREADS) -exit
 
 # Messages of a read_sdc that names nothing
