@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile -- FERRET-ISER build from RTL to placed block
+# Makefile -- FERRET-ISER build from RTL to routed block
 # ===========================================================================
 
 SHELL         := /bin/bash
@@ -32,10 +32,10 @@ include tools/tools.mk
 
 STAGE := python3 scripts/stage.py
 
-.PHONY: all synth floorplan place checks equiv early floorplan-check bench model signoff ci \
-        ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+.PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
+        bench model signoff ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
-all: place
+all: finish
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -83,6 +83,78 @@ place: floorplan
 	  --log $(PNR_DIR)/logs/picture.log \
 	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED).def \
 	       LAYOUT_PNG=$(PLACED).png openroad -no_init -exit scripts/layout_picture.tcl
+
+# The back end times both modes at every corner and sources its own tables
+BACK_END_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/held_nets.tcl scripts/layout_reports.tcl
+
+cts: place
+	@$(STAGE) cts $(PNR_DIR)/cts.key \
+	  --inputs $(PLACED).odb flow/cts.tcl $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def \
+	  --log $(PNR_DIR)/logs/cts.log \
+	  -- $(LAYOUT_RUN) flow/cts.tcl
+
+route: cts
+	@$(STAGE) route $(PNR_DIR)/route.key \
+	  --inputs $(PNR_DIR)/4_cts.odb flow/route.tcl $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def $(PNR_DIR)/5_route.spef \
+	  --log $(PNR_DIR)/logs/route.log \
+	  -- $(LAYOUT_RUN) flow/route.tcl
+
+FINAL := $(PNR_DIR)/6_final
+FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).png \
+               $(FINAL)_ss.spef $(FINAL)_tt.spef $(FINAL)_ff.spef
+
+finish: route
+	@$(STAGE) finish $(PNR_DIR)/finish.key \
+	  --inputs $(PNR_DIR)/5_route.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    $(LAYOUT_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(FINAL_FILES) \
+	  --log $(PNR_DIR)/logs/finish.log \
+	  -- $(LAYOUT_RUN) flow/finish.tcl
+
+# Hand-off views: the abstract, then one timing view a corner, each in a
+# session of its own
+VIEWS := $(PNR_DIR)/views
+
+views: finish
+	@$(STAGE) views_abstract $(PNR_DIR)/views_abstract.key \
+	  --inputs $(FINAL).odb flow/views_abstract.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(VIEWS)/$(TOP).lef \
+	  --log $(PNR_DIR)/logs/views_abstract.log \
+	  -- $(LAYOUT_RUN) flow/views_abstract.tcl
+	@for corner in ss tt ff; do \
+	  $(STAGE) views_$$corner $(PNR_DIR)/views_$$corner.key \
+	    --inputs $(FINAL).odb $(FINAL)_$$corner.spef flow/views_timing.tcl $(SDC_FUNC) \
+	    --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS) $$corner" \
+	    --outputs $(VIEWS)/$(TOP)_$$corner.lib \
+	    --log $(PNR_DIR)/logs/views_$$corner.log \
+	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_timing.tcl; \
+	done
+
+# Timing repair on the routed block with sign-off's parasitics, when a
+# sign-off run has left them, then the final files again from its database.
+# They stand until routing changes and finish runs again.
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
+eco: finish
+	@$(STAGE) eco $(PNR_DIR)/eco.key \
+	  --inputs $(FINAL).odb flow/eco.tcl $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.spef \
+	  --log $(PNR_DIR)/logs/eco.log \
+	  -- env SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics $(LAYOUT_RUN) flow/eco.tcl
+	@$(STAGE) eco_finish $(PNR_DIR)/eco_finish.key \
+	  --inputs $(PNR_DIR)/7_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    $(LAYOUT_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(FINAL_FILES) \
+	  --log $(PNR_DIR)/logs/eco_finish.log \
+	  -- env FINISH_INPUT=$(PNR_DIR)/7_eco.odb $(LAYOUT_RUN) flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Checks on the placed block
@@ -149,8 +221,8 @@ bench: | $(BUILD)
 model:
 	bash model/run.sh
 
-signoff: place
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+signoff: finish
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -64,6 +64,7 @@ def main():
                             plusargs, os.path.join(options.out, name + "_rtl.log"), options.timeout)
         if status != 0 or not lines or lines[-1].strip() != "BENCH PASS":
             raise CannotRun("the RTL run %s did not pass" % name)
+        rtl_lines = lines
         start_ns = figure(lines, "load_start_ns")
         end_ns = figure(lines, "load_end_ns")
 
@@ -76,17 +77,18 @@ def main():
                             includes + cells + [netlist] + bench_files + [window_top],
                             plusargs + ["+window_end_ns=%s" % end_ns], log, options.timeout,
                             saif=saif, scope=SCOPE, from_ps=int(round(start_ns * 1000)))
-        ended = [line for line in lines if line.startswith("WINDOW END")]
-        faults = [line for line in lines if "BENCH FAIL" in line or "WINDOW FAIL" in line]
-        if status != 0 or len(ended) != 1:
+        # Same seed, same design: up to the cut, the bench prints what it
+        # printed on the RTL
+        ended = bool(lines) and lines[-1].startswith("WINDOW END")
+        printed = lines[:-1] if ended else lines
+        if printed != rtl_lines[:len(printed)]:
+            differ = next(index for index, line in enumerate(printed)
+                          if index >= len(rtl_lines) or line != rtl_lines[index])
+            failures.append("%s: the netlist run prints '%s' where the RTL run printed '%s'"
+                            % (name, printed[differ], rtl_lines[differ] if differ < len(rtl_lines) else ""))
+            continue
+        if status != 0 or not ended:
             raise CannotRun("the netlist run %s did not reach the end of its window (exit %d, %s)" % (name, status, log))
-        if faults:
-            failures.append("%s: %s" % (name, faults[0]))
-            continue
-        if figure(lines, "load_start_ns") != start_ns:
-            failures.append("%s: the netlist's load window starts at %s ns, the RTL's at %s ns"
-                            % (name, figure(lines, "load_start_ns"), start_ns))
-            continue
         duration_ns = saif_duration_ps(saif) / 1000.0
         if abs(duration_ns - (end_ns - start_ns)) > period:
             raise CannotRun("%s covers %.1f ns, not the window's %.1f ns" % (saif, duration_ns, end_ns - start_ns))

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# test_checks.py -- the project's own checks run on their bad inputs
+# ===========================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def script(name):
+    return [sys.executable, os.path.join(ROOT, "scripts", name)]
+
+
+def case(*parts):
+    return os.path.join(CASES, *parts)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--activity", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="final layout for the IR case")
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--saif", required=True, help="full-load activity of that layout")
+    options = parser.parse_args()
+    out = lambda name: os.path.join(options.out, name)
+
+    # Name, command, exit codes that count as failing, lines that must appear
+    cases = [
+        ("scan_shift", script("scan_shift.py") + [
+            "--netlist", case("scan_shift", "bad_netlist.v"), "--chains", case("scan_shift", "bad_chains.txt"),
+            "--out", out("scan_shift"), "--simulator", options.simulator],
+         [1], ["MISS  CHAIN 3 length 2 parity 0:", "MISS  CHAIN 5 length 2 parity 0:", "14 of 16 chains shift"]),
+        ("x_after_reset", script("x_after_reset.py") + [
+            "--netlist", case("x_after_reset", "bad_design.v"), "--out", out("x_after_reset"),
+            "--simulator", options.simulator],
+         [1], ["MISS  UNKNOWN axil_arready first at"]),
+        ("workload_activity", script("workload_activity.py") + [
+            "--netlist", case("workload_activity", "stub_netlist.v"), "--out", out("workload_activity"),
+            "--simulator", options.simulator, "--activity", options.activity, "--runs", "workload_idle"],
+         [1], ["MISS  workload_idle: the netlist run prints"]),
+        ("workload_power", script("workload_power.py") + [
+            "--netlist", case("workload_power", "netlist.v"), "--spef", case("workload_power", "netlist.spef"),
+            "--sdc", case("workload_power", "netlist.sdc"), "--activity", case("workload_power"),
+            "--out", out("workload_power")],
+         [1], ["MISS  quarter load power is", "MISS  idle load power is"]),
+        ("gated_flops", script("gated_flops.py") + [case("gated_flops", "bad_netlist.v")],
+         [1], ["MISS  25.0% of flops behind a functional clock gate",
+               "MISS  1 flops are clocked from gate_and", "1 gates with a constant enable"]),
+        ("sram_idle", script("sram_idle.py") + [
+            "--netlist", case("sram_idle", "bad_netlist.v"), "--saif", case("sram_idle", "bad_idle.saif")],
+         [1], ["MISS  u_bank.gen_ram[1].u_ram/ce_in is high", "MISS  u_table.u_regfile/wen_in is high for 0 ps and unknown",
+               "MISS  u_table.u_regfile/wclk toggles 188 times", "1 of 3 macros never enabled or clocked"]),
+        ("slvt_share", script("slvt_share.py") + [case("slvt_share", "bad_netlist.v")],
+         [1], ["MISS  66.7% of cells are SLVT"]),
+        ("utilization", script("utilization.py") + [case("utilization", "bad.def")],
+         [2], ["master NOT_A_CELL_ASAP7_75t_R of unknown is not in the LEF"]),
+        ("ir_drop", script("ir_drop.py") + [
+            "--def", options.def_file, "--spef", options.spef, "--saif", options.saif,
+            "--sources", case("ir_drop", "corner_sources.toml"), "--out", out("ir_drop")],
+         [1], ["MISS  VDD drops", "MISS  VSS drops"]),
+    ]
+
+    failures = 0
+    for name, command, codes, texts in cases:
+        result = subprocess.run(command, capture_output=True, text=True)
+        lines = result.stdout.splitlines()
+        missing = [text for text in texts if not any(text in line for line in lines)]
+        passed = result.returncode in codes and not missing
+        failures += not passed
+        print("TEST %s  %s (exit %d)" % ("PASS" if passed else "FAIL", name, result.returncode))
+        if not passed:
+            for line in lines[-10:] + result.stderr.splitlines()[-5:]:
+                print("      | " + line)
+            for text in missing:
+                print("      not reported: " + text)
+    print("TEST %s  %d of %d checks failed on their bad inputs" % ("FAIL" if failures else "PASS",
+                                                                     len(cases) - failures, len(cases)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
