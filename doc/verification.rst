@@ -1,0 +1,343 @@
+.. ===========================================================================
+.. verification.rst -- FERRET-ISER testbench and reference model
+.. ===========================================================================
+
+==========================================
+FERRET-ISER Testbench and Reference Model
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``ferret_iser_tb`` drives ``ferret_iser`` at its
+ports only. It plays the transport engine on the west streams, the array's
+command processor on the east streams and the host on the control port, and
+checks every output transfer against a transaction-level reference model
+written from the interface specification. The bench and the model were
+written from the specification alone, without the RTL.
+
+The bench is self-checking. Each run ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and the reason. Every mismatch is printed on a ``MISMATCH``
+line with its cycle. Figures are printed as ``FIGURE name value``. With
+``+trace`` the bench also prints every transfer on ``wr_``, ``tc_``, ``rs_``,
+``cq_`` and ``cs_``, and ``+seed=N`` changes the random choices of a run.
+
+The files are listed below in compile order.
+
+.. table:: Testbench files
+
+   ============================ ==================================================
+   File                         Content
+   ============================ ==================================================
+   ``tb/iser_ref_model.sv``     Package ``iser_ref_model_pkg``: the engine model,
+                                the task record and the receive packet
+   ``tb/iser_bench_pkg.sv``     Package ``iser_bench_pkg``: class ``iser_bench``
+                                with the transport engine, the command processor,
+                                the control port master, the traffic generator,
+                                reset control and the port checks
+   ``tb/iser_runs_pkg.sv``      Package ``iser_runs_pkg``: class ``iser_runs``,
+                                one task for each run
+   ``tb/ferret_iser_tb.sv``     Module ``ferret_iser_tb``: clocks, the design
+                                instance, output sampling, input drive
+   ============================ ==================================================
+
+The RTL files and the macro models (``models/``) come between the packages and
+the module. The kit's models of ``ICGx2_ASAP7_75t_R`` and
+``DFFASRHQNx1_ASAP7_75t_R`` are needed for a standalone simulation.
+
+1.1 Clocks and sampling
+-----------------------
+
+One process makes both clocks, so that every second rising edge of
+``core_clk`` is a rising edge of ``ctrl_clk``. The period is taken from
+``+period_ns`` (default 1.06667 ns) and rounded to the 1 ps time precision,
+which gives 1.067 ns and 2.134 ns.
+
+All design outputs are sampled on the falling edge of ``core_clk`` and used
+at the next rising edge. All design inputs are computed at the rising edge and
+applied with nonblocking assignments. The bench therefore has no race with
+zero-delay cell models in a netlist simulation. The control port is driven
+only at rising edges of ``ctrl_clk``.
+
+1.2 Start state
+---------------
+
+Every bench variable is set at time 0, and both resets are held low from time
+0 for 16 ``core_clk`` cycles. No output is judged before both resets have been
+released, and an unknown value on a ``tvalid``, ``tready``, ``axil_*ready``,
+``axil_bvalid`` or ``axil_rvalid`` output is a failure from two cycles after
+release. The checks therefore hold from a random start state and in four-state
+simulation.
+
+1.3 Code size
+-------------
+
+The simulator inlines every module-level task at each call site. The runs and
+the agents are therefore class methods, which are compiled once, and the
+module only moves values between the class and the ports. The bench builds in
+about 15 s on four threads.
+
+2 Reference Model
+=================
+
+The model follows the session table, the 512 slots, the epoch and the nine
+counters as the specification defines them, and is advanced by the transfers
+that the bench sees on the ports. It predicts the following for each transfer:
+
+* a receive packet: malformed, dropped by the window check or accepted, from
+  the raw beats,
+* ``cq_`` command descriptors in the order of the accepted commands, with every
+  field, and a free slot,
+* ``cs_`` beats taken or dropped, from the slot state and epoch,
+* every work request of a started task: count, order, and every field of the
+  descriptor and of ``wr_id``,
+* ``tc_`` reports taken or dropped, and the error state of the task,
+* one response per task, matched by initiator task tag, with every payload
+  byte, ``tkeep``, ``tlast`` and ``rs_tuser``,
+* one transfer-done notice per started task, with its error bit,
+* the session read-back registers, the open and closing flags, STATUS and the
+  counters.
+
+2.1 Order
+---------
+
+Order is checked only where the specification fixes it. Command descriptors
+must leave in the order of the accepted commands. Work requests of one task
+must leave in the order of their index. Responses of one session carry
+consecutive StatSN values and the MaxCmdSN that their own update gives.
+Responses of different sessions, work requests of different tasks and notices
+against commands are matched by key (slot, ``wr_id``, initiator task tag).
+
+2.2 Margins
+-----------
+
+Some rules of the specification name no cycle count, or depend on timing that
+the ports do not show. The model checks them with the margins below.
+
+.. table:: Margins of the model
+
+   ======================= ======== ==================================================
+   Rule                    Margin   Check
+   ======================= ======== ==================================================
+   Free slot               24       A slot that has been free since 24 cycles before
+                                    a command's last beat must not be passed over by
+                                    a higher slot. The ``slots`` run checks the slot
+                                    exactly, since nothing else is in flight there
+   Notice order            16       A notice must not go ahead of a lower slot whose
+                                    notice has been pending since 16 cycles before the
+                                    previous notice was first offered (one notice
+                                    register and the output register may hold
+                                    notices chosen earlier)
+   Turn length             24       No task waits behind more than 16 work requests
+                                    of another task, plus 8 for the start latency
+   ExpCmdSN in a response  range    Between the value after the commands seen on
+                                    ``cq_`` before the task ended and the value after
+                                    every command sent so far, and not below the
+                                    session's previous response
+   Reset grace             4        Outputs of a domain must be idle from 4 cycles
+                                    after its reset is asserted
+   Decision latency        32       A window check, report or status is decided
+                                    within 32 cycles of its transfer, which matters
+                                    only for counters near a reset
+   Control reset release   12       Events within 12 cycles after a control reset is
+                                    released may or may not be counted
+   ======================= ======== ==================================================
+
+The counters are exact in every run but ``resets``. Near a reset the model
+keeps each counter as a range: an event decided within 32 cycles before a core
+reset may be lost, and an event near a control reset may or may not be
+counted. Events taken at a port (work requests, responses, notices) are
+counted exactly across a core reset.
+
+2.3 Window decisions
+--------------------
+
+The model raises MaxCmdSN only when it sees a response, so it may lag the
+design. A command whose fate would depend on a response not yet seen is a
+bench fault, and the model reports it. The generator sends a command only when
+the model's MaxCmdSN admits it, and the window runs send their edge cases
+with no response in flight. Session operations are applied to the model when
+``op_busy`` has cleared, and only on sessions with no traffic in flight.
+
+3 Bench Agents
+==============
+
+3.1 Transport engine
+--------------------
+
+The transport engine takes every work request on ``wr_``, checks it against
+the model and posts it to the connection of its session. A connection
+completes its work requests in posting order, after a latency drawn for each
+run, and reports only signaled work requests.
+
+An error can be injected on a chosen work request or at random. The
+connection then reports the failed work request with ``error`` set and enters
+a flushing state, in which every work request already posted and every one
+posted later is reported with ``error`` set. The connection recovers when its
+queue has run empty: the next work request finds it re-established and
+completes normally.
+
+The transport engine's stream ends are reset with ``core_rst_n``. A half-sent
+receive packet is abandoned and a half-received response is discarded. Reports
+still queued at a core reset are kept and delivered after the reset, where
+they must be dropped for their old epoch. When both resets act together they
+are discarded, as the specification requires.
+
+3.2 Command processor
+---------------------
+
+The command processor takes every beat on ``cq_``, checks it against the model
+and answers each command descriptor on ``cs_`` with a start (with a random
+64-bit buffer handle) or a final status. Data commands get a start, or a final
+CHECK CONDITION (0x02) when the run fails them. No-data commands get a final
+GOOD or CHECK CONDITION. The delay of each answer is drawn from a range, so
+answers leave in any order. A run can hold all answers and release them later.
+Statuses still pending at a core reset are delivered after it, as the reports
+are.
+
+An answer can carry a stray second beat, which is offered right after the
+first one is taken, so that it meets a known slot state. The stray beats are
+listed below, with the outcome that the model expects.
+
+.. table:: Stray command status beats
+
+   ====================== ======================== =============================
+   Answer                 Stray beat               Expected outcome
+   ====================== ======================== =============================
+   Final status, no-data  Start before the final   Start dropped, final taken
+   Start                  Second start             Second start dropped
+   Start                  Final status             Final status dropped
+   Final status, data     Start                    Start dropped
+   ====================== ======================== =============================
+
+3.3 Control port master
+-----------------------
+
+The control port master has one write engine and one read engine, which can
+work in the same cycle. A write can send the address and data together, the
+address first or the data first. ``axil_bready`` and ``axil_rready`` can be
+held low at random. Read data must stay stable while ``axil_rvalid`` waits,
+and a response with no request outstanding is a failure.
+
+3.4 Port checks
+---------------
+
+In the error runs every input bus carries random values while its ``tvalid``
+(or ``axil_*valid``) is low, so that the design must not take data outside a
+transfer. In the workloads idle buses hold their last value.
+
+On ``wr_``, ``rs_`` and ``cq_`` a beat must not change or be withdrawn before
+it is taken. A response must have exactly three beats, with ``tlast`` on the
+third and equal ``rs_tuser`` on all of them. While a domain is in reset, from
+4 cycles after assertion, its outputs must be idle and no transfer may take
+place. ``cq_tready`` is held high and a ``cs_`` beat is offered during a core
+reset to see that neither is taken.
+
+4 Runs
+======
+
+Each run is selected with ``+test=NAME``. Every run has a watchdog on its
+total length and fails when no port moves for 5,000 cycles with work
+outstanding. At the end of every run the bench waits until no work is left,
+checks that every task has responded and every started task has had its
+notice, and reads all nine counters. The runs are listed below.
+
+.. table:: Runs
+
+   ==================== =====================================================================
+   Run                  Content
+   ==================== =====================================================================
+   ``workload_full``    64 sessions, one command every 8 cycles for 40,000 cycles, 256-byte
+                        reads and writes in equal parts, all sinks ready. Prints
+                        ``load_start_ns`` and ``load_end_ns`` for the power window.
+   ``workload_quarter`` 8 sessions, 256-byte reads, one command every 32 cycles.
+   ``workload_idle``    64 sessions open, no commands, STATUS, OPEN_LO and OPEN_HI polled
+                        for 44,000 cycles and checked on every read.
+   ``saturation``       64 sessions, commands back to back, all sinks ready, prompt
+                        answers. Counts command descriptors on ``cq_`` over 4,000 cycles
+                        from 1,000 cycles after the first; prints ``cmd_per_kcycle``.
+   ``wr_rate``          64 KB reads and writes on 64 sessions. Counts work requests over
+                        4,000 cycles from 1,000 cycles after the first; prints
+                        ``wr_per_kcycle``.
+   ``latency``          One task at a time: reads and writes of 256 B to 64 KB, no-data
+                        commands and failed commands, with report and status timing
+                        varied. Prints ``response_latency_cycles``, the largest number
+                        of cycles from the ``tc_`` report or ``cs_`` final status that
+                        ends a task to the first cycle with ``rs_tvalid`` high.
+   ``window``           Register map (read-write, read-only and unlisted addresses, low
+                        address bits and strobes ignored, address and data in either
+                        order). CmdSN across 2^32 up to MaxCmdSN and one beyond, CmdSN
+                        not equal to ExpCmdSN, a window of size 0, MaxCmdSN 2^31 - 1 and
+                        2^31 ahead, CmdSN across 2^31, a session never opened, close
+                        with tasks in flight (closing flags, commands dropped, close and
+                        open refused, read-back, closed by the last response), open on
+                        an open session, zero-length and failed commands in a stream of
+                        reads with the window still open afterwards, a second
+                        SESSION_CMD while the first may be busy. Backpressure on every
+                        output, gaps on every input.
+   ``resets``           Core reset alone on both phases of ``ctrl_clk`` and control reset
+                        alone on both phases, in mid-traffic, and both together; each at
+                        16 cycles. STATUS.core_reset during a core reset, SESSION_CMD
+                        refused during it, every session closed after it, the epoch
+                        advanced, kept or cleared. An access on every port in the first
+                        cycle after each reset. Reports and statuses from before a core
+                        reset delivered afterwards against new tasks in the same slots.
+                        Core, control and both resets 0 to 5 cycles after a SESSION_CMD
+                        handshake (the operation done whole or not at all). Core reset
+                        after beat 0, 1 and 2 of a receive packet and in beat 0, 1 and 2
+                        of a response.
+   ``errors``           Malformed packets of every kind in the specification (beat count
+                        1, 2, 4, 5; every ``tkeep`` wrong; iSER flags, opcode, immediate
+                        bit, F bit, AHS and data segment lengths, R and W together,
+                        EDTL 2^24 and above, EDTL without R or W, missing STag flags),
+                        each followed by a good command. Accepted edge cases (EDTL 0
+                        with R or W, EDTL 1, 4096, 4097, 8191). An error in the middle
+                        of a 64 KB read with other tasks of the session flushed, an
+                        error on a signaled work request, random errors in traffic. A
+                        late flush report for a failed task's slot after the slot was
+                        given to a new task that is not started yet. Reports and
+                        statuses for free slots, old epochs, unstarted and answered
+                        slots, a second start, a final status for a started task, a
+                        start for a no-data command. A 16,777,215-byte write and a 1 MB
+                        read beside small tasks (turn length), and EDTL 2^24 rejected.
+                        Reserved bits of ``cs_``, ``tc_`` and ``rx_tuser`` random.
+   ``late_cp``          16 sessions, mixed commands, answers after 20 to 900 cycles in any
+                        order. Three times, all 512 slots are allocated with every answer
+                        held and then answered in any order, with random transport
+                        errors and session operations on a spare session meanwhile; the
+                        kinds of answer rotate, so every slot gets a no-data command with
+                        a stray start, a start with a stray final and a failed command
+                        with a stray start. Then ``cq_tready`` is held low for 2,000 and
+                        2,500 cycles; final statuses must still be taken and responses
+                        sent meanwhile.
+   ``slots``            Every slot in turn: with slots 0 to k-1 held by parked tasks, a
+                        probe task must get slot k and end alone, then a parked task takes
+                        slot k and a report for it must be dropped. For started probes
+                        the response and the notice are held and released 0 to 4 cycles
+                        apart, so the last response beat and the notice also fall in one
+                        cycle. At the end the 512 parked tasks are started in any order.
+   ==================== =====================================================================
+
+5 Results
+=========
+
+The results below are from the runs named, on the RTL of the same checkout.
+They are filled in from the bench logs.
+
+6 Not Checked
+=============
+
+The bench does not check the following.
+
+* Which free slot a command gets, beyond the free-slot margin of section 2.2.
+* The alternation of command descriptors and notices on ``cq_``.
+* The response latency bound of 9 cycles as a pass condition. It is printed
+  as a figure and held by the sign-off goal.
+* Outputs of a domain in the first 4 cycles after its reset is asserted.
+* ``scan_out``, which carries the scan chains in a netlist.
+* Sixteen core resets in a row, after which the epoch repeats.
+* Whether ``axil_*ready`` rises without a request, and the order of a read
+  against a write to the same register, which the specification leaves free.
+* A second SESSION_CMD refused while ``op_busy`` is 1: the outcome depends on
+  timing that the ports do not show, so the bench checks only that the result
+  agrees with the answer.
