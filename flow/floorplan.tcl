@@ -339,10 +339,12 @@ for {set y 0} {$y <= [$die yMax]} {incr y $bump_pitch} { lappend bump_rows $y }
 # of its own net beneath its pad. Where the line lies at the core's edge the
 # pair moves inside and narrows until both straps stay under an 8 um reach
 # from the bump's centre. The result is the VDD strap's centre and width.
-# Each bump feeds its strap at one point, so M9 is made wide to spread the
-# current; M8 may be at most 2 um wide.
+# Each bump feeds its strap at one point, so M9 carries 8 um of metal a net
+# under each bump column. The deck allows M9 and M8 at most 2 um wide
+# (M9.W.5), so that metal is four interleaved 2 um pairs.
 set m8_width  [dbu 2.0]
-set m9_width  [dbu 8.0]
+set m9_width  [dbu 2.0]
+set m9_pairs  4
 set strap_gap [dbu 1.0]
 set pad_reach [dbu 8.0]
 proc strap_pair {line width low high} {
@@ -365,10 +367,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+# M9 groups of interleaved pairs, centred on each bump column and kept
+# inside the core
+set pair_pitch  [expr {2 * ($m9_width + $strap_gap)}]
+set group_width [expr {$m9_pairs * $pair_pitch - $strap_gap}]
 foreach x $bump_columns {
-  lassign [strap_pair $x $m9_width $core_x0 $core_x1] centre width
-  add_pdn_stripe -grid core -layer M9 -width [um $width] -spacing [um $strap_gap] \
-    -pitch [um [expr {2 * ($core_x1 - $core_x0)}]] -offset [um [expr {$centre - $core_x0}]]
+  set start [expr {$x - $group_width / 2}]
+  set start [expr {min(max($start, $core_x0), $core_x1 - $group_width)}]
+  set centre [expr {$start + $m9_width / 2}]
+  add_pdn_stripe -grid core -layer M9 -width [um $m9_width] -spacing [um $strap_gap] \
+    -pitch [um $pair_pitch] -number_of_straps $m9_pairs -offset [um [expr {$centre - $core_x0}]]
 }
 # M8 may be at most 2 um wide, so its pairs run at half the bump pitch, every
 # second pair under a bump row
@@ -422,7 +430,7 @@ foreach net {VDD VSS} parity {0 1} {
       if {(($x + $y) / $bump_pitch) % 2 != $parity} continue
       set strap_x [m9_strap_centre $net $x]
       if {$strap_x eq "" || abs($strap_x - $x) > $pad_reach} {
-        error "no $net strap on M9 under the bump at [um $x] [um $y]"
+        error "no $net strap on M9 under the bump at [um $x] [um $y] (nearest [expr {$strap_x eq "" ? "none" : [um $strap_x]}])"
       }
       set point_y [expr {min(max($y, $strap_y0), $strap_y1)}]
       lappend points "\[\"M9\", [um $strap_x], [um $point_y]\]"
