@@ -69,3 +69,12 @@ comma := ,
 space := $(subst ,, )
 EQUIV_LIBERTY        = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SS_LIBS),'$(lib)')))
 EQUIV_RUN            = eqcheck --config job.yaml
+
+# ---------------------------------------------------------------------------
+# Netlist simulation for the project's own checks
+# ---------------------------------------------------------------------------
+
+# The scripts fill {top}, {saif}, {scope} and {from_ps} and append the files
+# and plusargs.
+GATE_SIM_RUN      = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify --top {top}
+GATE_SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {from_ps}
