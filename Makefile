@@ -33,7 +33,7 @@ include tools/tools.mk
 STAGE := python3 scripts/stage.py
 
 .PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
-        bench model signoff ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+        bench model signoff own-checks ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
 all: finish
 
@@ -222,14 +222,54 @@ model:
 	bash model/run.sh
 
 signoff: finish
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# The project's own checks on the final layout
+# ---------------------------------------------------------------------------
+
+# Targets that the sign-off command does not measure: scan shift, unknown
+# control outputs after reset, workload power, gating share, idle SRAMs, SLVT
+# share, utilization, IR drop at 1.25 times full load and the clock report.
+# Each check is first seen to fail on its bad case; every check runs, and the
+# target fails if any of them failed.
+OWN := $(BUILD)/own_checks
+
+own-checks: finish
+	mkdir -p $(OWN)
+	export PLATFORM_DIR=$(PLATFORM_DIR) PYTHONDONTWRITEBYTECODE=1; status=0; \
+	python3 scripts/scan_shift.py --netlist $(PNR_DIR)/2_global_place.v --chains $(PNR_DIR)/scan_chains.txt \
+	  --out $(OWN)/scan_placed --simulator '$(GATE_SIM_RUN)' || status=1; \
+	python3 scripts/scan_shift.py --netlist $(FINAL).v --chains $(PNR_DIR)/scan_chains.txt \
+	  --out $(OWN)/scan_final --simulator '$(GATE_SIM_RUN)' || status=1; \
+	python3 scripts/x_after_reset.py --rtl --out $(OWN)/x_rtl --simulator '$(GATE_SIM_RUN)' || status=1; \
+	python3 scripts/x_after_reset.py --netlist $(FINAL).v --out $(OWN)/x_final --simulator '$(GATE_SIM_RUN)' || status=1; \
+	python3 scripts/workload_activity.py --netlist $(FINAL).v --out $(OWN)/activity \
+	  --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' || status=1; \
+	python3 scripts/workload_power.py --netlist $(FINAL).v --spef $(FINAL)_tt.spef \
+	  --activity $(OWN)/activity --out $(OWN)/power || status=1; \
+	python3 scripts/sram_idle.py --netlist $(FINAL).v --saif $(OWN)/activity/workload_idle.saif || status=1; \
+	python3 scripts/gated_flops.py $(FINAL).v || status=1; \
+	python3 scripts/slvt_share.py $(FINAL).v || status=1; \
+	python3 scripts/utilization.py $(FINAL).def || status=1; \
+	python3 scripts/ir_drop.py --def $(FINAL).def --spef $(FINAL)_tt.spef --saif $(OWN)/activity/workload_full.saif \
+	  --sources $(PNR_DIR)/power_sources.toml --out $(OWN)/ir || status=1; \
+	python3 scripts/test_checks.py --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' \
+	  --out $(OWN)/tests --def $(FINAL).def --spef $(FINAL)_tt.spef \
+	  --saif $(OWN)/activity/workload_full.saif || status=1; \
+	$(LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
+	grep -h -A40 'port' $(PNR_DIR)/reports/6_final_clock.rpt | head -60 || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
 ci-bench: | $(BUILD)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 
 ci-place: place
 ci-checks: checks

@@ -163,9 +163,10 @@ chip's timing.
 =======
 
 The block has one supply pair, VDD and VSS. Its grid runs from the M1 and M2
-rails through straps on M5, M6 and M7 to pairs of M8 and M9 straps, one of
-each rail, along every row and column of the bump grid. Its supply pins lie
-on those M9 straps.
+rails through straps on M5, M6 and M7 to M8 and M9 straps. M8 has one 2 um
+strap of each rail along every bump row and midway between rows. M9 has four
+interleaved pairs of 2 um VDD and VSS straps centred on every bump column.
+Its supply pins lie on those M9 straps.
 
 The package's bumps are expected on one 50 um grid aligned to the block's
 origin, with VDD and VSS alternating. A site at (x, y) from the origin

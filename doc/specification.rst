@@ -721,13 +721,16 @@ The grid layers are listed below.
                                                 supply bars
    M6        Horizontal  0.288       5.4        Straps over the core
    M7        Vertical    0.544       10.8       Sparse straps
-   M8        Horizontal  1.6         50         One strap of each rail along each bump row,
-                                                1.0 um apart
-   M9        Vertical    1.6         50         One strap of each rail along each bump
-                                                column, 1.0 um apart
+   M8        Horizontal  2.0         25         One strap of each rail, 1.0 um apart, along
+                                                each bump row and midway between rows
+   M9        Vertical    2.0         50         Four interleaved pairs of VDD and VSS
+                                                straps, 1.0 um apart, centred on each bump
+                                                column (8 um of metal a rail)
    ========= =========== =========== ========== ==========================================
 
-M8 and M9 carry the chip's grid over the block. Their straps lie along the
+M8 and M9 carry the chip's grid over the block. The deck allows them at most
+2 um wide, so the M9 metal under each bump column is split into interleaved
+pairs, which spread a bump's current over 8 um of each rail. Their straps lie along the
 rows and columns of the bump grid of section 7.2, so the chip's grid joins
 them at the same pitch. A pair whose bump line lies on the core's edge, or
 beyond it, moves inside the core. The block's supply pins are its M9

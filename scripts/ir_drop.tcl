@@ -4,8 +4,6 @@
 
 set platform $::env(PLATFORM_DIR)
 set out      $::env(IR_OUT)
-set supply   0.7
-set scale    1.25
 
 # ---------------------------------------------------------------------------
 # Layout, typical views, parasitics and the full-load activity
@@ -72,7 +70,7 @@ foreach net {VDD VSS} {
     }
     puts "IR sources $net $count"
 }
-set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # ---------------------------------------------------------------------------
@@ -81,7 +79,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # The grid analysis adds a power given for an instance to the one that it
 # takes from the timer, so the scaled load adds the excess alone. Every
-# analysis is printed, so that the totals can be compared.
+# analysis is printed, so that the drops can be compared.
 set scene [sta::cmd_scene]
 set loads {}
 foreach inst [get_cells *] {
@@ -91,6 +89,7 @@ foreach inst [get_cells *] {
     }
 }
 
+set scale 1.25
 foreach {phase excess} [list full 0.0 scaled [expr {$scale - 1.0}] maps 0.0] {
     if {$phase ne "full"} {
         foreach {name power} $loads {

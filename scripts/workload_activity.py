@@ -77,6 +77,7 @@ def main():
                             includes + cells + [netlist] + bench_files + [window_top],
                             plusargs + ["+window_end_ns=%s" % end_ns], log, options.timeout,
                             saif=saif, scope=SCOPE, from_ps=int(round(start_ns * 1000)))
+
         # Same seed, same design: up to the cut, the bench prints what it
         # printed on the RTL
         ended = bool(lines) and lines[-1].startswith("WINDOW END")
