@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. runs.rst -- FERRET-ISER run table
+.. ===========================================================================
+
+==================
+ FERRET-ISER Runs
+==================
+
+1 Run Table
+===========
+
+FERRET-ISER is built flat in ASAP7 at 937.5 MHz. The netlist from
+synthesis goes through floorplan, placement, clock tree, routing and
+finishing, and the layout is then checked by the sign-off command. This file
+lists the runs up to the first whole sign-off. A synthesis made only to feed
+a placement run is counted with that run.
+
+The series are Y for synthesis, R for floorplan and placement, B for the
+clock tree, routing and finishing, L for the whole layout flow, F for the
+testbench and equivalence findings and S for sign-off. F1-2 and F-EQ-2
+repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
+committed names the commit whose RTL it matches, or says that it came before
+commit 9707e8d.
+
+Runs B1 to B5 used a test design that was built only to settle the behaviour
+of the tree builder, so their figures say nothing about FERRET-ISER itself.
+Runs B6 to B8 and L1 to L3 ran through detailed routing and finishing. The
+note names the record of each run that decided something.
+
+The runs are listed below, with times in UTC, slacks in ps and areas in um2.
+
+.. table:: Runs
+
+   ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
+   ID     Time (UTC)             Design               Stage reached        WNS    TNS    Hold  Overflow DRC /        Area   Instances Note
+                                                                           [#w]_  [#w]_  [#h]_ [#o]_    router [#d]_ [#a]_  [#i]_
+   ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
+   Y1     2026-12-25 03:40       RTL before           synthesis            -36    \-     \-    \-       \-           13,273 44,109    Record Y1. Every path below 0 at ideal
+                                 commit 9707e8d,                                                                                      clocks starts at a port (Y4)
+                                 SEGMENTERS 2
+   Y2     2026-12-25 03:40       RTL before           synthesis            -37    \-     \-    \-       \-           13,748 46,503    Record Y1
+                                 commit 9707e8d,
+                                 SEGMENTERS 3
+   Y3     2026-12-25 03:40       RTL before           synthesis            -41    \-     \-    \-       \-           14,127 48,938    Record Y1. Nearest the planned 50,000
+                                 commit 9707e8d,
+                                 SEGMENTERS 4
+   Y4     2026-12-25 05:00       Commit 9707e8d,      synthesis            -9     \-     \-    \-       \-           13,354 44,397    Record Y4. No path below +98 ps at
+                                 SEGMENTERS 2                                                                                         ideal clocks
+   Y5     2026-12-25 05:06       RTL of 098c5e9,      synthesis            \-     \-     \-    \-       \-           14,062 48,544    Netlist of L3, after the fix of F1
+                                 SEGMENTERS 4
+   R1     2026-12-25 03:20       RTL before           detailed placement   -183.6 -993.2 \-    0        \-           \-     \-        ``ctrl_rst_n`` to the control port
+                                 commit 9707e8d                                                                                       outputs, core_clk alone -53.0
+                                 (44,109 cells)
+   R2     2026-12-25 03:22       As R1                detailed placement   +23.2  0      \-    \-       \-           \-     \-        Only the SDC changed, which shows
+                                                                                                                                      the spread between placements
+   R3     2026-12-25 03:30       RTL before           detailed placement   +13.1  0      \-    0        \-           \-     \-        Density 0.65, placed utilization
+                                 commit 9707e8d                                                                                       53.0%
+                                 (44,807 cells)
+   R4     2026-12-25 03:36       As R3                detailed placement   +29.5  0      \-    0        \-           \-     \-        Record R4. Density 0.70 chosen
+   R5     2026-12-25 03:55       Placement of R4      grid drop estimate   \-     \-     \-    \-       \-           \-     \-        Record R5. Grid C, estimated worst
+                                                                                                                                      drop 43.8 mV (VDD)
+   R6     2026-12-25 03:58       RTL before           detailed placement   -6.3   -45.7  \-    0        \-           \-     \-        ``cs_stage`` to ``start_handle_q``,
+                                 commit 9707e8d                                                                                       later removed by the fix of F1
+                                 (44,731 cells)
+   B1     2026-12-25 03:14       Test design [#t]_    clock tree           \-     \-     \-    \-       \-           \-     \-        Record B1. SRAM clock pins kept on
+                                                                                                                                      their gates
+   B2     2026-12-25 03:17       Test design          clock tree           \-     \-     \-    \-       \-           \-     \-        Record B2. BUFx16f, root gates at
+                                                                                                                                      the clock port
+   B3     2026-12-25 03:20       Test design          hold repair          \-     \-     \-    \-       \-           \-     \-        1,349 hold buffers with the HB*xp67
+                                                                                                                                      cells allowed, against 2,731
+   B4     2026-12-25 03:30       Test design          clock tree           \-     \-     \-    \-       \-           \-     \-        Forced interface branches and enable
+                                                                                                                                      flops at the root, both dropped
+   B5     2026-12-25 03:35       Test design          repair in both modes +36.1  \-     +15.2 \-       \-           \-     \-        Shift scenes defined before their SDC
+                                                                                                                                      is read (shift hold was -168 ps)
+   B6     2026-12-25 03:33       RTL before           finish               +19.5  0      +10.0 0        \- / 6       \-     \-        Six markers at stacked macro edges
+                                 commit 9707e8d
+                                 (44,807 cells)
+   B7     2026-12-25 03:47-04:02 As B6                finish               +86.8  0      +8.4  0        \- / 6       \-     \-        Record B7. Related clocks balanced on
+                                                                                                                                      global-route estimates
+   B8     2026-12-25 04:08-04:14 RTL before           finish               +70.1  0      +9.7  0        \- / 6       \-     \-        Sign-off on B7 fails routing and
+                                 commit 9707e8d                                                                                       electrical (record L1)
+                                 (placement of 04:05)
+   L1     2026-12-25 04:34-05:00 Commit 9707e8d,      finish, seven        +70.9  0      +11.1 0        \- / 0       15,180 59,448    Record L1. Sign-off electrical fails
+                                 SEGMENTERS 2         sign-off checks                                                                 on slew at 61 pins
+   L2     2026-12-25 05:00-05:25 As L1                finish, seven        +69.0  0      +11.7 0        \- / 0       15,179 59,442    Record L2. Seven checks pass
+                                                      sign-off checks
+   L3     2026-12-25 05:06-05:38 RTL of 098c5e9,      finish, seven        +18.5  0      +9.6  0        \- / 0       16,061 64,898    Record L3. Seven checks pass
+                                 SEGMENTERS 4,        sign-off checks
+                                 layout of dd78be8
+   F-EQ   2026-12-25 04:06-04:11 Commit 9707e8d       equivalence,         \-     \-     \-    \-       \-           \-     \-        Record F-EQ. No answer after about
+                                                      RTL to netlist                                                                  6 min
+   F1     2026-12-25 04:20       Commit 9707e8d,      testbench,           \-     \-     \-    \-       \-           \-     \-        Record F1. Four runs fail
+                                 SEGMENTERS 2         ten runs
+   F1-2   2026-12-25 05:15       RTL of 098c5e9,      testbench,           \-     \-     \-    \-       \-           \-     \-        Record F1. All ten pass
+                                 SEGMENTERS 2 to 4    ten runs
+   F-EQ-2 2026-12-25 05:15       RTL of 098c5e9,      equivalence,         \-     \-     \-    \-       \-           \-     \-        Record F-EQ. Equivalent in 15 s
+                                 SEGMENTERS 2, 4      RTL to netlist
+   S1     2026-12-25 05:21-05:32 As L3                sign-off,            \-     \-     \-    \-       \-           \-     \-        Record S1. 22 of 30 mutants caught
+                                                      mutants only
+   S2     2026-12-25 05:40-05:58 As L3                whole sign-off       +27.1  0      +8.9  \-       6 / 0        15,926 60,278    Record S2. Fails mutants, rtl,
+                                                                                                                                      structure and drc
+   ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
+
+.. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
+   with estimated wires and clock tree. R1 to R6 were timed after detailed
+   placement with estimated parasitics, ideal clocks, 32 ps of uncertainty and
+   5% derates (10% on the macros). B5 gives the figure after repair at the
+   clock tree, with estimated parasitics and propagated clocks. B6 to B8 and L1
+   to L3 give the flow's own figures after detailed routing, with extracted
+   parasitics, propagated clocks and both modes. S2 gives sign-off's slack
+   check, on its own extraction. A positive WNS leaves TNS at 0.
+.. [#h] Hold WNS at FF in ps over both modes, measured as the setup figures of
+   the same row.
+.. [#o] Global-route overflow against the real capacity. For R1 to R6 the
+   placed DEF was routed globally by a separate open router outside the flow,
+   and for B6 to L3 by the flow's own global route.
+.. [#d] Markers of sign-off's DRC deck in judged rules, then violations left by
+   the router after detailed routing. S2 ran the deck on 64 of the die's 320
+   windows.
+.. [#a] Area of standard cells and macros in um2. Y1 to Y5 give the netlist's
+   Liberty area, of which the macros are 7,338 um2. L1 to L3 give the design
+   area of the stage reports, with the macros at their LEF outlines of
+   7,491 um2. S2 gives sign-off's cell area (8,435.7 um2) plus its macro area
+   (7,490.6 um2).
+.. [#i] Y1 to Y5 count every cell of the netlist, the 12 macros included. L1 to
+   L3 count standard, tie and tap cells and the macros, without fill. S2 gives
+   sign-off's own count of placed cells for the layout of L3, which differs
+   from the stage report's 64,898.
+.. [#t] A reduced design with the real port list, about 11,000 cells, 2,400
+   flops, 5 root gates and 7 ``fakeram_256x64`` macros at 51% utilization. It
+   is not part of the project.
+
+2 Records
+=========
+
+Each record below is kept in a file named after its run, such as L3.rst.
+
+.. table:: Run records
+
+   ====== ========================================== ================================================
+   Record Subject                                    Decision
+   ====== ========================================== ================================================
+   Y1     Trial synthesis at 2, 3 and 4 segmenters   SEGMENTERS 4
+   Y4     Port paths after the RTL fixes             Readies kept off deep logic, reset ports bounded
+                                                     at one period
+   R4     Global placement density                   Target density 0.70
+   R5     Power grid against the bump plan           Grid C, with M9 8 um wide (replaced after S2)
+   B1     SRAM clock pins during the tree            Pins stay on their wrapper gates
+   B2     Tree buffer and root gates                 BUFx16f at every level, root gates at the port
+   B7     Balance of the related clocks              Balance on global-route estimates, skew bound
+                                                     kept
+   L1     Macro spacing, clock pins and port buffers Wide-metal spacing between stacked macros
+   L2     Slew repair on the test nets               Design repair with the case analysis lifted
+   L3     Whole layout flow at 4 segmenters          Layout committed as dd78be8
+   F1     Second start taken on ``cs_``              Readies raised only in a clocked cycle
+   F-EQ   Out-of-range start queue read              Guarded select at the queue head
+   S1     Mutant check                               Better tests, the RTL unchanged
+   S2     First whole sign-off                       M9 in 2 um pairs, allow lists, patience 4
+   ====== ========================================== ================================================
