@@ -21,12 +21,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.06667, "target_ns": 1.06667},
-    {"port": "ctrl_clk", "period_ns": 2.13333, "target_ns": 2.13333}
+    {
+      "port": "core_clk",
+      "period_ns": 1.06667,
+      "target_ns": 1.06667
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 2.13333,
+      "target_ns": 2.13333
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctrl_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ferret_iser_tb",
@@ -52,17 +68,26 @@
       "+test=window",
       "+test=resets",
       "+test=errors",
-      "+test=late_cp"
+      "+test=late_cp",
+      "+test=slots"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/iser_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/floorplan.tcl",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -24,8 +24,7 @@ module ferret_iser_tb;
     ctrl_clk = 1'b0;
     edge_count = 0;
     period_ns = 1.06667;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period_ns));
     half_high = period_ns / 2.0;
     half_low = period_ns - half_high;
     #(half_low);

@@ -252,8 +252,6 @@ package iser_bench_pkg;
     // Control port
     bit            axil_wait_b;
     bit            axil_wait_r;
-    longint        axil_b_edge;
-    longint        axil_r_edge;
     int            axil_ready_pct;
     bit            op_failed_seen;
     bit            op_dropped_seen;
@@ -1192,7 +1190,6 @@ package iser_bench_pkg;
               mw_resp = s_bresp;
               n_axil_bready = 1'b0;
               axil_wait_b = 0;
-              axil_b_edge = edge_count;
               mw_state = 0;
               mw_busy = 0;
             end else begin
@@ -1256,7 +1253,6 @@ package iser_bench_pkg;
               mr_resp = s_rresp;
               n_axil_rready = 1'b0;
               axil_wait_r = 0;
-              axil_r_edge = edge_count;
               mr_state = 0;
               mr_busy = 0;
             end else begin
@@ -1621,8 +1617,6 @@ package iser_bench_pkg;
       p_cq_data = 0;
       axil_wait_b = 0;
       axil_wait_r = 0;
-      axil_b_edge = -1;
-      axil_r_edge = -1;
       op_failed_seen = 0;
       op_dropped_seen = 0;
       mw_request = 0;

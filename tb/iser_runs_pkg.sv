@@ -1070,8 +1070,7 @@ package iser_runs_pkg;
       seed = 1;
       foreach (test_name[i])
         seed = seed * 31 + test_name[i];
-      if ($value$plusargs("seed=%d", seed)) begin
-      end
+      void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
 
       wait_reset_end();
