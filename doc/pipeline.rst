@@ -21,8 +21,9 @@ gate of its own. Cycle counts in this document are core_clk cycles.
    ``rx_parser``        input stage and own     Three-beat assembly, checks, command register
                         gate
    ``seq_window``       seq_window gate         Session table and its update pipeline
-   ``task_manager``     two input stages and    Slot states, allocator, task banks, start
-                        own gate                queue
+   ``task_manager``     two input stages, own   Slot states, allocator, task banks, start
+                        gate, 16 slot group     queue
+                        gates
    ``segmenter``        one gate each           Work requests of one task at a time
    ``wr_arbiter``       own gate                Round robin onto ``wr_``, skid register
    ``response_builder`` own gate                Response queue, context and session reads,
@@ -188,7 +189,16 @@ Each gate is an ``ICGx2_ASAP7_75t_R`` inside ``clock_gate``, with ``SE`` on
 state registers or a request to it will be set in the next cycle. A transfer
 on ``rx_``, ``tc_`` or ``cs_`` sets the enable of the units behind it for the
 next cycle, and ``tc_tvalid`` or ``cs_tvalid`` alone sets the enable of the
-task manager. Every enable is held at 1 while its domain is in reset.
+task manager. Only a last report (``tc_tdata`` bit 12) opens the response
+builder and the command queue, and only a final status (``cs_tdata`` bit 13)
+opens the response builder, because no other beat gives them work. Every
+enable is held at 1 while its domain is in reset.
+
+A unit does not ask for a cycle in which none of its registers can change.
+The response builder skips the first cycle in ``PREPARE_UPDATE``, since the
+session result arrives two cycles after the grant. A start wakes only the
+segmenter that the start queue will grant, which is the lowest one whose
+waiting register is free in the next cycle.
 
 The task manager raises ``tc_tready`` and ``cs_tready`` only for a cycle in
 which its gate will be open. ``cs_tready`` must fall at the edge that ends a
@@ -196,6 +206,17 @@ transfer, and that edge is clocked only when the enable was set a cycle
 earlier. In an idle unit both readies are therefore low, and they rise one
 cycle after the valid. ``rx_tready`` needs no such rule, because the parser
 lowers it only while a command waits, and then its clock runs.
+
+The slot table of the task manager is clocked in 16 groups of 32 slots, each
+group behind a gate of its own below the task manager's gate. A group's state,
+flag and error bits (128 flops) receive an edge only in a cycle in which an
+allocation, a ``tc_`` or ``cs_`` beat of the current epoch, a sent response or
+a taken notice names a slot of the group (slot bits 8 to 5), and in every
+cycle of a core reset. The enable is decoded from flops and is a superset of
+the slot hits, which still select the slot within the group. These gates are
+instantiated in the RTL, because synthesis finds only the enable of each
+slot, which is too small to gate. The other leaf gates below the unit gates
+are added by synthesis.
 
 .. table:: Clock gates
 
@@ -207,6 +228,8 @@ lowers it only while a command waits, and then its clock runs.
    ``u_gate_cs_stage``              core_clk            ``cs_tvalid``
    ``u_gate_rx_parser`` and the     core_clk            enable flop of the unit
    other unit gates
+   ``gen_slot_group[*].u_gate``     task manager gate   slot event in the group, or
+   (16, in ``task_manager``)                            core reset
    ``u_gate_control``               ctrl_clk            control enable flop
    ``u_gate_counter``               ctrl_clk            core flop: an event in the
                                                         last two core cycles

@@ -802,7 +802,13 @@ clock gate, an ``ICGx*`` cell placed near the clock root with its test enable
 
 Each root-gate enable comes from a flop (section 5.4). A valid input raises
 its unit's enable for the next cycle. Below the root gates, synthesis adds
-leaf gates on register banks. Only the gate-enable flops, a few flags
+leaf gates on register banks. The task manager's 2,048 slot-state flops
+change on about 5 of its 15 clocked edges per command, but each slot has its
+own enable, which synthesis does not gate. They are therefore split into 16
+groups of 32 slots, each behind an instantiated leaf gate that opens only
+for a cycle in which an allocation, a status, a report, a response or a
+notice names a slot of the group, and during reset. Only the gate-enable
+flops, a few flags
 beside them (the input beat flags, the core reset flag and the two phase
 flops) and the reset synchronizers are ungated.
 

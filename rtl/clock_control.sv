@@ -25,8 +25,10 @@ module clock_control #(
   input  logic                  rx_tready,
   input  logic                  tc_tvalid,
   input  logic                  tc_tready,
+  input  logic                  tc_last,
   input  logic                  cs_tvalid,
   input  logic                  cs_tready,
+  input  logic                  cs_final,
   output logic                  rx_beat,
   output logic                  tc_beat,
   output logic                  cs_beat,
@@ -111,6 +113,8 @@ module clock_control #(
   logic                  rx_transfer;
   logic                  tc_transfer;
   logic                  cs_transfer;
+  logic                  tc_last_transfer;
+  logic                  cs_final_transfer;
   logic                  core_resetting;
   logic                  ctrl_resetting;
 
@@ -119,6 +123,11 @@ module clock_control #(
   assign rx_transfer    = rx_tvalid & rx_tready;
   assign tc_transfer    = tc_tvalid & tc_tready;
   assign cs_transfer    = cs_tvalid & cs_tready;
+
+  // Only a last report or a final status is queued for a response, and
+  // only a last report sets a notice bit
+  assign tc_last_transfer  = tc_transfer & tc_last;
+  assign cs_final_transfer = cs_transfer & cs_final;
 
   // Every gate is held open while its domain is in reset, so the synchronous
   // reset reaches every register behind it; the registered reset keeps the
@@ -132,8 +141,8 @@ module clock_control #(
     seq_window_enable_q       <= core_reset_q | wake_seq_window;
     task_manager_enable_q     <= core_reset_q | wake_task_manager | tc_tvalid | cs_tvalid;
     wr_arbiter_enable_q       <= core_reset_q | wake_wr_arbiter;
-    response_builder_enable_q <= core_reset_q | wake_response_builder | tc_transfer | cs_transfer;
-    command_queue_enable_q    <= core_reset_q | wake_command_queue | tc_transfer;
+    response_builder_enable_q <= core_reset_q | wake_response_builder | tc_last_transfer | cs_final_transfer;
+    command_queue_enable_q    <= core_reset_q | wake_command_queue | tc_last_transfer;
     segmenter_enable_q        <= {SEGMENTERS{core_reset_q}} | wake_segmenter;
     count_enable_q            <= ctrl_reset_q | (|event_next) | (|event_now);
     epoch_enable_q            <= core_resetting | core_reset_q | reset_seen_q | ctrl_reset_q;

@@ -296,7 +296,7 @@ module command_queue (
 
   assign wake = push_next | (total_next != 9'd0) | cq_tvalid_q | head_valid_q | notice_valid_q
               | finder_found | (finder_busy_q != 2'd0) | (finder_busy_next != 2'd0)
-              | notice_start | notice_loading_q | notice_taken | descriptor_taken_q;
+              | notice_start | notice_loading_q | notice_taken;
 
   // ---------------------------------------------------------------------------
   // Assertions

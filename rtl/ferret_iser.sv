@@ -239,6 +239,7 @@ module ferret_iser
   logic                  seq_window_wake;
   logic                  wr_arbiter_wake;
   logic [SEGMENTERS-1:0] segmenter_wake;
+  logic [SEGMENTERS-1:0] segmenter_pop_next;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -268,7 +269,18 @@ module ferret_iser
   assign wake_rx_parser        = rx_parser_wake;
   assign wake_seq_window       = seq_window_wake | window_request_next | session_request_next | op_request;
   assign wake_wr_arbiter       = wr_arbiter_wake | (|offer_next);
-  assign wake_segmenter        = segmenter_wake | {SEGMENTERS{start_ready_next}};
+  assign wake_segmenter        = segmenter_wake | segmenter_pop_next;
+
+  // The start queue grants its head to the lowest segmenter without a
+  // waiting task, so only that segmenter is woken for a start
+  always_comb begin
+    logic lower_holding;
+    lower_holding = 1'b1;
+    for (int i = 0; i < SEGMENTERS; i++) begin
+      segmenter_pop_next[i] = start_ready_next & !segmenter_holding[i] & lower_holding;
+      lower_holding         = lower_holding & segmenter_holding[i];
+    end
+  end
 
   assign event_now  = {notice_now, task_event_now, sent_now, issued_now, window_event_now[1],
                        malformed_now, window_event_now[0]};
@@ -296,8 +308,10 @@ module ferret_iser
     .rx_tready             (rx_tready),
     .tc_tvalid             (tc_tvalid),
     .tc_tready             (tc_tready),
+    .tc_last               (tc_tdata[12]),
     .cs_tvalid             (cs_tvalid),
     .cs_tready             (cs_tready),
+    .cs_final              (cs_tdata[13]),
     .rx_beat               (rx_beat),
     .tc_beat               (tc_beat),
     .cs_beat               (cs_beat),

@@ -129,6 +129,7 @@ module response_builder (
   logic [31:0]  ready_statsn;
   logic [31:0]  ready_expcmdsn;
   logic [31:0]  ready_maxcmdsn;
+  logic         prepare_waiting;
 
   assign context_read  = (prepare_q == PREPARE_IDLE) & (fifo_count_q != 4'd0);
   assign context_slot  = fifo_head[17:9];
@@ -342,7 +343,11 @@ module response_builder (
   assign event_now = sent;
 
   // Wake terms are kept free of rs_tready
-  assign wake = (fifo_count_next != 4'd0) | (prepare_q != PREPARE_IDLE) | fifo_pop | prepare_done
+  // The session result comes two cycles after the grant, so the first
+  // cycle in PREPARE_UPDATE changes nothing and is not asked for
+  assign prepare_waiting = (prepare_q != PREPARE_IDLE) & !((prepare_q == PREPARE_SESSION) & session_grant);
+
+  assign wake = (fifo_count_next != 4'd0) | prepare_waiting | fifo_pop | prepare_done
               | send_valid_q | rs_tvalid_q | sent;
 
   // ---------------------------------------------------------------------------

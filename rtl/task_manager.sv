@@ -187,40 +187,101 @@ module task_manager
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Next slot values
+  logic [1:0]   slot_state_next [512];
+  logic [511:0] slot_flag_next;
+  logic [511:0] slot_error_next;
+
+  always_comb begin
     for (int s = 0; s < 512; s++) begin
+      slot_state_next[s] = slot_state_q[s];
       if (!reset_n) begin
-        slot_state_q[s] <= SLOT_FREE;
+        slot_state_next[s] = SLOT_FREE;
       end else if (allocate_hit[s]) begin
-        slot_state_q[s] <= SLOT_ALLOCATED;
+        slot_state_next[s] = SLOT_ALLOCATED;
       end else if (cs_hit[s] && !cs_final && !slot_flag_q[s]) begin
-        slot_state_q[s] <= SLOT_STARTED;
+        slot_state_next[s] = SLOT_STARTED;
       end else if ((cs_hit[s] && cs_final) || (tc_hit[s] && tc_last)) begin
-        slot_state_q[s] <= SLOT_ANSWERED;
+        slot_state_next[s] = SLOT_ANSWERED;
       end else if (slot_state_q[s] == SLOT_ANSWERED) begin
         if ((sent_hit[s] && noticed_hit[s]) || (slot_flag_q[s] && (sent_hit[s] || noticed_hit[s]))) begin
-          slot_state_q[s] <= SLOT_FREE;
+          slot_state_next[s] = SLOT_FREE;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int s = 0; s < 512; s++) begin
+      slot_flag_next[s]  = slot_flag_q[s];
+      slot_error_next[s] = slot_error_q[s];
       if (allocate_hit[s]) begin
-        slot_flag_q[s]  <= command_nodata;
-        slot_error_q[s] <= 1'b0;
+        slot_flag_next[s]  = command_nodata;
+        slot_error_next[s] = 1'b0;
       end else if (cs_hit[s] && cs_final) begin
-        slot_flag_q[s]  <= 1'b1;
+        slot_flag_next[s]  = 1'b1;
       end else if (tc_hit[s]) begin
-        slot_error_q[s] <= slot_error_q[s] | tc_error;
+        slot_error_next[s] = slot_error_q[s] | tc_error;
         if (tc_last) begin
-          slot_flag_q[s] <= 1'b0;
+          slot_flag_next[s] = 1'b0;
         end
       end else if (sent_hit[s] || noticed_hit[s]) begin
-        slot_flag_q[s]  <= 1'b1;
+        slot_flag_next[s]  = 1'b1;
       end
     end
+  end
+
+  // Slot groups
+  localparam int GROUP_SLOTS = 32;
+  localparam int GROUPS      = 512 / GROUP_SLOTS;
+  localparam int GROUP_SHIFT = $clog2(GROUP_SLOTS);
+
+  logic [GROUPS-1:0] group_event;
+
+  // A group is clocked only when an event names one of its slots, and always
+  // in reset. The enable is decoded from event flops and slot numbers alone,
+  // so it settles early in the cycle. The gates are instantiated because
+  // synthesis finds only the per-slot enables, which are too small to gate.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_event[g] = !reset_n
+                     | (allocate & ((allocation_slot >> GROUP_SHIFT) == 9'(g)))
+                     | (tc_current & ((tc_slot >> GROUP_SHIFT) == 9'(g)))
+                     | (cs_current & ((cs_slot >> GROUP_SHIFT) == 9'(g)))
+                     | (response_sent & ((response_sent_slot >> GROUP_SHIFT) == 9'(g)))
+                     | (notice_taken & ((notice_taken_slot >> GROUP_SHIFT) == 9'(g)));
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_slot_group
+    localparam int FIRST = g * GROUP_SLOTS;
+
+    logic                   group_clk;
+    logic [1:0]             state_q [GROUP_SLOTS];
+    logic [GROUP_SLOTS-1:0] flag_q;
+    logic [GROUP_SLOTS-1:0] error_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_event[g]),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < GROUP_SLOTS; i++) begin
+        state_q[i] <= slot_state_next[FIRST + i];
+        flag_q[i]  <= slot_flag_next[FIRST + i];
+        error_q[i] <= slot_error_next[FIRST + i];
+      end
+    end
+
+    for (genvar i = 0; i < GROUP_SLOTS; i++) begin : gen_slot
+      assign slot_state_q[FIRST + i] = state_q[i];
+    end
+
+    assign slot_flag_q[FIRST +: GROUP_SLOTS]  = flag_q;
+    assign slot_error_q[FIRST +: GROUP_SLOTS] = error_q;
   end
 
   logic slot_change;
