@@ -99,6 +99,10 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                       mutants only
    S2     2026-12-25 05:40-05:58 As L3                whole sign-off       +27.1  0      +8.9  \-       6 / 0        15,926 60,278    Record S2. Fails mutants, rtl,
                                                                                                                                       structure and drc
+   L4     2026-12-25 06:10-06:14 Commit 6200b33       finish               +27.1  0      +8.9  0        0 / 0        15,926 60,278    Record S3. M9 as four 2 um pairs a
+                                                                                                                                      bump column
+   S3     2026-12-25 06:14-06:33 As L4                whole sign-off       +27.1  0      +8.9  \-       0 / 0        15,926 60,278    Record S3. Fails mutants (24 of 30)
+                                                                                                                                      and rtl (killed for memory)
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -156,4 +160,5 @@ Each record below is kept in a file named after its run, such as L3.rst.
    F-EQ   Out-of-range start queue read              Guarded select at the queue head
    S1     Mutant check                               Better tests, the RTL unchanged
    S2     First whole sign-off                       M9 in 2 um pairs, allow lists, patience 4
+   S3     Second whole sign-off, after the fixes     rtl check run alone; bench gets the slots run
    ====== ========================================== ================================================
