@@ -571,24 +571,31 @@ core 176.8 x 146.6 um.
 6.2 Outline at RTL freeze
 -------------------------
 
-The outline is not yet frozen. At RTL freeze the floorplan script computes it
-again by the same rule from the synthesized netlist. It counts the netlist's
-cell area, the extra area of the scan flops, an allowance of 12% of both for
-repair, the clock tree and hold buffers, the taps of the outline and the
-macros. The core height moves in steps of 8 rows, and the step that comes
-nearest to 54% is taken. The values below then join the locked limits.
+The RTL is frozen at commit 62f31af. The routed block of that RTL (layout L5
+of the run table) has 8,415 um2 of cells, 134 um2 of taps and 7,491 um2 of
+macros, 16,040 um2 in all, in a core of 29,158 um2, which is 55.0%. At 54%
+the same area needs a core of 16,040 / 0.54 = 29,704 um2. With the die
+margin of 2.16 um on each side and a die 1.2 times as wide as it is tall,
+the die height *H* solves (1.2 *H* - 4.32)(*H* - 4.32) = 29,704, so *H* is
+161.3 um and the die is 193.6 x 161.3 um.
 
 .. table:: Frozen outline
 
    ============================== ===================
    Item                           Value
    ============================== ===================
-   Cell area at freeze            Not yet frozen
-   Die width                      Not yet frozen
-   Die height                     Not yet frozen
+   Cell area at freeze            8,415 um2
+   Die width                      193.6 um
+   Die height                     161.3 um
+   Die area                       31,218 um2
    Utilization                    54%
    Aspect ratio                   1.2
    ============================== ===================
+
+The floorplan script still derives the outline from the synthesized netlist,
+which gave 191.8 x 159.8 um for L5. The next floorplan run takes the frozen
+outline. After freeze an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 6.3 Pins
 --------

@@ -103,6 +103,13 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       bump column
    S3     2026-12-25 06:14-06:33 As L4                whole sign-off       +27.1  0      +8.9  \-       0 / 0        15,926 60,278    Record S3. Fails mutants (24 of 30)
                                                                                                                                       and rtl (killed for memory)
+   L5     2026-12-25 06:53-06:58 Commit 62f31af       finish               +32.1  0      +9.7  0        0 / 0        15,906 59,261    Record L5. Slot table behind 16
+                                                                                                                                      leaf gates
+   S4     2026-12-25 06:58-07:14 As L5                whole sign-off       +40.6  0      +10.0 \-       0 / 0        15,906 59,261    Record L5. Every check passes; the
+                                                                                                                                      stale pending rows fail
+   S5     2026-12-25 07:14-07:30 Commit 35154cb, L5   whole sign-off       +40.6  0      +10.0 \-       0 / 0        15,906 59,261    Record L5. SIGNOFF PASS
+   O2     2026-12-25 07:14-07:30 Commit 35154cb, L5   project checks       \-     \-     \-    \-       \-           \-     \-        Record L5. Quarter load 36.6%, idle
+                                                                                                                                      9.9%
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -161,4 +168,5 @@ Each record below is kept in a file named after its run, such as L3.rst.
    S1     Mutant check                               Better tests, the RTL unchanged
    S2     First whole sign-off                       M9 in 2 um pairs, allow lists, patience 4
    S3     Second whole sign-off, after the fixes     rtl check run alone; bench gets the slots run
+   L5     Slot-table gating, sign-off passes         RTL frozen at 62f31af
    ====== ========================================== ================================================
