@@ -74,6 +74,7 @@ Idle over full rose because full-load power fell more than idle power.
 
 In O2 the self-test of the IR check failed to run on its bad case, whose
 VSS source point lay between the new 2 um M9 straps. The point was moved
-onto a VSS strap and the self-test was run again. The floorplan still takes
+onto a VSS strap and the self-tests were run again: all nine checks failed
+on their bad inputs, as they must. The floorplan still takes
 its outline from the synthesized netlist; the frozen outline of the
 specification, section 6.2, is not yet used.
