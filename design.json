@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=errors",
       "+test=late_cp",
-      "+test=slots"
+      "+test=slots",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,10 +73,11 @@ are listed below.
                                                              test-mode bypasses
    ======================= ====================== ========== ==========================================
 
-The parameter ``SEGMENTERS`` sets the number of segmenters. It is 2, and may
-be set to 3 or 4 after the first synthesis to bring the cell count nearest to
-50,000. Each segmenter adds half a work request a cycle, so one segmenter
-alone cannot reach the rate of one work request a cycle and is not used.
+The parameter ``SEGMENTERS`` sets the number of segmenters. It is 4. The
+trial syntheses gave 44,109 cells with 2 segmenters, 46,503 with 3 and
+48,938 with 4, and 4 comes nearest to the planned 50,000. Each segmenter
+adds half a work request a cycle, so two already reach one work request a
+cycle, and one alone cannot and is not used.
 
 2.2 Flow of a task
 ------------------

@@ -316,15 +316,38 @@ notice, and reads all nine counters. The runs are listed below.
                         the response and the notice are held and released 0 to 4 cycles
                         apart, so the last response beat and the notice also fall in one
                         cycle. At the end the 512 parked tasks are started in any order.
+   ``pipeline``         Two requests on one session swept against each other over port
+                        offsets of -16 to +16 cycles: an open against a command with the
+                        staged CmdSN, the last report of a task against a command in the
+                        window's one free place, a close and a read against a command on
+                        an open idle session. A close that follows an accepted command
+                        must leave the session closing until that task's response, and a
+                        command that follows the close must be dropped. The session is
+                        read back after every point. The same sweeps are repeated with
+                        the two requests on different sessions.
    ==================== =====================================================================
+
+The offsets of the ``pipeline`` run are port offsets. The interface fixes
+the order of updates that meet in one cycle, but not the delay from a port
+transfer to its update, so the model takes the order of a near tie from the
+ports (the acceptance, the read-back or the response's ExpCmdSN) and then
+predicts every result. The order must agree with the port times: an
+operation acts between its SESSION_CMD write and the STATUS read that shows
+``op_busy`` clear, and a window check within 32 cycles of the command's last
+beat. A later command must never be ordered ahead where an earlier one was
+not. In this checkout the order changes at a port offset of 5 cycles for the
+session operations and of 1 cycle for the response, so the sweep holds every
+update offset from -4 to +4.
 
 5 Results
 =========
 
-All eleven runs pass on the RTL of this checkout with ``SEGMENTERS`` = 2, in
-Verilator 5.046 (``--binary --timing``, 1.06667 ns) and in the four-state
-simulator. The times below are wall-clock seconds of one run on one thread,
-without the build. Cycles are ``core_clk`` cycles of the whole run, as the
+All twelve runs pass on the RTL of this checkout in Verilator 5.046
+(``--binary --timing``, 1.06667 ns) with the RTL's own ``SEGMENTERS`` value
+of 4, which is also the value at which the sign-off command's bench check runs
+them. The first eleven runs also pass in the four-state simulator. The
+``pipeline`` run has not been run there yet. The times below are wall-clock
+seconds of one run on one thread, without the build. Cycles are ``core_clk`` cycles of the whole run, as the
 run prints them in Verilator. The random choices differ between the two
 simulators, so the figures can differ too.
 
@@ -345,10 +368,11 @@ simulators, so the figures can differ too.
    ``errors``           14,941   0.17       0.51
    ``late_cp``          26,821   0.40       1.29
    ``slots``            30,981   0.37       1.12
+   ``pipeline``         75,739   1.21       not run
    ==================== ======== ========== ========== ==================================
 
-All runs together take about 3.5 s in Verilator. On the synthesized netlist,
-with the kit's cell models, all eleven runs also pass in the four-state
+All runs together take about 4.7 s in Verilator. On the synthesized netlist,
+with the kit's cell models, the first eleven runs also pass in the four-state
 simulator, from unknown values and from a random two-state start of the
 design. The sign-off command's gate-level check passes too, with every run on
 the synthesized netlist and on the routed netlist of the flow run then in the

@@ -27,6 +27,7 @@ package iser_ref_model_pkg;
   localparam int RX_ACCEPTED    = 0;
   localparam int RX_MALFORMED   = 1;
   localparam int RX_WINDOW_DROP = 2;
+  localparam int RX_DEFERRED    = 3;
 
   localparam int ANSWER_START       = 0;
   localparam int ANSWER_FINAL       = 1;
@@ -201,6 +202,12 @@ package iser_ref_model_pkg;
     int          s_pending_cmds[SESSIONS];
     bit          s_resp_seen[SESSIONS];
     bit [31:0]   s_resp_exp[SESSIONS];
+
+    // Window checks on one session held until a run has ordered them against
+    // a session operation or a response
+    int          defer_session = -1;
+    rx_packet    deferred[$];
+    longint      deferred_t[$];
 
     // Slots and tasks
     iser_task    slot_task[SLOTS];
@@ -432,6 +439,11 @@ package iser_ref_model_pkg;
 
       // Window check
       s = pkt.user[0][5:0];
+      if (s == defer_session) begin
+        deferred.push_back(pkt);
+        deferred_t.push_back(t);
+        return RX_DEFERRED;
+      end
       decision = window_decision(s, get_be32(p, 52));
       if (decision < 0) begin
         fail($sformatf("bench: command on session %0d with CmdSN %08h meets a response in flight", s, get_be32(p, 52)));
@@ -473,6 +485,20 @@ package iser_ref_model_pkg;
       expect_cmd.push_back(tk);
       count_event(CNT_CMD_ACCEPTED, t, 1);
       return RX_ACCEPTED;
+    endfunction
+
+    // Decides the oldest held window check against the session as it stands
+    function int resolve_deferred();
+      int     keep;
+      longint keep_now;
+      int     verdict;
+      keep = defer_session;
+      keep_now = now;
+      defer_session = -1;
+      verdict = on_rx_packet(deferred.pop_front(), deferred_t.pop_front());
+      defer_session = keep;
+      now = keep_now;
+      return verdict;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -748,6 +774,11 @@ package iser_ref_model_pkg;
 
       // Packet fields
       exp_cmdsn = get_be32(p, 56);
+
+      // A held command that the response's ExpCmdSN already counts went first
+      if (s == defer_session && deferred.size() > 0 && exp_cmdsn == s_exp[s] + 1)
+        void'(resolve_deferred());
+
       if (get_byte(p, 0) != 8'h10 || !zero_bytes(p, 1, 27) || get_byte(p, 28) != 8'h21 ||
           get_byte(p, 29) != 8'h80 || get_byte(p, 30) != tk.resp_code || get_byte(p, 31) != tk.resp_status ||
           !zero_bytes(p, 32, 12) || !zero_bytes(p, 48, 4) || !zero_bytes(p, 64, 12))
@@ -801,8 +832,8 @@ package iser_ref_model_pkg;
     endfunction
 
     // Returns 1 when the operation must fail
-    function bit session_op(int op, int s);
-      if (!session_quiet(s))
+    function bit session_op(int op, int s, bit in_flight = 0);
+      if (!in_flight && !session_quiet(s))
         fail($sformatf("bench: session operation %0d on session %0d with traffic in flight", op, s));
       case (op)
         1: begin

@@ -1061,6 +1061,308 @@ package iser_runs_pkg;
     endtask
 
     // --------------------------------------------------------------------------
+    // Session table update order
+    // --------------------------------------------------------------------------
+
+    // The interface fixes the order of updates that meet in one cycle but no
+    // delay from a port transfer to its update. The port offsets therefore
+    // run from -16 to +16 cycles, which holds every update offset from -4 to
+    // +4 for any fixed pair of delays up to 12 cycles apart.
+    localparam int PIPE_REACH = 16;
+
+    longint    pipe_t_start;
+    longint    pipe_t_done;
+    bit [31:0] pipe_status;
+    int        pipe_change;
+
+    task read_counter(int kind, output bit [31:0] value);
+      reg_read(A_COUNTERS + 12'(4 * kind), value);
+    endtask
+
+    // A session operation, and a packet sent offset cycles after its write.
+    // The model is left to the caller.
+    task op_against_command(int op, int s, rx_packet pkt, int offset);
+      if (model.session_sel != s)
+        reg_write(A_SEL, s);
+
+      // Same control phase for every point
+      while (now[0] != 0)
+        @(core_tick);
+      fork
+        begin
+          cycles(PIPE_REACH + 4);
+          pipe_t_start = now;
+          reg_write(A_CMD, op);
+          wait_op(pipe_status);
+          pipe_t_done = now;
+        end
+        begin
+          cycles(PIPE_REACH + 4 + offset);
+          send(pkt);
+        end
+      join
+      wait_sent(2000);
+    endtask
+
+    // Session operation against a command on the same session, or on another
+    // one when command_session differs. Returns whether the command's update
+    // came first; for another session the answer is 1 by convention.
+    task op_point(int op, int s, int command_session, int offset, output bit command_first);
+      rx_packet  pkt;
+      bit [31:0] accepted_before;
+      bit [31:0] accepted_after;
+      bit [31:0] rb_exp;
+      bit        accepted;
+      bit        same;
+      bit        expect_fail;
+      longint    t_rx;
+      int        verdict;
+
+      same = (command_session == s);
+      command_first = 1;
+      read_counter(CNT_CMD_ACCEPTED, accepted_before);
+      if (same) begin
+        model.defer_session = s;
+        cq_block = 1;
+      end
+      pkt = make_command(command_session, (same && op == 1) ? model.stage_exp : model.s_exp[command_session],
+                         KIND_READ, 256, ANSWER_START, 0,
+                         same ? -1 : window_verdict(command_session));
+      op_against_command(op, s, pkt, offset);
+      read_counter(CNT_CMD_ACCEPTED, accepted_after);
+      if (accepted_after - accepted_before > 1)
+        bench_fail($sformatf("pipeline: CMD_ACCEPTED rose by %0d for one command", accepted_after - accepted_before));
+      accepted = (accepted_after != accepted_before);
+
+      if (!same) begin
+        expect_fail = model.session_op(op, s);
+      end else begin
+        // Order the two updates as the ports show them, within the bounds
+        // that the port times allow: the operation acts between its write
+        // and the STATUS read that shows op_busy clear, and the window check
+        // within DECIDE_CYCLES of the command's last beat.
+        t_rx = model.deferred_t[0];
+        case (op)
+          1: command_first = !accepted;
+          2: command_first = accepted;
+          default: begin
+            reg_read(A_RB_EXP, rb_exp);
+            command_first = (rb_exp == model.s_exp[s] + 1);
+          end
+        endcase
+        if (command_first && t_rx > pipe_t_done)
+          bench_fail($sformatf("pipeline: operation %0d on session %0d acted after a command that came %0d cycles after op_busy cleared",
+                               op, s, t_rx - pipe_t_done));
+        if (!command_first && t_rx + DECIDE_CYCLES < pipe_t_start)
+          bench_fail($sformatf("pipeline: operation %0d on session %0d acted before a command decided %0d cycles before its write",
+                               op, s, pipe_t_start - t_rx - DECIDE_CYCLES));
+        if (command_first)
+          verdict = model.resolve_deferred();
+        expect_fail = model.session_op(op, s, 1);
+        if (!command_first)
+          verdict = model.resolve_deferred();
+        if ((verdict == RX_ACCEPTED) != accepted)
+          bench_fail($sformatf("pipeline: command on session %0d %s at offset %0d, expected %s for that order",
+                               s, accepted ? "accepted" : "dropped", offset, verdict == RX_ACCEPTED ? "accepted" : "dropped"));
+        model.defer_session = -1;
+      end
+      if (pipe_status[9] != expect_fail || pipe_status[10])
+        bench_fail($sformatf("pipeline: session %0d operation %0d: STATUS %08h, expected op_failed %0d", s, op, pipe_status, expect_fail));
+      if (op == 3)
+        check_readback();
+      if (op != 3)
+        check_flags();
+
+      // A closing session drops every further command until its last response
+      if (op == 2 && model.s_closing[s])
+        send(make_command(s, model.s_exp[s], KIND_READ, 256, ANSWER_START, 0, RX_WINDOW_DROP));
+      wait_sent(2000);
+      cq_block = 0;
+    endtask
+
+    function int window_verdict(int s);
+      return model.window_decision(s, model.s_exp[s]);
+    endfunction
+
+    // Sweeps one session operation against a command; a session fixed for
+    // the operation and another one for the command when other is set
+    task op_sweep(int op, int s, bit other, string what);
+      bit command_first;
+      bit previous;
+      int first_change;
+      int cs;
+      cs = other ? 63 - s : s;
+      first_change = 99;
+      previous = 1;
+      for (int offset = -PIPE_REACH; offset <= PIPE_REACH; offset++) begin
+        // Start state of each point
+        if (op == 1 && model.s_open[s])
+          session_cmd(2, s);
+        if (op == 1) begin
+          reg_write(A_STAGE_EXP, $urandom);
+          reg_write(A_STAGE_MAX, model.stage_exp + 3);
+          reg_write(A_STAGE_STAT, $urandom);
+        end
+        if (op != 1 && !model.s_open[s])
+          open_random(s, 4);
+        if (other && !model.s_open[cs])
+          open_random(cs, 4);
+        op_point(op, s, cs, offset, command_first);
+        wait_quiet(4000, what);
+        if (op == 2)
+          check_flags();
+
+        // A later command must not go first where an earlier one did not
+        if (!other) begin
+          if (command_first && !previous && offset > -PIPE_REACH)
+            bench_fail($sformatf("%s: command went first at offset %0d but not at %0d", what, offset - 1, offset));
+          if (!command_first && previous)
+            first_change = offset;
+          previous = command_first;
+        end
+      end
+      if (!other)
+        $display("NOTE pipeline %s: operation first from port offset %0d", what, first_change);
+      check_counters(what);
+    endtask
+
+    // The last report of a task on session s against a command on session
+    // command_session, offset cycles after the report
+    task response_point(int s, int command_session, int offset, inout bit previous);
+      iser_task  first_task;
+      iser_task  second_task;
+      rx_packet  pkt;
+      bit [31:0] itt;
+      bit [31:0] accepted_before;
+      bit [31:0] accepted_after;
+      longint    t_tc;
+      longint    t_response;
+      bit        same;
+      bit        command_first;
+      int        n;
+
+      same = (command_session == s);
+
+      // A task whose only report is held
+      tp_lat_min = 100000;
+      tp_lat_max = 100000;
+      itt = next_itt;
+      send(make_command(s, model.s_exp[s], KIND_READ, 256, ANSWER_START, 0, RX_ACCEPTED));
+      n = 0;
+      while (conn_q[s].size() == 0) begin
+        @(core_tick);
+        n++;
+        if (n > 2000) begin
+          abort_run("pipeline: held task never issues its work request");
+          return;
+        end
+      end
+      tp_lat_min = 4;
+      tp_lat_max = 12;
+      first_task = model.by_itt[itt];
+
+      read_counter(CNT_CMD_ACCEPTED, accepted_before);
+      if (same)
+        model.defer_session = s;
+      cq_block = 1;
+      t_tc = now + PIPE_REACH + 4;
+      conn_q[s][0].due = t_tc;
+      conn_due[s] = t_tc;
+      pkt = make_command(command_session, model.s_exp[command_session], KIND_READ, 256, ANSWER_START, 0,
+                         same ? -1 : RX_ACCEPTED);
+      cycles(PIPE_REACH + 4 + offset);
+      send(pkt);
+
+      n = 0;
+      while (!first_task.responded) begin
+        @(core_tick);
+        n++;
+        if (n > 2000) begin
+          abort_run("pipeline: held task never responds");
+          return;
+        end
+      end
+      t_response = now;
+      wait_sent(2000);
+
+      // A command that the response's ExpCmdSN counted has been decided by
+      // the model already; any other goes after the response
+      command_first = !same || model.deferred.size() == 0;
+      if (same && !command_first)
+        void'(model.resolve_deferred());
+      model.defer_session = -1;
+      read_counter(CNT_CMD_ACCEPTED, accepted_after);
+      if (accepted_after != accepted_before + 1)
+        bench_fail($sformatf("pipeline: command at report offset %0d: CMD_ACCEPTED rose by %0d, expected 1", offset, accepted_after - accepted_before));
+      if (model.expect_cmd.size() == 0) begin
+        bench_fail($sformatf("pipeline: command at report offset %0d not accepted by the model", offset));
+      end else begin
+        second_task = model.expect_cmd[$];
+        if (same && command_first && second_task.t_rx > t_response)
+          bench_fail($sformatf("pipeline: response counts a command that arrived %0d cycles after it", second_task.t_rx - t_response));
+        if (same && !command_first && second_task.t_rx + DECIDE_CYCLES < t_tc)
+          bench_fail($sformatf("pipeline: response misses a command decided before its report, offset %0d", offset));
+      end
+      if (same && command_first && !previous)
+        bench_fail($sformatf("pipeline: command went first at report offset %0d but not at %0d", offset, offset - 1));
+      if (same && !command_first && previous)
+        pipe_change = offset;
+      previous = command_first;
+
+      // Read back both sessions while the second task is held
+      read_busy_session(s);
+      if (!same)
+        read_busy_session(command_session);
+      cq_block = 0;
+      wait_quiet(4000, "response against command");
+    endtask
+
+    task read_busy_session(int s);
+      bit [31:0] status;
+      if (model.session_sel != s)
+        reg_write(A_SEL, s);
+      reg_write(A_CMD, 3);
+      wait_op(status);
+      void'(model.session_op(3, s, 1));
+      if (status[9] || status[10])
+        bench_fail($sformatf("pipeline: read of session %0d: STATUS %08h", s, status));
+      check_readback();
+    endtask
+
+    task response_sweep(int s, bit other, string what);
+      bit previous;
+      int cs;
+      cs = other ? 63 - s : s;
+      previous = 1;
+      pipe_change = 99;
+
+      // A window of two, so that one place is free with a task outstanding
+      open_random(s, 2);
+      if (other)
+        open_random(cs, 2);
+      for (int offset = -PIPE_REACH; offset <= PIPE_REACH; offset++)
+        response_point(s, cs, offset, previous);
+      if (!other)
+        $display("NOTE pipeline %s: response first from port offset %0d", what, pipe_change);
+      session_cmd(3, s);
+      check_counters(what);
+    endtask
+
+    task run_pipeline();
+      watchdog_limit = 150000;
+      op_sweep(1, 40, 0, "pipe_open_then_command");
+      response_sweep(41, 0, "pipe_response_then_command");
+      op_sweep(2, 42, 0, "pipe_close_then_command");
+      op_sweep(3, 43, 0, "pipe_command_then_read");
+
+      // pipe_other_session
+      op_sweep(1, 44, 1, "open against another session");
+      op_sweep(2, 45, 1, "close against another session");
+      op_sweep(3, 46, 1, "read against another session");
+      response_sweep(47, 1, "response against another session");
+    endtask
+
+    // --------------------------------------------------------------------------
     // Start and end
     // --------------------------------------------------------------------------
 
@@ -1088,6 +1390,7 @@ package iser_runs_pkg;
         "errors":           run_errors();
         "late_cp":          run_late_cp();
         "slots":            run_slots();
+        "pipeline":         run_pipeline();
         default:            abort_run($sformatf("unknown test %s", test_name));
       endcase
 
