@@ -78,3 +78,12 @@ onto a VSS strap and the self-tests were run again: all nine checks failed
 on their bad inputs, as they must. The floorplan still takes
 its outline from the synthesized netlist; the frozen outline of the
 specification, section 6.2, is not yet used.
+
+5 Run S6
+========
+
+After the bench gained the pipeline run, the whole sign-off ran again on the
+same layout at commit b72a7be (08:02 to 08:21 UTC), with all twelve runs in
+the bench and gatesim checks, and ended::
+
+    SIGNOFF PASS ferret_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -108,6 +108,8 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    S4     2026-12-25 06:58-07:14 As L5                whole sign-off       +40.6  0      +10.0 \-       0 / 0        15,906 59,261    Record L5. Every check passes; the
                                                                                                                                       stale pending rows fail
    S5     2026-12-25 07:14-07:30 Commit 35154cb, L5   whole sign-off       +40.6  0      +10.0 \-       0 / 0        15,906 59,261    Record L5. SIGNOFF PASS
+   S6     2026-12-25 08:02-08:21 Commit b72a7be, L5   whole sign-off       +40.6  0      +10.0 \-       0 / 0        15,906 59,261    Record L5. SIGNOFF PASS with the
+                                                                                                                                      pipeline run
    O2     2026-12-25 07:14-07:30 Commit 35154cb, L5   project checks       \-     \-     \-    \-       \-           \-     \-        Record L5. Quarter load 36.6%, idle
                                                                                                                                       9.9%
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================

@@ -11,9 +11,10 @@ instances and 12 SRAM macros, 191.8 x 159.8 um.
 
 ![Routed layout](runs/layout.png)
 
-The routed block at commit 35154cb gave SIGNOFF PASS (run S5, 29 checks
-passed, 5 not applicable), and every project check of `make signoff` met
-its target on the same layout (run O2). The RTL is frozen at commit
+The routed block gave SIGNOFF PASS at commit b72a7be (run S6, 29 checks
+passed, 5 not applicable, twelve bench runs), and every project check of
+`make signoff` met its target on the same layout (run O2, at 35154cb, whose
+RTL and flow are unchanged since). The RTL is frozen at commit
 62f31af. The outline for the frozen RTL (193.6 x 161.3 um at 54%) is given
 in the specification, section 6.2. The floorplan has not been rebuilt at
 that outline yet.
@@ -26,23 +27,23 @@ timing and power views are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup slack, SS, FF and TT, both modes | >= 0 | +40.6 ps (func, SS) | 35154cb, S5 |
-| Hold slack, SS, FF and TT, both modes | >= 0 | +10.0 ps (func, FF) | 35154cb, S5 |
-| Port-register skew | <= 53 ps | 14.5 ps | 35154cb, S5 |
-| Clock-pin slew at TT | <= 60 ps | 37.9 ps | 35154cb, S5 |
-| Static IR drop at full load | <= 2.4% | 0.79% | 35154cb, S5 |
+| Setup slack, SS, FF and TT, both modes | >= 0 | +40.6 ps (func, SS) | b72a7be, S6 |
+| Hold slack, SS, FF and TT, both modes | >= 0 | +10.0 ps (func, FF) | b72a7be, S6 |
+| Port-register skew | <= 53 ps | 14.5 ps | b72a7be, S6 |
+| Clock-pin slew at TT | <= 60 ps | 37.9 ps | b72a7be, S6 |
+| Static IR drop at full load | <= 2.4% | 0.79% | b72a7be, S6 |
 | Static IR drop at 1.25 times full load | <= 3% | 1.87% (VSS), 1.73% (VDD) | 35154cb, O2 |
-| DRC and LVS | clean | 0 markers, LVS 7 of 7 | 35154cb, S5 |
-| Commands per 1000 cycles | >= 125 | 200 | 35154cb, S5 (bench run saturation) |
-| Work requests per 1000 cycles | >= 1000 | 1000 | 35154cb, S5 (bench run wr_rate) |
-| Completion-to-response latency | <= 9 cycles | 7 | 35154cb, S5 (bench run latency) |
-| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | 35154cb, S5 |
-| Line and branch coverage | >= 90% | 99.3%, 98.1% | 35154cb, S5 |
-| Synthesized cells | about 50,000 | 47,311 | 35154cb, S5 |
-| Utilization, cells, taps and macros over the core | 54% | 55.0% | 35154cb, S5 |
-| Outline, width over height | 1.2 | 1.200 | 35154cb, S5 |
+| DRC and LVS | clean | 0 markers, LVS 7 of 7 | b72a7be, S6 |
+| Commands per 1000 cycles | >= 125 | 200 | b72a7be, S6 (bench run saturation) |
+| Work requests per 1000 cycles | >= 1000 | 1000 | b72a7be, S6 (bench run wr_rate) |
+| Completion-to-response latency | <= 9 cycles | 7 | b72a7be, S6 (bench run latency) |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | b72a7be, S6 |
+| Line and branch coverage | >= 90% | 99.3%, 98.1% | b72a7be, S6 |
+| Synthesized cells | about 50,000 | 47,311 | b72a7be, S6 |
+| Utilization, cells, taps and macros over the core | 54% | 55.0% | b72a7be, S6 |
+| Outline, width over height | 1.2 | 1.200 | b72a7be, S6 |
 | SLVT share of cells | <= 32% | 2.2% | 35154cb, O2 |
-| Full-load standard-cell power at TT | reference | 8.137 mW (16.07 mW with macros in S5) | 35154cb, O2 |
+| Full-load standard-cell power at TT | reference | 8.137 mW (16.07 mW with macros in S6) | 35154cb, O2 |
 | Idle over full-load power | <= 15% | 9.9% | 35154cb, O2 |
 | Quarter over full-load power | <= 40% | 36.6% | 35154cb, O2 |
 | Flops behind a functional clock gate | >= 95% | 99.8% | 35154cb, O2 |
