@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 instances; the bar is twice that
+# Planned size about 50,000 instances; the setting is twice that
 cells = 100000
 
 [limits]
@@ -66,7 +66,8 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
-# Throughput and latency
+# Throughput and latency, from the bench's FIGURE lines (cmd_per_kcycle, wr_per_kcycle,
+# response_latency_cycles: the worst completion-to-first-response-beat latency)
 [[goal]]
 figure = "bench_cmd_per_kcycle"
 min = 125
@@ -76,5 +77,12 @@ figure = "bench_wr_per_kcycle"
 min = 1000
 
 [[goal]]
-figure = "bench_max_response_latency_cycles"
+figure = "bench_response_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 193.6 x 161.3 um, 1.2:1 at 54% utilization;
+# the band leaves one row and one site of grid rounding
+[[goal]]
+figure = "die_area_um2"
+min = 31100
+max = 31300
