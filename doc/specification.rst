@@ -593,10 +593,33 @@ the die height *H* solves (1.2 *H* - 4.32)(*H* - 4.32) = 29,704, so *H* is
    Aspect ratio                   1.2
    ============================== ===================
 
-The floorplan script still derives the outline from the synthesized netlist,
-which gave 191.8 x 159.8 um for L5. The next floorplan run takes the frozen
-outline. After freeze an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+The floorplan script takes these two figures and snaps the die to the grid,
+the width to the 0.054 um site and the height to the 0.27 um row with the
+core 8 rows inside. That gives a die of 193.59 x 161.19 um (31,205 um2) and a
+core of 189.27 x 156.87 um (29,691 um2, 581 rows). The core's height is no
+multiple of the M4 pitch, so the north bank's origin rounds down to the pitch
+and its top edge stands 6 nm below the core's edge.
+
+The checks hold the layout to the frozen outline with tolerances that come
+from the grid. They are listed below.
+
+.. table:: Outline tolerances
+
+   ========================= ===================== ==========================================
+   Figure                    Tolerance             Derivation
+   ========================= ===================== ==========================================
+   Die width                 0.027 um              Half a site
+   Die height                0.135 um              Half a row
+   Aspect                    1.2 within 0.0012     Half a site and 1.2 half rows over the
+                                                   die height
+   Utilization, routed       54% within 0.2 points The die band of one row and one site
+                                                   (31,100 to 31,300 um2) at the frozen area
+   Utilization, placed       50.6% to 54.2%        Less the 3.2 points of tree and repair
+                                                   planned at 12% of the cells
+   ========================= ===================== ==========================================
+
+After freeze an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
 
 6.3 Pins
 --------

@@ -30,93 +30,34 @@ proc master_area {master} {
 # Outline
 # ============================================================================
 
-# Every plain flop gets its scan twin, which has the same drive and only QN
-proc scan_twin {master} {
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
-    return ""
-  }
-  return [$::db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
-}
+# Frozen at RTL freeze from the routed area at 54% and an aspect of 1.2. The
+# die snaps to the site in x and to the row in y, with the core 8 rows inside
+# it on every side.
+set die_width  193.6
+set die_height 161.3
 
-set macro_area 0.0
-set cell_area  0.0
-set scan_area  0.0
-set flops      {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-  set twin [scan_twin $master]
-  if {$twin ne ""} {
-    lappend flops $inst
-    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
-  } elseif {[regexp {^(DFFHQx|DFFL|DHL|DLL)} [$master getName]]} {
-    error "flop [$inst getName] ([$master getName]) has no scan twin"
-  }
-}
+set tap    [$db findMaster TAPCELL_ASAP7_75t_R]
+set site   [$tap getSite]
+set site_w [$site getWidth]
+set row_h  [$site getHeight]
+set margin [expr {8 * $row_h}]
 
-set target_utilization 0.54
-set aspect             1.2
-
-# Repair, the clock tree and hold buffers add about 12% to the scan netlist
-set repair_share 0.12
-set repair_area [expr {$repair_share * ($cell_area + $scan_area)}]
-set placed_area [expr {$cell_area + $scan_area + $repair_area}]
-
-# Core margin and row count step by 2.16 um, a multiple of the row, the site
-# and the M4 pitch, so that a macro flush with either core edge has its M4
-# pins on tracks
-set tap       [$db findMaster TAPCELL_ASAP7_75t_R]
-set site      [$tap getSite]
-set site_w    [$site getWidth]
-set row_h     [$site getHeight]
-set margin    [expr {8 * $row_h}]
-set tap_pitch 25.0
-
-# The taps depend on the outline. Rows go in steps of 8, and the count that
-# comes nearest the target wins.
-proc outline {rows} {
-  set die_h  [expr {$rows * $::row_h + 2 * $::margin}]
-  set die_w  [expr {$::site_w * round($::aspect * $die_h / $::site_w)}]
-  set core_w [expr {($die_w - 2 * $::margin) / double($::dbu)}]
-  set core_h [expr {($die_h - 2 * $::margin) / double($::dbu)}]
-  set taps   [expr {$rows * (2 + ceil($core_w / (2 * $::tap_pitch))) * [master_area $::tap]}]
-  set util   [expr {($::placed_area + $taps + $::macro_area) / ($core_w * $core_h)}]
-  return [list $die_w $die_h $core_w $core_h $taps $util]
-}
-
-set rows [expr {8 * int(sqrt(($placed_area + $macro_area) / $target_utilization / $aspect) / ($row_h * 8.0 / $dbu))}]
-while {[lindex [outline $rows] 5] > $target_utilization} {
-  incr rows 8
-}
-if {abs([lindex [outline [expr {$rows - 8}]] 5] - $target_utilization) < abs([lindex [outline $rows] 5] - $target_utilization)} {
-  incr rows -8
-}
-lassign [outline $rows] die_w die_h core_w core_h tap_area util
-set core_area [expr {($placed_area + $tap_area + $macro_area) / $target_utilization}]
-set die_w [expr {$die_w / double($dbu)}]
-set die_h [expr {$die_h / double($dbu)}]
+set die_w [expr {$site_w * round([dbu $die_width] / double($site_w))}]
+set rows  [expr {round(([dbu $die_height] - 2 * $margin) / double($row_h))}]
+set die_h [expr {$rows * $row_h + 2 * $margin}]
+set core_w [expr {($die_w - 2 * $margin) / double($dbu)}]
+set core_h [expr {($die_h - 2 * $margin) / double($dbu)}]
 
 puts ""
-puts "Outline derivation"
-puts [format "  %-34s %10.1f um2" "standard cells in the netlist"  $cell_area]
-puts [format "  %-34s %10.1f um2  (%d flops)" "scan twins" $scan_area [llength $flops]]
-puts [format "  %-34s %10.1f um2  (%.0f%%)" "repair and clock tree" $repair_area [expr {100 * $repair_share}]]
-puts [format "  %-34s %10.1f um2" "taps (estimate)" $tap_area]
-puts [format "  %-34s %10.1f um2" "macros" $macro_area]
-puts [format "  %-34s %10.1f um2  at %.0f%%" "core needed" $core_area [expr {100 * $target_utilization}]]
-puts [format "  %-34s %10.3f x %.3f um  (%d rows)" "core" $core_w $core_h $rows]
-puts [format "  %-34s %10.3f x %.3f um  (aspect %.4f)" "die" $die_w $die_h [expr {$die_w / $die_h}]]
-puts [format "  %-34s %10.1f %%" "planned utilization" [expr {100 * $util}]]
+puts [format "Die %s x %s um (frozen %.1f x %.1f um), %.1f um2, aspect %.4f" [um $die_w] [um $die_h] \
+  $die_width $die_height [expr {$die_w * $die_h / double($dbu * $dbu)}] [expr {double($die_w) / $die_h}]]
+puts [format "Core %.3f x %.3f um, %d rows, %.1f um2" $core_w $core_h $rows [expr {$core_w * $core_h}]]
 puts ""
 
 set m [um $margin]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list $m $m [expr {$die_w - $m}] [expr {$die_h - $m}]]
+  -die_area  [list 0 0 [um $die_w] [um $die_h]] \
+  -core_area [list $m $m [um [expr {$die_w - $margin}]] [um [expr {$die_h - $margin}]]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -197,7 +138,10 @@ put_macro [lindex $queue 3] [expr {$queue_x0 + $ram_w}] $queue_y0 MY
 # with the north edge, bank 1 with the south edge.
 set bank_x2 [expr {$site_w * (($queue_x0 - $channel - $ram_w) / $site_w)}]
 set bank_x0 [expr {$bank_x2 - $channel - 2 * $ram_w}]
-foreach bank [list $bank0 $bank1] y [list [expr {$core_y1 - $ram_h}] $core_y0] {
+# The core's height is no multiple of the M4 pitch, so the north bank's
+# origin rounds down to the pitch and leaves a sliver under the core's edge
+set bank0_y [expr {$m4_pitch * (($core_y1 - $ram_h) / $m4_pitch)}]
+foreach bank [list $bank0 $bank1] y [list $bank0_y $core_y0] {
   put_macro [lindex $bank 0] $bank_x0 $y R0
   put_macro [lindex $bank 1] [expr {$bank_x0 + $ram_w}] $y MY
   put_macro [lindex $bank 2] $bank_x2 $y MY
@@ -294,13 +238,15 @@ foreach entry $channels {
     continue
   }
   if {!$between_macros} continue
-  if {$y0 > $core_y0} {
+  # A channel that reaches the core's edge, up to the north bank's sliver,
+  # has no mouth there
+  if {$y0 > $core_y0 + $row_h} {
     set blockage [odb::dbBlockage_create $block [expr {$x0 + $halo_x}] $y0 \
       [expr {$x1 - $halo_x}] [expr {$y0 + $mouth_depth}]]
     $blockage setSoft
     incr mouths
   }
-  if {$y1 < $core_y1} {
+  if {$y1 < $core_y1 - $row_h} {
     set blockage [odb::dbBlockage_create $block [expr {$x0 + $halo_x}] [expr {$y1 - $mouth_depth}] \
       [expr {$x1 - $halo_x}] $y1]
     $blockage setSoft
@@ -315,7 +261,7 @@ puts ""
 # ============================================================================
 
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance $tap_pitch -halo_width_x [um $halo_x] -halo_width_y [um $halo_y]
+  -distance 25.0 -halo_width_x [um $halo_x] -halo_width_y [um $halo_y]
 
 # ============================================================================
 # Power grid
@@ -520,6 +466,25 @@ puts [format "Clock pins at x %s to %s um, middle of the north edge at %s um" \
 # ============================================================================
 # Scan flops
 # ============================================================================
+
+# Every plain flop has a scan twin with the same drive and only QN
+proc scan_twin {master} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    return ""
+  }
+  return [$::db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[scan_twin $master] ne ""} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFFHQx|DFFL|DHL|DLL)} [$master getName]]} {
+    error "flop [$inst getName] ([$master getName]) has no scan twin"
+  }
+}
 
 # Each plain flop becomes its scan twin under the same name. SE goes to
 # scan_en now, SI is stitched after the first placement. The reset

@@ -9,10 +9,14 @@ import re
 import sys
 from collections import defaultdict
 
+DIE_UM = (193.6, 161.3)
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.2
-ASPECT_TOLERANCE = 0.005
+# The routed design may miss 54% by what the die band of one row and one
+# site (31,100 to 31,300 um2) moves it. The placed design has yet to take the
+# tree and repair, planned at 12% of the cells.
+UTILIZATION_TOLERANCE = 0.002
+PLACED_GROWTH = 0.032
 CHANNEL_UM = 14.0
 CHAINS = 16
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -215,14 +219,28 @@ def macro_boxes(layout, masters, units):
     return boxes
 
 
+def grid_steps(layout):
+    site = min(row[4] for row in layout["rows"])
+    return site, row_height(layout)
+
+
 def check_outline(layout, masters, units):
     x0, y0, x1, y1 = layout["die"]
-    aspect = (x1 - x0) / (y1 - y0)
-    text = "die %.3f x %.3f um, aspect %.4f" % ((x1 - x0) / units, (y1 - y0) / units, aspect)
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        miss(text + ", target %.2f" % ASPECT)
+    width, height = (x1 - x0) / units, (y1 - y0) / units
+    site, row = (value / units for value in grid_steps(layout))
+    aspect = width / height
+    text = "die %.3f x %.3f um, aspect %.4f" % (width, height, aspect)
+
+    # The die snaps to the site in x and to the row in y, so each side lies
+    # within half a step of the frozen figure, and the aspect within what
+    # those steps move it
+    aspect_tolerance = (site / 2 + ASPECT * row / 2) / DIE_UM[1]
+    if abs(width - DIE_UM[0]) > site / 2 or abs(height - DIE_UM[1]) > row / 2:
+        miss(text + ", frozen outline %.1f x %.1f um" % DIE_UM)
+    elif abs(aspect - ASPECT) > aspect_tolerance:
+        miss(text + ", target %.2f within %.4f" % (ASPECT, aspect_tolerance))
     else:
-        passed(text)
+        passed(text + ", frozen %.1f x %.1f um, aspect within %.4f of %.2f" % (DIE_UM + (aspect_tolerance, ASPECT)))
 
     cx0, cy0, cx1, cy1 = core_box(layout)
     used = 0.0
@@ -237,9 +255,12 @@ def check_outline(layout, masters, units):
         used += master["size"][0] * master["size"][1]
     core_area = (cx1 - cx0) * (cy1 - cy0) / units ** 2
     utilization = used / core_area
-    text = "utilization %.1f%% of a %.1f um2 core" % (100 * utilization, core_area)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        miss(text + ", target %.0f%% within %.0f points" % (100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    low = UTILIZATION - PLACED_GROWTH - UTILIZATION_TOLERANCE
+    high = UTILIZATION + UTILIZATION_TOLERANCE
+    text = "utilization %.1f%% of a %.1f um2 core, placed range %.1f%% to %.1f%%" % (
+        100 * utilization, core_area, 100 * low, 100 * high)
+    if not low <= utilization <= high:
+        miss(text)
     else:
         passed(text)
 
@@ -402,21 +423,21 @@ def check_settings(flow):
         floorplan = handle.read()
     with open(os.path.join(flow, "place.tcl")) as handle:
         place = handle.read()
-    target = re.search(r"^\s*set\s+target_utilization\s+(\S+)", floorplan, re.M)
-    aspect = re.search(r"^\s*set\s+aspect\s+(\S+)", floorplan, re.M)
+    frozen = []
+    for name in ("die_width", "die_height"):
+        found = re.search(r"^\s*set\s+%s\s+(\S+)" % name, floorplan, re.M)
+        frozen.append(float(found.group(1)) if found else None)
+    if frozen != list(DIE_UM):
+        miss("floorplan die is %s x %s um, not the frozen %.1f x %.1f um" % (
+            tuple("not set" if value is None else "%.1f" % value for value in frozen) + DIE_UM))
     layers = re.findall(r"set_routing_layers\s+(.*)", place)
-    if target is None or abs(float(target.group(1)) - UTILIZATION) > 1e-6:
-        miss("floorplan target utilization is %s" % (target.group(1) if target else "not set"))
-    if aspect is None or abs(float(aspect.group(1)) - ASPECT) > 1e-6:
-        miss("floorplan aspect is %s" % (aspect.group(1) if aspect else "not set"))
     if not layers:
         miss("place.tcl sets no routing layers")
     for setting in layers:
         for low, high in re.findall(r"-(?:signal|clock)\s+(M\d)-(M\d)", setting):
             if high not in SIGNAL_LAYERS or low not in SIGNAL_LAYERS:
                 miss("routing layers %s-%s reach beyond M7" % (low, high))
-    passed("settings: utilization %s, aspect %s, layers %s" % (
-        target.group(1) if target else "-", aspect.group(1) if aspect else "-", "; ".join(layers)), start)
+    passed("settings: die %s x %s um, layers %s" % (frozen[0], frozen[1], "; ".join(layers)), start)
 
 
 def check_chains(layout, masters):

@@ -12,10 +12,9 @@ case = os.path.join(root, "tests", "cases", "check_floorplan")
 
 # Each miss planted in the bad case, as the check names it
 planted = [
-    "floorplan target utilization is 0.70",
-    "floorplan aspect is 1.0",
+    "floorplan die is 180.0 x 161.3 um, not the frozen 193.6 x 161.3 um",
     "routing layers M2-M9 reach beyond M7",
-    "aspect 1.0000, target 1.20",
+    "die 60.000 x 60.000 um, aspect 1.0000, frozen outline 193.6 x 161.3 um",
     "utilization 42.0%",
     "macro u_bank_ram is rotated (E)",
     "pins of u_queue_ram face 0.920 um",

@@ -61,6 +61,8 @@ def main():
          [1], ["MISS  66.7% of cells are SLVT"]),
         ("utilization", script("utilization.py") + [case("utilization", "bad.def")],
          [2], ["master NOT_A_CELL_ASAP7_75t_R of unknown is not in the LEF"]),
+        ("utilization_target", script("utilization.py") + [case("utilization", "low.def")],
+         [1], ["FAIL  utilization (low.def): 0.52% of a 8.5 um2 core, target 54% within 0.2 points"]),
         ("ir_drop", script("ir_drop.py") + [
             "--def", options.def_file, "--spef", options.spef, "--saif", options.saif,
             "--sources", case("ir_drop", "corner_sources.toml"), "--out", out("ir_drop")],

@@ -6,9 +6,8 @@
 import os
 import sys
 
-from check_floorplan import core_box, read_def, read_lef
+from check_floorplan import UTILIZATION, UTILIZATION_TOLERANCE, core_box, read_def, read_lef
 
-PLANNED = 0.54
 PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
@@ -38,10 +37,12 @@ def main():
     if core <= 0 or area["cells"] <= 0:
         raise RuntimeError("no core or no cells in %s" % sys.argv[1])
     used = sum(area.values()) / core
-    print("utilization (%s): %.1f%% of a %.1f um2 core, planned %.0f%% (cells %.1f, taps %.1f, macros %.1f um2)"
-          % (os.path.basename(sys.argv[1]), 100 * used, core, 100 * PLANNED, area["cells"], area["taps"],
-             area["macros"]))
-    return 0
+    verdict = "PASS" if abs(used - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
+    print("%s  utilization (%s): %.2f%% of a %.1f um2 core, target %.0f%% within %.1f points "
+          "(cells %.1f, taps %.1f, macros %.1f um2)"
+          % (verdict, os.path.basename(sys.argv[1]), 100 * used, core, 100 * UTILIZATION,
+             100 * UTILIZATION_TOLERANCE, area["cells"], area["taps"], area["macros"]))
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

@@ -2,5 +2,5 @@
 # floorplan.tcl  Settings with planted misses for the floorplan check
 # ============================================================================
 
-set target_utilization 0.70
-set aspect             1.0
+set die_width  180.0
+set die_height 161.3
