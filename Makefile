@@ -85,7 +85,7 @@ place: floorplan
 	       LAYOUT_PNG=$(PLACED).png openroad -no_init -exit scripts/layout_picture.tcl
 
 # The back end times both modes at every corner and sources its own tables
-BACK_END_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/held_nets.tcl scripts/layout_reports.tcl
+BACK_END_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/corners.tcl flow/held_nets.tcl scripts/layout_reports.tcl
 
 cts: place
 	@$(STAGE) cts $(PNR_DIR)/cts.key \

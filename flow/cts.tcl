@@ -15,55 +15,15 @@ source [file dirname [info script]]/held_nets.tcl
 # Corners and modes
 # ---------------------------------------------------------------------------
 
-# SS sets setup and FF hold, in both modes; TT is timed for the clock slew
-# limit. SS is read first, so its views give the cells' pins and functions.
-# The kit has one set of extraction rules, so every corner gets the same RC.
-set lib_dir $platform/lib/NLDM
-set srams   {fakeram_256x64 fakeregfile_64x64}
-foreach {corner tag} {ss SS ff FF tt TT} {
-    set libraries($corner) {}
-    foreach vt {RVT LVT SLVT} {
-        foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${tag}_nldm_220123.lib] {
-            read_liberty $lib_dir/asap7sc7p5t_$name
-            lappend libraries($corner) $lib_dir/asap7sc7p5t_$name
-        }
-    }
-}
-# The SRAM views are typical only and serve every corner
-foreach sram $srams {
-    read_liberty $lib_dir/$sram.lib
-}
-
+source [file dirname [info script]]/corners.tcl
 read_db $build/3_detail_place.odb
 source $platform/setRC.tcl
 
 # The tree is built for the functional clocks; shift mode joins for repair
-set_mode func
-foreach corner {ss ff tt} {
-    define_scene func_$corner -mode func -liberty [concat $libraries($corner) $srams]
-}
+define_scenes func
 read_sdc -mode func $::env(SDC_FUNC)
 set_scene func_ss
-
-# Flops and clock cells stay RVT; fractional and delay cells are left out
-set_dont_use {
-    *x1p*_ASAP7_75t_*
-    *xp*_ASAP7_75t_*
-    DFFHQx4_ASAP7_75t_*
-    DFFLQ*_ASAP7_75t_*
-    DFFASRHQN*_ASAP7_75t_*
-    DHL*_ASAP7_75t_*
-    DLL*_ASAP7_75t_*
-    DFF*_ASAP7_75t_L
-    DFF*_ASAP7_75t_SL
-    SDF*_ASAP7_75t_L
-    SDF*_ASAP7_75t_SL
-    ICG*_ASAP7_75t_L
-    ICG*_ASAP7_75t_SL
-    ICG*DC_ASAP7_75t_R
-}
+keep_cells
 
 # ---------------------------------------------------------------------------
 # Root clock gates
@@ -203,10 +163,7 @@ detailed_placement
 # of the tree. The shift scenes come first, because an SDC measures the mean
 # arrival in the scenes of its mode.
 set ::clock_tree_built 1
-set_mode shift
-foreach corner {ss ff} {
-    define_scene shift_$corner -mode shift -liberty [concat $libraries($corner) $srams]
-}
+define_scenes shift
 read_sdc -mode shift $::env(SDC_SHIFT)
 read_sdc -mode func  $::env(SDC_FUNC)
 estimate_parasitics -placement

@@ -15,53 +15,18 @@ source [file dirname [info script]]/held_nets.tcl
 # Corners and modes
 # ---------------------------------------------------------------------------
 
-set lib_dir $platform/lib/NLDM
-set srams   {fakeram_256x64 fakeregfile_64x64}
-foreach {corner tag} {ss SS ff FF tt TT} {
-    set libraries($corner) {}
-    foreach vt {RVT LVT SLVT} {
-        foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${tag}_nldm_220123.lib] {
-            read_liberty $lib_dir/asap7sc7p5t_$name
-            lappend libraries($corner) $lib_dir/asap7sc7p5t_$name
-        }
-    }
-}
-foreach sram $srams {
-    read_liberty $lib_dir/$sram.lib
-}
-
+source [file dirname [info script]]/corners.tcl
 read_db $build/4_cts.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # Scenes come before each SDC, which measures the mean arrival in them
 set ::clock_tree_built 1
-foreach {mode corners sdc} [list func {ss ff tt} $::env(SDC_FUNC) shift {ss ff} $::env(SDC_SHIFT)] {
-    set_mode $mode
-    foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries($corner) $srams]
-    }
+foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
+    define_scenes $mode
     read_sdc -mode $mode $sdc
 }
-
-set_dont_use {
-    *x1p*_ASAP7_75t_*
-    *xp*_ASAP7_75t_*
-    DFFHQx4_ASAP7_75t_*
-    DFFLQ*_ASAP7_75t_*
-    DFFASRHQN*_ASAP7_75t_*
-    DHL*_ASAP7_75t_*
-    DLL*_ASAP7_75t_*
-    DFF*_ASAP7_75t_L
-    DFF*_ASAP7_75t_SL
-    SDF*_ASAP7_75t_L
-    SDF*_ASAP7_75t_SL
-    ICG*_ASAP7_75t_L
-    ICG*_ASAP7_75t_SL
-    ICG*DC_ASAP7_75t_R
-}
+keep_cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # ---------------------------------------------------------------------------
