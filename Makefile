@@ -103,13 +103,24 @@ route: cts
 	  --log $(PNR_DIR)/logs/route.log \
 	  -- $(LAYOUT_RUN) flow/route.tcl
 
+# Timing repair on the routed database with the routing stage's extraction.
+# A database with nothing to fix passes through unchanged.
+eco: route
+	@$(STAGE) eco $(PNR_DIR)/eco.key \
+	  --inputs $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def $(PNR_DIR)/5_route.spef flow/eco.tcl \
+	    $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(PNR_DIR)/5_2_eco.odb $(PNR_DIR)/5_2_eco.def $(PNR_DIR)/5_2_eco.spef \
+	  --log $(PNR_DIR)/logs/eco.log \
+	  -- $(LAYOUT_RUN) flow/eco.tcl
+
 FINAL := $(PNR_DIR)/6_final
 FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).png \
                $(FINAL)_ss.spef $(FINAL)_tt.spef $(FINAL)_ff.spef
 
-finish: route
+finish: eco
 	@$(STAGE) finish $(PNR_DIR)/finish.key \
-	  --inputs $(PNR_DIR)/5_route.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	  --inputs $(PNR_DIR)/5_2_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
 	    $(LAYOUT_COMMON) \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(FINAL_FILES) \
@@ -135,26 +146,6 @@ views: finish
 	    --log $(PNR_DIR)/logs/views_$$corner.log \
 	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_timing.tcl; \
 	done
-
-# Timing repair on the routed block with sign-off's parasitics, when a
-# sign-off run has left them, then the final files again from its database.
-# They stand until routing changes and finish runs again.
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-
-eco: finish
-	@$(STAGE) eco $(PNR_DIR)/eco.key \
-	  --inputs $(FINAL).odb flow/eco.tcl $(BACK_END_COMMON) \
-	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
-	  --outputs $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.spef \
-	  --log $(PNR_DIR)/logs/eco.log \
-	  -- env SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics $(LAYOUT_RUN) flow/eco.tcl
-	@$(STAGE) eco_finish $(PNR_DIR)/eco_finish.key \
-	  --inputs $(PNR_DIR)/7_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
-	    $(LAYOUT_COMMON) \
-	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
-	  --outputs $(FINAL_FILES) \
-	  --log $(PNR_DIR)/logs/eco_finish.log \
-	  -- env FINISH_INPUT=$(PNR_DIR)/7_eco.odb $(LAYOUT_RUN) flow/finish.tcl
 
 # ---------------------------------------------------------------------------
 # Checks on the placed block
@@ -220,6 +211,8 @@ bench: | $(BUILD)
 
 model:
 	bash model/run.sh
+
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 signoff: finish
 	status=0; \

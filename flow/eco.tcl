@@ -16,62 +16,54 @@ source [file dirname [info script]]/held_nets.tcl
 # ---------------------------------------------------------------------------
 
 source [file dirname [info script]]/corners.tcl
-read_db $build/6_final.odb
+read_db $build/5_route.odb
 source $platform/setRC.tcl
 
 foreach mode {func shift} {
     define_scenes $mode
 }
-set scenes [lmap scene [get_scenes] { get_name $scene }]
 keep_cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-
-# Sign-off's own extraction when it has run, else this session's. Its files
-# are named by corner; the kit's single rule set makes them equal.
-set signoff_parasitics $build/../signoff/ferret_iser/parasitics
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-    set signoff_parasitics $::env(SIGNOFF_PARASITICS)
-}
-set files [lsort [glob -nocomplain $signoff_parasitics/*.spef]]
-if {[llength $files]} {
-    foreach file $files {
-        set matched 0
-        foreach corner {ss ff tt} {
-            if {[string match -nocase "*${corner}*" [file tail $file]]} {
-                foreach scene $scenes {
-                    if {[string match "*_$corner" $scene]} { read_spef -corner $scene $file }
-                }
-                set matched 1
-            }
-        }
-        if {!$matched} { error "eco: $file names none of the corners ss, ff and tt" }
-    }
-    puts "Parasitics from sign-off: $files"
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef $build/7_eco_before.spef
-    write_spef $spef
-    read_spef $spef
-    puts "Parasitics extracted here: no SPEF in $signoff_parasitics"
-}
-
-# The SDC follows the parasitics, because it picks its reference pins by arrival
+# The routing stage's own extraction of this database. The SDC follows the
+# parasitics, because it picks its reference pins by arrival.
+read_spef $build/5_route.spef
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 
-set channel [open $reports/7_eco.rpt w]
+set channel [open $reports/5_2_eco.rpt w]
 report_scene_slacks $channel "Before the ECO"
+
+# ---------------------------------------------------------------------------
+# Misses
+# ---------------------------------------------------------------------------
+
+set setup_worst [worst_slack -max]
+set hold_worst  [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+set fanout_misses [sta::max_fanout_violation_count]
+set misses [format "setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout misses" \
+                $setup_worst $hold_worst $slew_misses $cap_misses $fanout_misses]
+puts $channel "Misses: $misses"
+
+# A clean database passes through as it is
+if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+    puts $channel "Nothing to fix: 5_2_eco.odb is 5_route.odb unchanged"
+    close $channel
+    puts "ECO: nothing to fix ($misses), the routed database passes unchanged"
+    file copy -force $build/5_route.odb  $build/5_2_eco.odb
+    file copy -force $build/5_route.def  $build/5_2_eco.def
+    file copy -force $build/5_route.spef $build/5_2_eco.spef
+    exit
+}
+puts "ECO: repairing ($misses)"
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
-remove_fillers
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -113,27 +105,22 @@ puts $channel "Cells added $added, resized $resized"
 
 # The touched nets lose their wires and get routes anew
 global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts $channel "Router violations: $violations"
 
-# ---------------------------------------------------------------------------
-# Fill and results
-# ---------------------------------------------------------------------------
+write_db  $build/5_2_eco.odb
+write_def $build/5_2_eco.def
 
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
-
-write_db  $build/7_eco.odb
-write_def $build/7_eco.def
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build/7_eco.spef
-write_spef $spef
-read_spef $spef
+write_spef $build/5_2_eco.spef
+read_spef $build/5_2_eco.spef
 foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
     read_sdc -mode $mode $sdc
 }
-report_scene_slacks $channel "After the ECO, extracted here"
+report_scene_slacks $channel "After the ECO, extracted"
 close $channel

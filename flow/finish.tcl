@@ -10,12 +10,7 @@ file mkdir $reports
 
 set_thread_count $::env(THREADS)
 
-# The ECO stage hands its own database in here
-set input $build/5_route.odb
-if {[info exists ::env(FINISH_INPUT)] && $::env(FINISH_INPUT) ne ""} {
-    set input $::env(FINISH_INPUT)
-}
-read_db $input
+read_db $build/5_2_eco.odb
 
 # ---------------------------------------------------------------------------
 # Fill
