@@ -588,7 +588,7 @@ the die height *H* solves (1.2 *H* - 4.32)(*H* - 4.32) = 29,704, so *H* is
    Cell area at freeze            8,415 um2
    Die width                      193.6 um
    Die height                     161.3 um
-   Die area                       31,218 um2
+   Die area                       31,228 um2
    Utilization                    54%
    Aspect ratio                   1.2
    ============================== ===================
@@ -636,19 +636,24 @@ The south edge has no pins. The pins of each edge are listed below.
    West     ``rx_`` 299, ``tc_`` 66, ``wr_`` 258,     954     M4, M6
             ``rs_`` 331, from north to south
    East     ``cq_`` 258, ``cs_`` 130                  388     M4, M6
-   North    Scan pairs 0 to 7, ``axil_`` 106,         128     M5, M7
-            ``test_mode``, ``scan_en``, resets and
-            clocks, from west to east, west of bank 0
+   North    Scan pairs 0 to 7, ``axil_`` 106, from    122     M5, M7
+            west to east, west of bank 0
+   North    ``test_mode``, ``ctrl_rst_n``,            6       M5, M7
+            ``ctrl_clk``, ``core_clk``,
+            ``core_rst_n``, ``scan_en``, over the
+            channel inside bank 0
    North    Scan pairs 8 to 15, east of bank 0        16      M5, M7
    ======== ========================================= ======= ==============
 
 Pins alternate between their two layers and sit on the tracks of each. The
-west edge of the core is 146.6 um long. It holds 146.6 / 0.048 = 3,054
-tracks on M4 and 146.6 / 0.064 = 2,290 on M6, 5,344 in all. Its 954 pins use
-18% of them, spread over the whole edge. The east pins lie beside the
+west edge of the core is 156.87 um long. It holds 156.87 / 0.048 = 3,268
+tracks on M4 and 156.87 / 0.064 = 2,451 on M6, 5,719 in all. Its 954 pins use
+17% of them, spread over the whole edge. The east pins lie beside the
 command queue, over its 84 um, where 1,750 M4 and 1,312 M6 tracks give 3,062,
-of which they use 13%. The north-west group spreads over the 43.5 um west of
-bank 0, with 906 M5 and 680 M7 tracks, of which it uses 8%.
+of which they use 13%. The north-west group spreads over the 56 um west of
+bank 0, with 1,166 M5 and 874 M7 tracks, of which it uses 6%. The clocks,
+resets and test controls enter over the 16.2 um channel between bank 0's
+pair and its third macro, where the root clock gates are placed beside them.
 
 6.4 Macro placement
 -------------------
@@ -691,27 +696,28 @@ the frozen outline.
 * The session table is stacked at the core's middle height, one channel from
   the west edge, with its pins facing east into the centre band.
 
-The positions on the estimated core are listed below, measured from the
-core's lower left corner to each macro's lower left corner.
+The positions on the frozen core are listed below, measured from the core's
+lower left corner to each macro's lower left corner. The floorplan log of
+layout L6 prints them.
 
-.. table:: Macro positions (first estimate)
+.. table:: Macro positions
 
    ========================= ====== ================== ===================== ==========
    Macros (count)            Orient x (um)             y (um)                Pins face
    ========================= ====== ================== ===================== ==========
-   Session table (2)         MY     16.2               45.3, 73.3            East
-   Task bank 0 (3)           R0,    44.6, 61.3, 94.2   104.6 (flush north)   West,
-                             MY, MY                                          east, east
-   Task bank 1 (3)           R0,    44.6, 61.3, 94.2   0 (flush south)       West,
-                             MY, MY                                          east, east
-   Command queue, west (2)   R0     127.1              31.3, 73.3            West
-   Command queue, east (2)   MY     143.8              31.3, 73.3            East
+   Session table (2)         MY     16.2               50.352, 78.432        East
+   Task bank 0 (3)           R0,    57.064, 73.784,    114.864 (north)       West,
+                             MY, MY 106.704                                  east, east
+   Task bank 1 (3)           R0,    57.064, 73.784,    0 (flush south)       West,
+                             MY, MY 106.704                                  east, east
+   Command queue, west (2)   R0     139.63             36.336, 78.432        West
+   Command queue, east (2)   MY     156.35             36.336, 78.432        East
    ========================= ====== ================== ===================== ==========
 
 From the east edge, the width is shared out as one channel, the command
 queue's two columns back to back, a channel, the third bank macro, a channel
 and the bank pair. That is 16.2 + 33.44 + 16.2 + 16.72 + 16.2 + 33.44 =
-132.2 um, which leaves a west strip of 176.8 - 132.2 = 44.6 um beside the
+132.2 um, which leaves a west strip of 189.27 - 132.2 = 57.07 um beside the
 bank rows. The pair's west pins need one channel of open core in front of
 them, so the arrangement holds for a frozen core width down to
 132.2 + 16.2 = 148.4 um.
@@ -724,7 +730,7 @@ Every pin edge of a macro faces the open core or a channel with at least
 its top and bottom, so a channel is 14 + 2 x 1.08 = 16.16 um between macro
 edges, rounded up to 16.2 um on the site grid. Its rows get taps and room for
 the delay cells at the SRAM inputs. The centre band between the two bank rows
-is 146.6 - 2 x 42 = 62.6 um high.
+is 114.864 - 42 = 72.9 um high, from the top of bank 1 to the foot of bank 0.
 
 Gaps narrower than a channel get hard placement blockages, and the floorplan
 script stops if a pin edge faces one. The mouths of the channels between two
