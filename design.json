@@ -62,15 +62,15 @@
       "+test=workload_full",
       "+test=workload_quarter",
       "+test=workload_idle",
-      "+test=saturation",
-      "+test=wr_rate",
-      "+test=latency",
+      "+test=throughput",
       "+test=window",
       "+test=resets",
       "+test=errors",
       "+test=late_cp",
       "+test=slots",
-      "+test=pipeline"
+      "+test=pipeline",
+      "+test=pipe_window_back_to_back",
+      "+test=pipe_last_response_then_command"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,7 @@ or the check that must cover the case. The table records no result.
      - Each segmenter holds its next task in registers and loads its
        context during the current burst. Progress travels with the task
        (D1).
-     - wr_rate, ``FIGURE wr_per_kcycle`` at least 1,000.
+     - throughput, ``FIGURE wr_per_kcycle`` at least 1,000.
    * - R4
      - Serious
      - A completion from before a core reset matched the next task in its
@@ -97,9 +97,9 @@ or the check that must cover the case. The table records no result.
      - A phase signal from a control-domain toggle flop. Requests are taken
        once, results are held for two core cycles, and events are summed
        (0 to 2) over each control cycle.
-     - saturation and wr_rate, with the counters equal to the model's
-       counts. resets, with a reset in each cycle of a transfer between the
-       clocks.
+     - throughput, with the counters equal to the model's counts after
+       each phase. resets, with a reset in each cycle of a transfer
+       between the clocks.
    * - R8
      - Serious
      - Input registers on an ungated branch and output registers behind two
@@ -201,4 +201,4 @@ or the check that must cover the case. The table records no result.
        requests.
      - Progress travels with the task in the segmenter's registers and its
        start queue, and the context is never written after allocation.
-     - wr_rate on 64 KB transfers, and the bench's large-transfer cases.
+     - throughput on 64 KB transfers, and the bench's large-transfer cases.

@@ -127,30 +127,42 @@ The figures below come from ``sh model/run.sh``.
 -------------------
 
 Two variants put a defect into the pipeline. Each gives a counterexample, and
-each counterexample is a testbench case.
+each counterexample maps to a testbench run, as listed below. The window
+check pair and the last response before a command have runs of their own,
+which drive their traces at the ports. The other counterexamples are points
+of the ``pipeline`` run's sweeps, named as the run prints them. How close to
+each trace the ports allow is given in the FERRET-ISER Testbench and
+Reference Model, section 4.
 
 .. table:: Pipeline counterexamples
 
    ================== ======================================================= ===============================
-   Variant            Counterexample                                          Testbench case
+   Variant            Counterexample                                          Testbench run
    ================== ======================================================= ===============================
-   BYPASS false       Open granted in N, window check on the same session     pipe_open_then_command
-                      granted in N+1 reads the unwritten entry
-   BYPASS false       Response granted in N writes MaxCmdSN + 1 in N+1. A     pipe_response_then_command
-                      window check granted in N+1 reads the old word,
+   BYPASS false       Open granted in N, window check on the same session     pipeline, sweep
+                      granted in N+1 reads the unwritten entry                pipe_open_then_command
+   BYPASS false       Response granted in N writes MaxCmdSN + 1 in N+1. A     pipeline, sweep
+                      window check granted in N+1 reads the old word,         pipe_response_then_command
                       accepts, and writes the old MaxCmdSN and count back, so
                       the raise is lost and the count stays one too high
    BYPASS false       Two window checks on one session in N and N+1: the      pipe_window_back_to_back
                       second reads the old ExpCmdSN and is dropped
-   BYPASS false       Accept in N+1, close granted in N+1 reads count 0 and   pipe_command_then_close
-                      closes a session that has a task outstanding
-   FLAGS_AT_ISSUE     Close takes effect at the edge ending N+1, a window     pipe_close_then_command
-   true               check granted in N+1 samples the open flag at issue
+   BYPASS false       Accept in N+1, close granted in N+1 reads count 0 and   pipeline, sweep
+                      closes a session that has a task outstanding            pipe_close_then_command
+   FLAGS_AT_ISSUE     Close takes effect at the edge ending N+1, a window     pipeline, sweep
+   true               check granted in N+1 samples the open flag at issue     pipe_close_then_command
                       and is accepted on a closed session
+   FLAGS_AT_ISSUE     The last response of a closing session, granted in N,   pipe_last_response_then_command
+   true               closes it at the edge ending N+1. A window check on
+                      that session granted in N+1 samples the open and
+                      closing flags at issue, is dropped, and writes both
+                      flags back, so the session stays closing with no task
    ================== ======================================================= ===============================
 
 The shortest trace without the bypass is the first row. The second row is the
-known hazard of the window loop, the lost MaxCmdSN raise of a freed slot.
+known hazard of the window loop, the lost MaxCmdSN raise of a freed slot. In
+the last row the command is dropped in either order, so the defect shows only
+in the flags that the window check writes back.
 
 2.6 Left out
 ------------

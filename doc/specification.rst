@@ -930,11 +930,10 @@ other than the RTL's. Its runs are listed below.
    workload_full      Full-load workload, activity for power
    workload_quarter   Quarter-load workload, activity for power
    workload_idle      Idle workload, activity for power, no SRAM access
-   saturation         Command rate (``FIGURE cmd_per_kcycle``)
-   wr_rate            Work request rate on 64 KB transfers
-                      (``FIGURE wr_per_kcycle``)
-   latency            Uncontended completion-to-response latency
-                      (``FIGURE response_latency_cycles``)
+   throughput         Command rate (``FIGURE cmd_per_kcycle``), work request
+                      rate on 64 KB transfers (``FIGURE wr_per_kcycle``) and
+                      uncontended completion-to-response latency
+                      (``FIGURE response_latency_cycles``), one after another
    window             Window edge cases with serial wrap-around, session
                       open and close
    resets             Each reset alone and both together, in mid-traffic, at
@@ -976,10 +975,10 @@ slew, placement, routing, DRC and LVS apply as well and are not repeated.
    Drivers and loads                BUFx4, 3 fF west and north,    Sign-off check sdc
                                     10 fF east
    Port-register skew               53 ps (core), 107 ps (ctrl)    Sign-off check clocks, SS and FF
-   Command rate                     At least 125 per 1,000 cycles  Run saturation, sign-off goals
-   Work request rate                At least 1,000 per 1,000       Run wr_rate, sign-off goals
+   Command rate                     At least 125 per 1,000 cycles  Run throughput, sign-off goals
+   Work request rate                At least 1,000 per 1,000       Run throughput, sign-off goals
                                     cycles
-   Completion-to-response latency   At most 9 cycles               Run latency, sign-off goals
+   Completion-to-response latency   At most 9 cycles               Run throughput, sign-off goals
    Cell count                       About 50,000 instances,        Sign-off check size
                                     locked count 100,000
    Outline                          Die aspect 1.2, 54%            Floorplan check in CI

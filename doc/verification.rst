@@ -244,88 +244,109 @@ notice, and reads all nine counters. The runs are listed below.
 
 .. table:: Runs
 
-   ==================== =====================================================================
-   Run                  Content
-   ==================== =====================================================================
-   ``workload_full``    64 sessions, one command every 8 cycles for 40,000 cycles, 256-byte
-                        reads and writes in equal parts, all sinks ready. Prints
-                        ``load_start_ns`` and ``load_end_ns`` for the power window.
-   ``workload_quarter`` 8 sessions, 256-byte reads, one command every 32 cycles.
-   ``workload_idle``    64 sessions open, no commands, STATUS, OPEN_LO and OPEN_HI polled
-                        for 44,000 cycles and checked on every read.
-   ``saturation``       64 sessions, commands back to back, all sinks ready, prompt
-                        answers. Counts command descriptors on ``cq_`` over 4,000 cycles
-                        from 1,000 cycles after the first; prints ``cmd_per_kcycle``.
-   ``wr_rate``          64 KB reads and writes on 64 sessions. Counts work requests over
-                        4,000 cycles from 1,000 cycles after the first; prints
-                        ``wr_per_kcycle``.
-   ``latency``          One task at a time: reads and writes of 256 B to 64 KB, no-data
-                        commands and failed commands, with report and status timing
-                        varied. Prints ``response_latency_cycles``, the largest number
-                        of cycles from the ``tc_`` report or ``cs_`` final status that
-                        ends a task to the first cycle with ``rs_tvalid`` high.
-   ``window``           Register map (read-write, read-only and unlisted addresses, low
-                        address bits and strobes ignored, address and data in either
-                        order). CmdSN across 2^32 up to MaxCmdSN and one beyond, CmdSN
-                        not equal to ExpCmdSN, a window of size 0, MaxCmdSN 2^31 - 1 and
-                        2^31 ahead, CmdSN across 2^31, a session never opened, close
-                        with tasks in flight (closing flags, commands dropped, close and
-                        open refused, read-back, closed by the last response), open on
-                        an open session, zero-length and failed commands in a stream of
-                        reads with the window still open afterwards, a second
-                        SESSION_CMD while the first may be busy. Backpressure on every
-                        output, gaps on every input.
-   ``resets``           Core reset alone on both phases of ``ctrl_clk`` and control reset
-                        alone on both phases, in mid-traffic, and both together; each at
-                        16 cycles. STATUS.core_reset during a core reset, SESSION_CMD
-                        refused during it, every session closed after it, the epoch
-                        advanced, kept or cleared. An access on every port in the first
-                        cycle after each reset. Reports and statuses from before a core
-                        reset delivered afterwards against new tasks in the same slots.
-                        Core, control and both resets 0 to 5 cycles after a SESSION_CMD
-                        handshake (the operation done whole or not at all). Core reset
-                        after beat 0, 1 and 2 of a receive packet and in beat 0, 1 and 2
-                        of a response.
-   ``errors``           Malformed packets of every kind in the specification (beat count
-                        1, 2, 4, 5; every ``tkeep`` wrong; iSER flags, opcode, immediate
-                        bit, F bit, AHS and data segment lengths, R and W together,
-                        EDTL 2^24 and above, EDTL without R or W, missing STag flags),
-                        each followed by a good command. Accepted edge cases (EDTL 0
-                        with R or W, EDTL 1, 4096, 4097, 8191). An error in the middle
-                        of a 64 KB read with other tasks of the session flushed, an
-                        error on a signaled work request, random errors in traffic. A
-                        late flush report for a failed task's slot after the slot was
-                        given to a new task that is not started yet. Reports and
-                        statuses for free slots, old epochs, unstarted and answered
-                        slots, a second start, a final status for a started task, a
-                        start for a no-data command. A 16,777,215-byte write and a 1 MB
-                        read beside small tasks (turn length), and EDTL 2^24 rejected.
-                        Reserved bits of ``cs_``, ``tc_`` and ``rx_tuser`` random.
-   ``late_cp``          16 sessions, mixed commands, answers after 20 to 900 cycles in any
-                        order. Three times, all 512 slots are allocated with every answer
-                        held and then answered in any order, with random transport
-                        errors and session operations on a spare session meanwhile; the
-                        kinds of answer rotate, so every slot gets a no-data command with
-                        a stray start, a start with a stray final and a failed command
-                        with a stray start. Then ``cq_tready`` is held low for 2,000 and
-                        2,500 cycles; final statuses must still be taken and responses
-                        sent meanwhile.
-   ``slots``            Every slot in turn: with slots 0 to k-1 held by parked tasks, a
-                        probe task must get slot k and end alone, then a parked task takes
-                        slot k and a report for it must be dropped. For started probes
-                        the response and the notice are held and released 0 to 4 cycles
-                        apart, so the last response beat and the notice also fall in one
-                        cycle. At the end the 512 parked tasks are started in any order.
-   ``pipeline``         Two requests on one session swept against each other over port
-                        offsets of -16 to +16 cycles: an open against a command with the
-                        staged CmdSN, the last report of a task against a command in the
-                        window's one free place, a close and a read against a command on
-                        an open idle session. A close that follows an accepted command
-                        must leave the session closing until that task's response, and a
-                        command that follows the close must be dropped. The session is
-                        read back after every point. The same sweeps are repeated with
-                        the two requests on different sessions.
-   ==================== =====================================================================
+   ==================================== ==================================================================
+   Run                                  Content
+   ==================================== ==================================================================
+   ``workload_full``                    64 sessions, one command every 8 cycles for 40,000 cycles,
+                                        256-byte reads and writes in equal parts, all sinks ready. Prints
+                                        ``load_start_ns`` and ``load_end_ns`` for the power window.
+   ``workload_quarter``                 8 sessions, 256-byte reads, one command every 32 cycles.
+   ``workload_idle``                    64 sessions open, no commands, STATUS, OPEN_LO and OPEN_HI polled
+                                        for 44,000 cycles and checked on every read.
+   ``throughput``                       Three phases, each started with no work left and the run's default
+                                        settings, and each ended by reading all nine counters. First,
+                                        commands back to back on 64 sessions, all sinks ready, prompt
+                                        answers. Command descriptors on ``cq_`` are counted over 4,000
+                                        cycles from 1,000 cycles after the first, which gives
+                                        ``cmd_per_kcycle``. Second, 64 KB reads and writes on the same
+                                        sessions. Work requests are counted over 4,000 cycles from 1,000
+                                        cycles after the first of the phase, which gives
+                                        ``wr_per_kcycle``. Third, one task at a time on session 4, closed
+                                        and opened again: reads and writes of 256 B to 64 KB, no-data
+                                        commands and failed commands, with report and status timing
+                                        varied. Prints ``response_latency_cycles``, the largest number of
+                                        cycles from the ``tc_`` report or ``cs_`` final status that ends a
+                                        task of this phase to the first cycle with ``rs_tvalid`` high.
+   ``window``                           Register map (read-write, read-only and unlisted addresses, low
+                                        address bits and strobes ignored, address and data in either
+                                        order). CmdSN across 2^32 up to MaxCmdSN and one beyond, CmdSN not
+                                        equal to ExpCmdSN, a window of size 0, MaxCmdSN 2^31 - 1 and 2^31
+                                        ahead, CmdSN across 2^31, a session never opened, close with tasks
+                                        in flight (closing flags, commands dropped, close and open
+                                        refused, read-back, closed by the last response), open on an open
+                                        session, zero-length and failed commands in a stream of reads with
+                                        the window still open afterwards, a second SESSION_CMD while the
+                                        first may be busy. Backpressure on every output, gaps on every
+                                        input.
+   ``resets``                           Core reset alone on both phases of ``ctrl_clk`` and control reset
+                                        alone on both phases, in mid-traffic, and both together; each at
+                                        16 cycles. STATUS.core_reset during a core reset, SESSION_CMD
+                                        refused during it, every session closed after it, the epoch
+                                        advanced, kept or cleared. An access on every port in the first
+                                        cycle after each reset. Reports and statuses from before a core
+                                        reset delivered afterwards against new tasks in the same slots.
+                                        Core, control and both resets 0 to 5 cycles after a SESSION_CMD
+                                        handshake (the operation done whole or not at all). Core reset
+                                        after beat 0, 1 and 2 of a receive packet and in beat 0, 1 and 2
+                                        of a response.
+   ``errors``                           Malformed packets of every kind in the specification (beat count
+                                        1, 2, 4, 5; every ``tkeep`` wrong; iSER flags, opcode, immediate
+                                        bit, F bit, AHS and data segment lengths, R and W together, EDTL
+                                        2^24 and above, EDTL without R or W, missing STag flags), each
+                                        followed by a good command. Accepted edge cases (EDTL 0 with R or
+                                        W, EDTL 1, 4096, 4097, 8191). An error in the middle of a 64 KB
+                                        read with other tasks of the session flushed, an error on a
+                                        signaled work request, random errors in traffic. A late flush
+                                        report for a failed task's slot after the slot was given to a new
+                                        task that is not started yet. Reports and statuses for free slots,
+                                        old epochs, unstarted and answered slots, a second start, a final
+                                        status for a started task, a start for a no-data command. A
+                                        16,777,215-byte write and a 1 MB read beside small tasks (turn
+                                        length), and EDTL 2^24 rejected. Reserved bits of ``cs_``, ``tc_``
+                                        and ``rx_tuser`` random.
+   ``late_cp``                          16 sessions, mixed commands, answers after 20 to 900 cycles in any
+                                        order. Three times, all 512 slots are allocated with every answer
+                                        held and then answered in any order, with random transport errors
+                                        and session operations on a spare session meanwhile; the kinds of
+                                        answer rotate, so every slot gets a no-data command with a stray
+                                        start, a start with a stray final and a failed command with a
+                                        stray start. Then ``cq_tready`` is held low for 2,000 and 2,500
+                                        cycles; final statuses must still be taken and responses sent
+                                        meanwhile.
+   ``slots``                            Every slot in turn: with slots 0 to k-1 held by parked tasks, a
+                                        probe task must get slot k and end alone, then a parked task takes
+                                        slot k and a report for it must be dropped. For started probes the
+                                        response and the notice are held and released 0 to 4 cycles apart,
+                                        so the last response beat and the notice also fall in one cycle.
+                                        At the end the 512 parked tasks are started in any order.
+   ``pipeline``                         Two requests on one session swept against each other over port
+                                        offsets of -16 to +16 cycles: an open against a command with the
+                                        staged CmdSN, the last report of a task against a command in the
+                                        window's one free place, a close and a read against a command on
+                                        an open idle session. A close that follows an accepted command
+                                        must leave the session closing until that task's response, and a
+                                        command that follows the close must be dropped. The session is
+                                        read back after every point. The same sweeps are repeated with the
+                                        two requests on different sessions.
+   ``pipe_window_back_to_back``         Seven commands on session 50 with ``rx_tvalid`` held high from the
+                                        first beat to the last, in a window of four places across 2^32
+                                        (ExpCmdSN E, MaxCmdSN E + 3): CmdSN E, E + 1, E + 1 again, E + 2,
+                                        E + 3, E + 3 again and E + 4, with every answer held. The last
+                                        beats must be at most 8 cycles apart, CMD_ACCEPTED must rise by 4
+                                        and CMD_WINDOW_DROP by 3, and the read-back must give ExpCmdSN
+                                        E + 4, MaxCmdSN E + 3 and 4 tasks outstanding. The answers are
+                                        then released, and the same seven commands are sent on the window
+                                        that the four responses open again.
+   ``pipe_last_response_then_command``  Session 51 is closed while its one task waits for the report of
+                                        its last work request. The report is then taken on ``tc_``, and a
+                                        command on the session with CmdSN equal to ExpCmdSN has its last
+                                        beat taken at port offsets of -1 to +6 cycles from the report. The
+                                        command must be dropped (CMD_ACCEPTED unchanged, CMD_WINDOW_DROP
+                                        up by 1), the response must close the session (open and closing
+                                        flags 0, read-back zeros, the next open succeeds), and the sweep
+                                        must have driven port offsets 2 and 3. At the end the session is
+                                        opened and takes a command.
+   ==================================== ==================================================================
 
 The offsets of the ``pipeline`` run are port offsets. The interface fixes
 the order of updates that meet in one cycle, but not the delay from a port
@@ -339,48 +360,146 @@ not. In this checkout the order changes at a port offset of 5 cycles for the
 session operations and of 1 cycle for the response, so the sweep holds every
 update offset from -4 to +4.
 
+The ``pipe_window_back_to_back`` and ``pipe_last_response_then_command`` runs
+drive the traces of two counterexamples of the session-state pipeline model
+(FERRET-ISER Protocol Models, section 2.5) at the ports. A beat 2 is taken
+only once the command register is free, so two commands reach the session
+table at least five cycles apart (FERRET-ISER Units and Pipeline, section 2),
+and the ports cannot place two window checks in consecutive cycles as the
+model's trace does. The ``pipe_window_back_to_back`` run drives the closest
+spacing that the ports allow, 5 cycles between last beats in this checkout.
+In the ``pipe_last_response_then_command`` run, port offsets 2 and 3 grant the
+window check in the cycle after the response's update, by the schedules of
+sections 2 and 5 of the same document. At offset 2 both requests are ready in
+one cycle and the response is granted first.
+
+The sign-off command's bench check takes at most twelve runs, and
+``design.json`` lists the twelve runs of the table. To make room for the two
+counterexample runs, the command rate, the work request rate and the
+response latency share the ``throughput`` run. They serve one purpose, the
+performance figures, all with every sink ready. Apart from their figures they
+check only what the model and the counters check, and each phase still reads
+the counters at its end. The work request phase keeps the 64 sessions of the
+first phase with their window of 64 places, where the separate run opened
+them with 16. The window does not limit the figure, which reaches one work
+request per cycle, the most that ``wr_`` can carry. The latency phase opens
+session 4 again with the window of 64 places from ExpCmdSN 2^31, as the
+separate run did, and only its own responses count toward the figure, so it
+still measures tasks without contention.
+
+The ``window`` run stays apart from ``pipeline``, although both check the
+session table. It runs with random backpressure, input gaps and random
+values on idle buses, while the sweeps of ``pipeline`` rely on exact port
+timing with every sink ready, and ``pipeline`` is already the longest run.
+
+Each run seeds its random choices from its name, so the ``throughput`` run
+draws other choices than the three runs that it replaces. The command rate
+depends on these choices. With the seed of the former ``saturation`` run
+(``+seed=-2027442541``) the first phase gives 200 commands per 1,000 cycles,
+as that run did, and with ``+seed=1`` to ``+seed=8`` it gives 182.50 to 200
+in Verilator. Every value is above the specification's 125.
+
 5 Results
 =========
 
 All twelve runs pass on the RTL of this checkout in Verilator 5.046
 (``--binary --timing``, 1.06667 ns) with the RTL's own ``SEGMENTERS`` value
 of 4, which is also the value at which the sign-off command's bench check runs
-them. The first eleven runs also pass in the four-state simulator. The
-``pipeline`` run has not been run there yet. The times below are wall-clock
-seconds of one run on one thread, without the build. Cycles are ``core_clk`` cycles of the whole run, as the
-run prints them in Verilator. The random choices differ between the two
-simulators, so the figures can differ too.
+them. All twelve also pass in the four-state simulator with the command line
+of ``make bench``. The bench's checks for unknown values on valid, ready and
+transferred outputs passed in every run. The Verilator times below are
+wall-clock seconds of one run on one thread, without the build. The
+four-state times are wall-clock seconds of the whole simulator command. Cycles
+are ``core_clk`` cycles of the whole run, as the run prints them in Verilator.
+The random choices differ between the two simulators, so the figures can
+differ too.
 
 .. table:: Run results
 
-   ==================== ======== ========== ========== ==================================
-   Run                  Cycles   Verilator  Four-state Figure
-   ==================== ======== ========== ========== ==================================
-   ``workload_full``    45,017   0.68       1.99
-   ``workload_quarter`` 44,883   0.83       1.57
-   ``workload_idle``    48,871   0.46       0.97
-   ``saturation``       9,839    0.13       0.41       ``cmd_per_kcycle`` 200 (184.25 in
-                                                       the four-state simulator)
-   ``wr_rate``          11,567   0.15       0.49       ``wr_per_kcycle`` 1000
-   ``latency``          3,719    0.04       0.17       ``response_latency_cycles`` 7
-   ``window``           4,479    0.06       0.19
-   ``resets``           20,125   0.25       0.77
-   ``errors``           14,941   0.17       0.51
-   ``late_cp``          26,821   0.40       1.29
-   ``slots``            30,981   0.37       1.12
-   ``pipeline``         75,739   1.21       not run
-   ==================== ======== ========== ========== ==================================
+   =================================== ======== ========== ========== ==================================
+   Run                                 Cycles   Verilator  Four-state Figure
+   =================================== ======== ========== ========== ==================================
+   ``workload_full``                   45,017   1.21       2.3
+   ``workload_quarter``                44,883   1.04       1.3
+   ``workload_idle``                   48,871   0.79       0.4
+   ``throughput``                      20,415   0.41       1.0        ``cmd_per_kcycle`` 194.50 (184.25
+                                                                      in the four-state simulator),
+                                                                      ``wr_per_kcycle`` 1000,
+                                                                      ``response_latency_cycles`` 7
+   ``window``                          4,479    0.08       0.3
+   ``resets``                          20,125   0.41       0.6
+   ``errors``                          14,941   0.31       0.6
+   ``late_cp``                         26,821   0.66       1.4
+   ``slots``                           30,981   0.97       1.0
+   ``pipeline``                        75,739   1.44       0.8
+   ``pipe_window_back_to_back``        1,007    0.02       0.2
+   ``pipe_last_response_then_command`` 4,005    0.07       0.3
+   =================================== ======== ========== ========== ==================================
 
-All runs together take about 4.7 s in Verilator. On the synthesized netlist,
-with the kit's cell models, the first eleven runs also pass in the four-state
-simulator, from unknown values and from a random two-state start of the
-design. The sign-off command's gate-level check passes too, with every run on
-the synthesized netlist and on the routed netlist of the flow run then in the
-build folder, from three random starts and from all ones.
+The twelve runs take 7.4 s together in Verilator. The times were measured
+while other jobs shared the machine. The sign-off command's design, bench,
+coverage and mutation checks (``--only design,bench,coverage,mutants``) pass
+on this checkout. The design check counts 12 runs, every run ends with
+``BENCH PASS``, all 16 items of the bench check pass, and the runs take
+4.3 s together by the simulator's own times in the bench check's logs. The
+runs cover 99.27% of the RTL's lines (811 of 817) and 98.09% of its branches
+(359 of 366), the same as before the three performance runs were merged.
+
+The netlist results below were made with the earlier list of runs, in which
+the command rate, the work request rate and the latency had runs of their
+own and the two counterexample runs were not listed. On the synthesized
+netlist, with the kit's cell models, the first eleven runs of that list also
+pass in the four-state simulator, from unknown values and from a random
+two-state start of the design. The sign-off command's gate-level check
+passed too, with every run of that list on the synthesized netlist and on
+the routed netlist of the flow run then in the build folder, from three
+random starts and from all ones. The ``throughput``,
+``pipe_window_back_to_back`` and ``pipe_last_response_then_command`` runs
+have not been run on a netlist, and the gate-level check has not been
+repeated on the present list.
 
 The sign-off command's mutation check passes with 27 of 30 mutants caught
-over all modules and 16 of 20 in control logic. The survivors are listed in
-section 6.
+over all modules and 15 of 20 in control logic. The draw and every verdict
+are the same as in sign-off run S6, which used the earlier list of runs, so
+no mutant is missed because of the merge. The survivors are listed in section 6.
+
+Every check that the ``pipe_window_back_to_back`` and
+``pipe_last_response_then_command`` runs add was seen to fail once on a bad
+input. Each bad input was one change in a scratch copy of the checkout
+outside the repository, run with the four-state simulator's command line. The
+bad inputs and their outcomes are listed below.
+
+.. table:: Counterexample runs on bad inputs
+
+   =================================== ============================= =====================================
+   Check                               Bad input                     Outcome
+   =================================== ============================= =====================================
+   Last beats at most 8 cycles apart   Limit set to 4                Fails, each beat 2 taken 5 cycles
+                                                                     after the one before
+   4 accepted, 3 dropped               3 accepted and 4 dropped      Fails in both rounds
+                                       expected, the outcome of the
+                                       model's trace
+   Read-back ExpCmdSN E + 4            E + 3 expected                Fails in both rounds
+   Read-back MaxCmdSN E + 3            E + 4 expected                Fails in both rounds
+   4 tasks outstanding                 3 expected                    Fails in both rounds
+   Command after the last response     Acceptance expected           Fails at all 8 offsets
+   dropped
+   Session closed by the last response Open and closing expected     Fails at all 8 offsets
+   Port offsets 2 and 3 driven         Sweep ending at offset 2      Fails (sweep missed offsets 2 and 3)
+   Every check of                      Open and closing flags taken  Fails at offsets 2 and 3 (OPEN_HI and
+   ``pipe_last_response_then_command`` when the request is granted,  CLOSING_HI show session 51 open and
+                                       without the flag bypass, in   closing with no task, and the next
+                                       ``seq_window`` (the model's   open fails). Offsets -1 to 1 and 4 to
+                                       FLAGS_AT_ISSUE true)          6 pass
+   Every check of                      Entry bypass removed in       Passes (section 6). The ``pipeline``
+   ``pipe_window_back_to_back``        ``seq_window`` (the model's   run fails on the same RTL, in its
+                                       BYPASS false)                 response sweep
+   =================================== ============================= =====================================
+
+The last row was repeated on the present list of runs in Verilator. With the
+entry bypass removed, ``pipe_window_back_to_back`` and ``throughput`` pass,
+and ``pipeline`` fails in its response sweep (RB_EXPCMDSN one short, then the
+outstanding-count assertion of ``seq_window``).
 
 6 Not Checked
 =============
@@ -392,6 +511,18 @@ The bench does not check the following.
 * The response latency bound of 9 cycles as a pass condition. It is printed
   as a figure and held by the sign-off goal.
 * Outputs of a domain in the first 4 cycles after its reset is asserted.
+* Two window checks on one session in consecutive cycles, the trace of the
+  ``pipe_window_back_to_back`` counterexample. The ports cannot bring them
+  closer than five cycles (section 4), and the run passes with the session
+  table's entry bypass removed. With the bypass removed, the ``pipeline``
+  run fails in its sweep of a response against a command on the same session.
+* A session operation in the cycle after the last response of a closing
+  session. Only a command is placed there.
+* An open followed at once by a command, without the entry bypass. The open
+  sweep of the ``pipeline`` run passes with the bypass removed, because a
+  command that reads the entry from before the open is dropped, which the
+  bench takes as the command going first (the change of order moves from
+  port offset 5 to 7).
 * ``scan_out``, which carries the scan chains in a netlist.
 * Sixteen core resets in a row, after which the epoch repeats.
 * Whether ``axil_*ready`` rises without a request, and the order of a read
@@ -412,3 +543,7 @@ The bench does not check the following.
   free and slot error logic of ``task_manager``. Runs with session operations
   during heavy response traffic and with every slot in every state did not
   catch them.
+* The turn counter of the fourth segmenter never counting, so that a task
+  there does not give way after 16 work requests. The large-transfer cases of
+  the ``errors`` run do not catch this mutant, and no run has been written
+  for it yet.

@@ -173,6 +173,7 @@ package iser_bench_pkg;
     int            rx_beat;
     int            rx_taken_index;
     bit            rx_presenting;
+    longint        rx_last_t;
 
     // Command processor
     int            cp_delay_min;
@@ -205,6 +206,7 @@ package iser_bench_pkg;
     tc_report_t    tc_extra[$];
     bit [63:0]     tc_stale[$];
     bit            tc_presenting;
+    longint        tc_taken_t;
     int            tc_rr;
     longint        wr_first_t;
     int            wr_window_count;
@@ -806,6 +808,7 @@ package iser_bench_pkg;
         last_progress = now;
         head = rx_queue[0];
         if (head.last[rx_beat]) begin
+          rx_last_t = now;
           verdict = model.on_rx_packet(head, now);
           if (head.tag >= 0 && verdict != head.tag)
             bench_fail($sformatf("bench: packet meant to give verdict %0d gave %0d", head.tag, verdict));
@@ -836,6 +839,7 @@ package iser_bench_pkg;
         last_progress = now;
         if (trace)
           $display("TRACE %0d tc %016h", now, tc_tdata);
+        tc_taken_t = now;
         void'(model.on_tc(tc_tdata, now));
         tc_presenting = 0;
       end
@@ -1570,6 +1574,7 @@ package iser_bench_pkg;
       rx_beat = 0;
       rx_taken_index = -1;
       rx_presenting = 0;
+      rx_last_t = -1;
       cs_presenting = 0;
       cs_cur_has_follow = 0;
       cs_cur_follow = 0;
@@ -1581,6 +1586,7 @@ package iser_bench_pkg;
       cq_first = 0;
       cq_prev_first = 0;
       tc_presenting = 0;
+      tc_taken_t = -1;
       tc_rr = 0;
       wr_first_t = -1;
       wr_window_count = 0;

@@ -114,10 +114,11 @@ package iser_runs_pkg;
     // Throughput and latency
     // --------------------------------------------------------------------------
 
-    task run_saturation();
-      int     start_count;
-      int     end_count;
-      watchdog_limit = 30000;
+    // Commands back to back on 64 sessions, counted over 4,000 cycles from
+    // 1,000 cycles after the first descriptor
+    task command_rate();
+      int start_count;
+      int end_count;
       open_sessions(0, 64, 64);
       use_sessions(0, 64);
       gen_interval = 0;
@@ -138,9 +139,10 @@ package iser_runs_pkg;
       print_figure("cmd_per_kcycle", real'(end_count - start_count) / 4.0);
     endtask
 
-    task run_wr_rate();
-      watchdog_limit = 40000;
-      open_sessions(0, 64, 16);
+    // 64 KB reads and writes on the same 64 sessions, which keep their
+    // window of 64 places, counted over 4,000 cycles from 1,000 cycles after
+    // the first work request of this phase
+    task work_request_rate();
       use_sessions(0, 64);
       gen_sizes.delete();
       gen_sizes.push_back(65536);
@@ -150,6 +152,8 @@ package iser_runs_pkg;
       cp_delay_max = 2;
       tp_lat_min = 32;
       tp_lat_max = 96;
+      wr_first_t = -1;
+      wr_window_count = 0;
       gen_next_t = now;
       gen_on = 1;
       while (wr_first_t < 0)
@@ -162,17 +166,26 @@ package iser_runs_pkg;
       print_figure("wr_per_kcycle", real'(wr_window_count) / 4.0);
     endtask
 
-    task run_latency();
+    // One task at a time on session 4, reopened with a window of 64
+    task response_latency();
       int kind;
       int length;
       int answer;
       bit [7:0] status;
-      watchdog_limit = 30000;
+      session_cmd(2, 4);
       open_session(4, 32'h8000_0000, 32'h8000_003F, 32'h0);
       cp_delay_min = 1;
       cp_delay_max = 12;
       tp_lat_min = 3;
       tp_lat_max = 40;
+
+      // The figure must come from uncontended tasks alone, so the responses
+      // of the rate phases are left out of it
+      model.max_latency = 0;
+      model.max_latency_tc = 0;
+      model.max_latency_cs = 0;
+      model.latency_samples = 0;
+
       for (int i = 0; i < 48; i++) begin
         answer = ANSWER_START;
         status = 8'h00;
@@ -195,6 +208,23 @@ package iser_runs_pkg;
                model.max_latency_tc, model.max_latency_cs, model.latency_samples);
       if (model.max_latency > 9)
         $display("NOTE latency: above the 9-cycle bound of the specification");
+    endtask
+
+    // Each phase starts from the run's defaults with no work left, and its
+    // counters are checked before the next one begins
+    task run_throughput();
+      watchdog_limit = 45000;
+      command_rate();
+      wait_quiet(8000, "command rate drain");
+      check_counters("command rate");
+
+      set_defaults();
+      work_request_rate();
+      wait_quiet(8000, "work request rate drain");
+      check_counters("work request rate");
+
+      set_defaults();
+      response_latency();
     endtask
 
     // --------------------------------------------------------------------------
@@ -1363,6 +1393,221 @@ package iser_runs_pkg;
     endtask
 
     // --------------------------------------------------------------------------
+    // Pipeline model counterexamples, one trace each
+    // --------------------------------------------------------------------------
+
+    // Sustained command rate, and the most that two commands offered back
+    // to back may lie apart
+    localparam int COMMAND_CYCLES = 8;
+
+    // Port offsets from the tc_ transfer to the command's last beat. In the
+    // command path and response path schedules, offsets 2 and 3 grant the
+    // window check in the cycle after the response's update.
+    localparam int LAST_FIRST = -1;
+    localparam int LAST_FINAL = 6;
+    localparam int LAST_LEAD  = 8;
+
+    function bit session_flag(bit [31:0] low, bit [31:0] high, int s);
+      return s < 32 ? low[s] : high[s - 32];
+    endfunction
+
+    // Seven commands on one session with rx_tvalid held high throughout, so
+    // that each window check follows the one before as closely as the
+    // command path allows. An accepted CmdSN is followed either by the next
+    // one, which a stale ExpCmdSN would drop, or by itself again, which a
+    // stale ExpCmdSN would accept.
+    task window_back_to_back(int s, int rounds);
+      bit [31:0] steps[7]    = '{0, 1, 1, 2, 3, 3, 4};
+      int        verdicts[7] = '{RX_ACCEPTED, RX_ACCEPTED, RX_WINDOW_DROP, RX_ACCEPTED,
+                                 RX_ACCEPTED, RX_WINDOW_DROP, RX_WINDOW_DROP};
+      bit [31:0] base;
+      bit [31:0] accepted_before;
+      bit [31:0] accepted_after;
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      bit [31:0] value;
+      longint    taken[$];
+      string     spacing;
+      int        n;
+
+      // Four places, across 2^32
+      base = 32'hFFFF_FFFE;
+      open_session(s, base, base + 3, $urandom);
+
+      for (int round = 0; round < rounds; round++) begin
+        read_counter(CNT_CMD_ACCEPTED, accepted_before);
+        read_counter(CNT_CMD_WINDOW_DROP, dropped_before);
+
+        // Answers held, so that the accepted tasks stay outstanding
+        cp_hold = 1;
+        foreach (steps[i])
+          send(make_command(s, base + steps[i], KIND_READ, 256, ANSWER_START, 0, verdicts[i]));
+
+        // Cycle of each last beat
+        taken.delete();
+        n = 0;
+        while (taken.size() < 7) begin
+          @(core_tick);
+          if (rx_last_t == now)
+            taken.push_back(now);
+          n++;
+          if (n > 400) begin
+            abort_run("pipe_window_back_to_back: receive stream does not take the commands");
+            return;
+          end
+        end
+        spacing = "";
+        for (int i = 1; i < 7; i++) begin
+          spacing = {spacing, $sformatf(" %0d", taken[i] - taken[i - 1])};
+          if (taken[i] - taken[i - 1] > COMMAND_CYCLES)
+            bench_fail($sformatf("pipe_window_back_to_back: command %0d taken %0d cycles after the one before it",
+                                 i, taken[i] - taken[i - 1]));
+        end
+        $display("NOTE pipe_window_back_to_back: round %0d, last beats%s cycles apart", round, spacing);
+
+        // Four accepted and three dropped
+        wait_descriptors(2000);
+        read_counter(CNT_CMD_ACCEPTED, accepted_after);
+        read_counter(CNT_CMD_WINDOW_DROP, dropped_after);
+        if (accepted_after - accepted_before != 4 || dropped_after - dropped_before != 3)
+          bench_fail($sformatf("pipe_window_back_to_back: round %0d accepted %0d and dropped %0d, expected 4 and 3",
+                               round, accepted_after - accepted_before, dropped_after - dropped_before));
+
+        // Every update saw the one before it
+        session_cmd(3, s);
+        reg_read(A_RB_EXP, value);
+        if (value != base + 4)
+          bench_fail($sformatf("pipe_window_back_to_back: ExpCmdSN %08h, expected %08h", value, base + 4));
+        reg_read(A_RB_MAX, value);
+        if (value != base + 3)
+          bench_fail($sformatf("pipe_window_back_to_back: MaxCmdSN %08h, expected %08h", value, base + 3));
+        reg_read(A_RB_OUT, value);
+        if (value != 4)
+          bench_fail($sformatf("pipe_window_back_to_back: %0d tasks outstanding, expected 4", value));
+
+        // The four responses give the window its four places back
+        cp_hold = 0;
+        cp_release();
+        wait_quiet(4000, "pipe_window_back_to_back");
+        base = base + 4;
+      end
+      check_counters("pipe_window_back_to_back");
+    endtask
+
+    // A closing session whose last task ends by its report, and a command on
+    // that session whose last beat comes offset cycles after the report. The
+    // command is dropped in either order, and the response closes the session.
+    task last_response_point(int s, int offset, output int driven);
+      iser_task  tk;
+      bit [31:0] itt;
+      bit [31:0] accepted_before;
+      bit [31:0] accepted_after;
+      bit [31:0] dropped_before;
+      bit [31:0] dropped_after;
+      bit [31:0] open_low;
+      bit [31:0] open_high;
+      bit [31:0] closing_low;
+      bit [31:0] closing_high;
+      longint    t_due;
+      int        latency_min;
+      int        latency_max;
+      int        n;
+
+      // One task whose only report is held
+      open_random(s, 4);
+      latency_min = tp_lat_min;
+      latency_max = tp_lat_max;
+      tp_lat_min = 100000;
+      tp_lat_max = 100000;
+      itt = next_itt;
+      send(command(s, KIND_READ, 256, ANSWER_START, 0, RX_ACCEPTED));
+      n = 0;
+      while (conn_q[s].size() == 0) begin
+        @(core_tick);
+        n++;
+        if (n > 2000) begin
+          abort_run("pipe_last_response_then_command: task never issues its work request");
+          return;
+        end
+      end
+      tp_lat_min = latency_min;
+      tp_lat_max = latency_max;
+      tk = model.by_itt[itt];
+
+      // Closing until that task's response
+      session_cmd(2, s);
+      check_flags();
+      read_counter(CNT_CMD_ACCEPTED, accepted_before);
+      read_counter(CNT_CMD_WINDOW_DROP, dropped_before);
+
+      // Report offered LAST_LEAD cycles from now, and the command sent so
+      // that its last beat lands offset cycles after the report's transfer
+      t_due = now + LAST_LEAD;
+      conn_q[s][0].due = t_due;
+      conn_due[s] = t_due;
+      cycles(LAST_LEAD + offset - 1);
+      send(make_command(s, model.s_exp[s], KIND_READ, 256, ANSWER_START, 0, RX_WINDOW_DROP));
+      n = 0;
+      while (!tk.responded || rx_queue.size() > 0 || rx_presenting) begin
+        @(core_tick);
+        n++;
+        if (n > 2000) begin
+          abort_run("pipe_last_response_then_command: no response to the last task");
+          return;
+        end
+      end
+      driven = int'(rx_last_t - tc_taken_t);
+      wait_sent(2000);
+
+      // Dropped, and the session closed by the response
+      read_counter(CNT_CMD_ACCEPTED, accepted_after);
+      read_counter(CNT_CMD_WINDOW_DROP, dropped_after);
+      if (accepted_after != accepted_before || dropped_after - dropped_before != 1)
+        bench_fail($sformatf("pipe_last_response_then_command: offset %0d accepted %0d and dropped %0d, expected 0 and 1",
+                             driven, accepted_after - accepted_before, dropped_after - dropped_before));
+      check_flags();
+      reg_read(A_OPEN_LO, open_low);
+      reg_read(A_OPEN_HI, open_high);
+      reg_read(A_CLOSING_LO, closing_low);
+      reg_read(A_CLOSING_HI, closing_high);
+      if (session_flag(open_low, open_high, s) || session_flag(closing_low, closing_high, s))
+        bench_fail($sformatf("pipe_last_response_then_command: offset %0d left session %0d open %0d closing %0d",
+                             driven, s, session_flag(open_low, open_high, s), session_flag(closing_low, closing_high, s)));
+      session_cmd(3, s);
+    endtask
+
+    task last_response_then_command(int s);
+      bit    driven_at[int];
+      string offsets;
+      int    driven;
+      offsets = "";
+      for (int offset = LAST_FIRST; offset <= LAST_FINAL; offset++) begin
+        last_response_point(s, offset, driven);
+        driven_at[driven] = 1;
+        offsets = {offsets, $sformatf(" %0d", driven)};
+      end
+      $display("NOTE pipe_last_response_then_command: command's last beat at%s cycles from the report", offsets);
+      if (!driven_at.exists(2) || !driven_at.exists(3))
+        bench_fail("pipe_last_response_then_command: the sweep missed port offsets 2 and 3");
+
+      // The session opens again and takes a command
+      open_random(s, 4);
+      send(command(s, KIND_READ, 256, ANSWER_START, 0, RX_ACCEPTED));
+      wait_quiet(4000, "pipe_last_response_then_command");
+      check_counters("pipe_last_response_then_command");
+    endtask
+
+    task run_pipe_window_back_to_back();
+      watchdog_limit = 20000;
+      window_back_to_back(50, 2);
+    endtask
+
+    task run_pipe_last_response_then_command();
+      watchdog_limit = 20000;
+      last_response_then_command(51);
+    endtask
+
+    // --------------------------------------------------------------------------
     // Start and end
     // --------------------------------------------------------------------------
 
@@ -1379,19 +1624,19 @@ package iser_runs_pkg;
       cycles(4);
 
       case (test_name)
-        "workload_full":    run_workload_full();
-        "workload_quarter": run_workload_quarter();
-        "workload_idle":    run_workload_idle();
-        "saturation":       run_saturation();
-        "wr_rate":          run_wr_rate();
-        "latency":          run_latency();
-        "window":           run_window();
-        "resets":           run_resets();
-        "errors":           run_errors();
-        "late_cp":          run_late_cp();
-        "slots":            run_slots();
-        "pipeline":         run_pipeline();
-        default:            abort_run($sformatf("unknown test %s", test_name));
+        "workload_full":                   run_workload_full();
+        "workload_quarter":                run_workload_quarter();
+        "workload_idle":                   run_workload_idle();
+        "throughput":                      run_throughput();
+        "window":                          run_window();
+        "resets":                          run_resets();
+        "errors":                          run_errors();
+        "late_cp":                         run_late_cp();
+        "slots":                           run_slots();
+        "pipeline":                        run_pipeline();
+        "pipe_window_back_to_back":        run_pipe_window_back_to_back();
+        "pipe_last_response_then_command": run_pipe_last_response_then_command();
+        default:                           abort_run($sformatf("unknown test %s", test_name));
       endcase
 
       finish_run();

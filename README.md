@@ -34,9 +34,9 @@ timing and power views are estimates.
 | Static IR drop at full load | <= 2.4% | 0.79% | b72a7be, S6 |
 | Static IR drop at 1.25 times full load | <= 3% | 1.87% (VSS), 1.73% (VDD) | 35154cb, O2 |
 | DRC and LVS | clean | 0 markers, LVS 7 of 7 | b72a7be, S6 |
-| Commands per 1000 cycles | >= 125 | 200 | b72a7be, S6 (bench run saturation) |
-| Work requests per 1000 cycles | >= 1000 | 1000 | b72a7be, S6 (bench run wr_rate) |
-| Completion-to-response latency | <= 9 cycles | 7 | b72a7be, S6 (bench run latency) |
+| Commands per 1000 cycles | >= 125 | 200 | b72a7be, S6 (bench run saturation, now the first phase of run throughput) |
+| Work requests per 1000 cycles | >= 1000 | 1000 | b72a7be, S6 (bench run wr_rate, now the second phase of run throughput) |
+| Completion-to-response latency | <= 9 cycles | 7 | b72a7be, S6 (bench run latency, now the third phase of run throughput) |
 | Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | b72a7be, S6 |
 | Line and branch coverage | >= 90% | 99.3%, 98.1% | b72a7be, S6 |
 | Synthesized cells | about 50,000 | 47,311 | b72a7be, S6 |
