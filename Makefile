@@ -78,7 +78,7 @@ place: floorplan
 	  --log $(PNR_DIR)/logs/place.log \
 	  -- $(LAYOUT_RUN) flow/place.tcl
 	@$(STAGE) picture $(PNR_DIR)/picture.key \
-	  --inputs $(PLACED).def scripts/layout_picture.tcl \
+	  --inputs $(PLACED).def scripts/layout_picture.tcl scripts/layout_picture.py scripts/unit_placement.tcl \
 	  --outputs $(PLACED).png \
 	  --log $(PNR_DIR)/logs/picture.log \
 	  -- env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED).def \
@@ -121,6 +121,7 @@ FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).png \
 finish: eco
 	@$(STAGE) finish $(PNR_DIR)/finish.key \
 	  --inputs $(PNR_DIR)/5_2_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    scripts/layout_picture.py scripts/unit_placement.tcl \
 	    $(LAYOUT_COMMON) \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(FINAL_FILES) \
