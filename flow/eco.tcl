@@ -39,17 +39,24 @@ report_scene_slacks $channel "Before the ECO"
 # Misses
 # ---------------------------------------------------------------------------
 
-set setup_worst [worst_slack -max]
-set hold_worst  [worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
+# Margins kept after routing. This extraction reads setup about 10 ps below
+# sign-off's, so 40 ps here keeps what the earlier layouts had at sign-off,
+# with room for the SRAMs' typical-only views.
+set setup_goal 40
+set hold_goal  10
+
+set setup_worst   [worst_slack -max]
+set hold_worst    [worst_slack -min]
+set slew_misses   [sta::max_slew_violation_count]
+set cap_misses    [sta::max_capacitance_violation_count]
 set fanout_misses [sta::max_fanout_violation_count]
 set misses [format "setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout misses" \
                 $setup_worst $hold_worst $slew_misses $cap_misses $fanout_misses]
-puts $channel "Misses: $misses"
+set design_misses [expr {$slew_misses + $cap_misses + $fanout_misses}]
+puts $channel "Misses: $misses, against setup $setup_goal ps and hold $hold_goal ps"
 
 # A clean database passes through as it is
-if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+if {$setup_worst >= $setup_goal && $hold_worst >= $hold_goal && $design_misses == 0} {
     puts $channel "Nothing to fix: 5_2_eco.odb is 5_route.odb unchanged"
     close $channel
     puts "ECO: nothing to fix ($misses), the routed database passes unchanged"
@@ -60,36 +67,53 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses + $cap_misses + $fanou
 }
 puts "ECO: repairing ($misses)"
 
-# ---------------------------------------------------------------------------
-# Repair
-# ---------------------------------------------------------------------------
-
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5
-repair_held_nets ""
+# ---------------------------------------------------------------------------
+# Setup by threshold voltage
+# ---------------------------------------------------------------------------
 
-# Only new and resized cells move; the rest are held while they are legalized
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# Faster flavours of the same footprint: no cell moves and no wire changes
+if {$setup_worst < $setup_goal} {
+    repair_timing -setup -setup_margin $setup_goal -sequence vt_swap -match_cell_footprint
+}
+
+# ---------------------------------------------------------------------------
+# Hold and design rules
+# ---------------------------------------------------------------------------
+
+set hold_worst [worst_slack -min]
+if {$hold_worst < $hold_goal || $design_misses > 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_goal
+    repair_held_nets ""
+
+    # Only new and resized cells move; the rest are held while they are legalized
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # The touched nets lose their wires and get routes anew
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+    puts $channel "Router violations: [detailed_route_num_drvs]"
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
 
 set added   0
 set resized 0
@@ -99,15 +123,10 @@ foreach inst [$block getInsts] {
         incr added
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
         incr resized
+        puts $channel "  $name: [dict get $before $name] to [[$inst getMaster] getName]"
     }
 }
-puts $channel "Cells added $added, resized $resized"
-
-# The touched nets lose their wires and get routes anew
-global_route -end_incremental
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts $channel "Router violations: $violations"
+puts $channel "Cells added $added, resized or swapped $resized"
 
 write_db  $build/5_2_eco.odb
 write_def $build/5_2_eco.def
