@@ -255,7 +255,7 @@ own-checks: finish
 	  --out $(OWN)/tests --def $(FINAL).def --spef $(FINAL)_tt.spef \
 	  --saif $(OWN)/activity/workload_full.saif || status=1; \
 	$(LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
-	grep -h -A40 'port' $(PNR_DIR)/reports/6_final_clock.rpt | head -60 || status=1; \
+	cat $(PNR_DIR)/reports/6_final_clock_insertion.txt || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -1,30 +1,161 @@
 # ===========================================================================
-# report_clock_tree.tcl -- clock tables of the final layout
+# report_clock_tree.tcl -- clock insertion, skew and branch tables
 # ===========================================================================
 
-# Run by the layout tool on FLOW_BUILD/6_final.odb and its extracted
-# parasitics; writes FLOW_BUILD/reports/6_final_clock.rpt with latency per
-# branch, port-register offsets per interface and clock slew, in each mode
-# at each corner.
 set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
+set reports  $build/reports
+file mkdir $reports
 source [file dirname [info script]]/layout_reports.tcl
 
+set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : "ss ff"}]
+set table_file $reports/6_final_clock_insertion
+
+# Rows of the insertion table. The port is the clock port that the sinks
+# hang on, and "both" takes the scan clock at both ports together.
+set row_order [lmap row {
+    {func  core_clk core_clk flops}
+    {func  core_clk core_clk srams}
+    {func  ctrl_clk ctrl_clk flops}
+    {shift scan_clk core_clk flops}
+    {shift scan_clk core_clk srams}
+    {shift scan_clk ctrl_clk flops}
+    {shift scan_clk both     flops}
+} { list {*}$row }]
+
 # ---------------------------------------------------------------------------
-# Corners and modes
+# One session a corner
 # ---------------------------------------------------------------------------
 
+# With several corners loaded in one session the timer can mix their clock
+# latencies, so this session starts itself again once for each corner, with
+# the same command line and CLOCK_CORNER set, and then merges the tables.
+if {![info exists ::env(CLOCK_CORNER)]} {
+    set channel [open /proc/[pid]/cmdline rb]
+    set command [split [string trimright [read $channel] "\0"] "\0"]
+    close $channel
+
+    file delete -force $reports/6_final_clock.rpt $table_file.txt $table_file.rst
+    foreach corner $corners {
+        file delete -force $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows
+    }
+    foreach corner $corners {
+        set ::env(CLOCK_CORNER) $corner
+        if {[catch {exec {*}$command < /dev/null >@ stdout 2>@ stderr} message]} {
+            error "clock report at $corner failed: $message"
+        }
+    }
+    unset ::env(CLOCK_CORNER)
+
+    # Detailed tables, corner after corner
+    set merged [open $reports/6_final_clock.rpt w]
+    foreach corner $corners {
+        set channel [open $reports/6_final_clock_$corner.rpt]
+        puts -nonewline $merged [read $channel]
+        close $channel
+    }
+    close $merged
+
+    # Insertion rows by corner
+    foreach corner $corners {
+        set channel [open $reports/6_final_clock_$corner.rows]
+        foreach line [split [string trim [read $channel]] "\n"] {
+            dict set figures [lrange $line 0 3] $corner [lrange $line 4 end]
+        }
+        close $channel
+    }
+    foreach key $row_order {
+        foreach corner $corners {
+            if {![dict exists $figures $key $corner]} {
+                error "no figures for [join $key {, }] at $corner"
+            }
+            set count [lindex [dict get $figures $key $corner] 0]
+            set first_count [lindex [dict get $figures $key [lindex $corners 0]] 0]
+            if {$count != $first_count} {
+                error "[join $key {, }]: $count sinks at $corner, $first_count at [lindex $corners 0]"
+            }
+        }
+    }
+
+    # Text table
+    set text [open $table_file.txt w]
+    puts $text "Clock insertion delay from the clock port and skew, in ps, on [file normalize $build/6_final.odb]"
+    puts $text "with extracted parasitics, one corner a session. Each arrival is midway between the early and"
+    puts $text "late arrival with 5% OCV. The last two columns give the earliest early and the latest late arrival."
+    puts $text ""
+    puts $text [format "%-6s %-9s %-9s %-6s %-6s %6s %8s %8s %8s %8s %8s %8s" \
+                    mode clock port sinks corner count min mean max skew early late]
+    foreach key $row_order {
+        foreach corner $corners {
+            lassign [dict get $figures $key $corner] count low mean high skew early late
+            puts $text [format "%-6s %-9s %-9s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+                            {*}$key [string toupper $corner] $count $low $mean $high $skew $early $late]
+        }
+    }
+    close $text
+
+    # Table fragment for the integration notes
+    set widths [list 6 9 9 9 6]
+    foreach corner $corners { lappend widths 7 7 7 7 }
+    set border [join [lmap width $widths { string repeat = $width }] " "]
+    proc table_line {widths cells} {
+        set line [join [lmap width $widths cell $cells { format "%-*s" $width $cell }] " "]
+        return "   [string trimright $line]"
+    }
+    set first  {Mode Clock Port Sinks Count}
+    set second [lrepeat 5 ""]
+    foreach corner $corners {
+        lappend first {*}[lrepeat 4 [string toupper $corner]]
+        lappend second min mean max skew
+    }
+    set fragment [open $table_file.rst w]
+    puts $fragment ".. Generated by scripts/report_clock_tree.tcl from [file normalize $build/6_final.odb]."
+    puts $fragment ".. Arrivals in ps from the clock port, midway between early and late with 5% OCV."
+    puts $fragment ""
+    puts $fragment ".. table:: Clock insertion delay and skew (ps)"
+    puts $fragment ""
+    puts $fragment "   $border"
+    puts $fragment [table_line $widths $first]
+    puts $fragment [table_line $widths $second]
+    puts $fragment "   $border"
+    set labels {flops Flops srams "SRAM pins"}
+    foreach key $row_order {
+        lassign $key mode clock port sinks
+        set cells [list $mode $clock $port [dict get $labels $sinks]]
+        lappend cells [lindex [dict get $figures $key [lindex $corners 0]] 0]
+        foreach corner $corners {
+            lassign [dict get $figures $key $corner] count low mean high skew
+            lappend cells [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f $skew]
+        }
+        puts $fragment [table_line $widths $cells]
+    }
+    puts $fragment "   $border"
+    close $fragment
+
+    foreach corner $corners {
+        file delete $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows
+    }
+    set channel [open $table_file.txt]
+    puts -nonewline [read $channel]
+    close $channel
+    exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Corner and modes
+# ---------------------------------------------------------------------------
+
+set corner  $::env(CLOCK_CORNER)
+set tag     [string toupper $corner]
 set lib_dir $platform/lib/NLDM
 set srams   {fakeram_256x64 fakeregfile_64x64}
-foreach {corner tag} {ss SS ff FF tt TT} {
-    set libraries($corner) {}
-    foreach vt {RVT LVT SLVT} {
-        foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${tag}_nldm_220123.lib] {
-            read_liberty $lib_dir/asap7sc7p5t_$name
-            lappend libraries($corner) $lib_dir/asap7sc7p5t_$name
-        }
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                      OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${tag}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$name
+        lappend libraries $lib_dir/asap7sc7p5t_$name
     }
 }
 foreach sram $srams {
@@ -36,20 +167,150 @@ read_db $build/6_final.odb
 # Parasitics before the SDC, which picks its reference pins by arrival
 foreach mode {func shift} {
     set_mode $mode
-    foreach corner {ss tt ff} {
-        define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries($corner) $srams]
-        read_spef -corner ${mode}_$corner $build/6_final_$corner.spef
-    }
+    define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries $srams]
+    read_spef -corner ${mode}_$corner $build/6_final_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 
 # ---------------------------------------------------------------------------
-# Tables
+# Arrivals
 # ---------------------------------------------------------------------------
 
-set worst [::clock_report::write $build/reports/6_final_clock.rpt \
-               {func_ss func_tt func_ff shift_ss shift_tt shift_ff}]
+# Early and late arrival of the rising clock edge at a pin. A pin without
+# one stops the report.
+proc rise_arrival {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
+proc clock_names {pin} {
+    lmap clock [get_property $pin clocks] { get_name $clock }
+}
+
+# Count, min, mean, max and skew of the midway arrivals, then the earliest
+# early and the latest late arrival
+proc figures {arrivals} {
+    if {![llength $arrivals]} { error "figures of an empty set of sinks" }
+    set middle [lmap pair $arrivals { expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0} }]
+    set early  [lmap pair $arrivals { lindex $pair 0 }]
+    set late   [lmap pair $arrivals { lindex $pair 1 }]
+    set low    [tcl::mathfunc::min {*}$middle]
+    set high   [tcl::mathfunc::max {*}$middle]
+    set mean   [expr {[tcl::mathop::+ {*}$middle] / double([llength $middle])}]
+    return [list [llength $middle] $low $mean $high [expr {$high - $low}] \
+                [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# Register clock pins of every clock: no macros, clock gates or dividers
+proc all_register_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[::clock_report::is_block $cell] || [get_property $cell is_clock_gate]} continue
+        set drives_clock 0
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[get_property $out is_clock]} { set drives_clock 1 }
+        }
+        if {!$drives_clock} { lappend pins [get_full_name $pin] }
+    }
+    return [lsort $pins]
+}
+
+# ---------------------------------------------------------------------------
+# Sinks by clock port
+# ---------------------------------------------------------------------------
+
+# In functional mode every clock has one port, and each register and SRAM
+# clock pin hangs on the port of its clock. The scan clock drives both ports
+# through the same trees, so shift mode takes that split from here.
+set_scene func_$corner
+set port_of {}
+set registers {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1} { error "functional clock $clock has [llength $sources] sources" }
+    set port [get_full_name [lindex $sources 0]]
+    set pins [lmap pin [::clock_report::register_pins $clock] { get_full_name $pin }]
+    if {![llength $pins]} { error "clock $clock has no register sinks in func_$corner" }
+    foreach pin $pins {
+        if {[dict exists $port_of $pin]} { error "$pin is clocked by two functional clocks" }
+        dict set port_of $pin $port
+    }
+    lappend registers {*}$pins
+}
+set every_register [all_register_pins]
+if {[lsort $registers] ne $every_register} {
+    error "[expr {[llength $every_register] - [llength $registers]}] register clock pins have no functional clock"
+}
+
+set macro_pins [lmap pin [::clock_report::macro_pins] { get_full_name $pin }]
+set macros [lsort -unique [lmap pin $macro_pins { get_full_name [get_cells -of_objects [get_pins $pin]] }]]
+if {![llength $macros]} { error "no SRAM clock pins found" }
+foreach pin $macro_pins {
+    set clocks [clock_names [get_pins $pin]]
+    if {[llength $clocks] != 1} { error "SRAM clock pin $pin has clocks {$clocks} in func_$corner" }
+    dict set port_of $pin [get_full_name [lindex [get_property [get_clocks $clocks] sources] 0]]
+}
+puts "Sinks: [llength $registers] register clock pins, [llength $macro_pins] clock pins on [llength $macros] SRAMs"
+
+# ---------------------------------------------------------------------------
+# Insertion figures
+# ---------------------------------------------------------------------------
+
+set rows {}
+foreach mode {func shift} {
+    set scene ${mode}_$corner
+    set_scene $scene
+    if {[all_register_pins] ne $every_register} { error "the register clock pins differ between modes" }
+
+    set arrival {}
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        set pins [lmap pin [::clock_report::register_pins $clock] { get_full_name $pin }]
+        if {![llength $pins]} { error "clock $clock has no register sinks in $scene" }
+        foreach pin $pins {
+            dict set arrival $pin [list $clock [rise_arrival [get_pins $pin] $clock $scene]]
+        }
+    }
+    if {[dict size $arrival] != [llength $every_register]} {
+        error "[expr {[llength $every_register] - [dict size $arrival]}] register clock pins have no clock in $scene"
+    }
+    foreach pin $macro_pins {
+        set clocks [clock_names [get_pins $pin]]
+        if {[llength $clocks] != 1} { error "SRAM clock pin $pin has clocks {$clocks} in $scene" }
+        dict set arrival $pin [list $clocks [rise_arrival [get_pins $pin] $clocks $scene]]
+    }
+
+    foreach key $row_order {
+        lassign $key row_mode row_clock row_port row_sinks
+        if {$row_mode ne $mode} continue
+        set pins [expr {$row_sinks eq "flops" ? $registers : $macro_pins}]
+        set selected {}
+        foreach pin $pins {
+            lassign [dict get $arrival $pin] clock pair
+            if {$clock ne $row_clock} continue
+            if {$row_port ne "both" && [dict get $port_of $pin] ne $row_port} continue
+            lappend selected $pair
+        }
+        if {![llength $selected]} { error "no [join $key {, }] sinks in $scene" }
+        lappend rows [concat $key [figures $selected]]
+    }
+}
+
+set channel [open $reports/6_final_clock_$corner.rows w]
+foreach row $rows {
+    puts $channel $row
+}
+close $channel
+
+# ---------------------------------------------------------------------------
+# Branch, port-register and slew tables
+# ---------------------------------------------------------------------------
+
+set worst [::clock_report::write $reports/6_final_clock_$corner.rpt [list func_$corner shift_$corner]]
 lassign $worst scene clock prefix offset
 puts [format "Largest port-register offset from the mean: %.1f ps (%s, %s, %s)" $offset $prefix $clock $scene]
