@@ -739,6 +739,52 @@ them.
 
 Signals route on M1 to M7. M8 and M9 carry the supply only.
 
+6.6 Placement of the units
+--------------------------
+
+The placer has no region for any unit, so each unit lies where its nets pull
+it. The layout picture colours the cells of each unit, and
+``scripts/unit_placement.tcl`` gives the figures below for layout L7. A cell
+belongs to its unit by name where the netlist keeps the unit's prefix (22% of
+the cells), else to the unit of most of its neighbours. Clusters are groups
+of at least 8% of a unit's cells, and the crossing wire is the half-perimeter
+length of the nets between them.
+
+.. table:: Units on the layout
+
+   ================= ====== ============ =========== ============== =========================================
+   Unit              Cells  Centroid     Clusters    Crossing wire  Position
+                            (um)
+   ================= ====== ============ =========== ============== =========================================
+   rx_parser         2,417  83, 121      1           0              From the ``rx_`` pins along bank 0 to
+                                                                    the command queue, which takes its CDB
+   seq_window        2,266  28, 98       1           0              Around the session table, between the
+                                                                    parser and the centre band
+   task_manager      26,193 101, 80      1           0              Centre band between the banks
+   segmenters        5,765  52, 62       2           4.0 mm         Between the task manager and the ``wr_``
+                                                                    pins; 621 cells beside bank 1's third
+                                                                    macro
+   wr_arbiter        1,374  26, 67       2           2.8 mm         At the ``wr_`` pins, in two groups
+   response_builder  1,867  36, 61       2           1.7 mm         Output stage at the ``rs_`` pins; its
+                                                                    queue of 598 cells beside the task manager
+   command_queue     4,472  136, 93      3           10.2 mm        Beside its macros and the east pins;
+                                                                    notice logic west of the queue and in
+                                                                    the channel inside bank 0
+   control_regs      2,594  30, 116      2           3.7 mm         Beside the ``axil_`` pins, port
+                                                                    registers at the edge
+   clock_control     143    64, 102      3           0.5 mm         Root gates near the units they gate
+   ================= ====== ============ =========== ============== =========================================
+
+Every unit sits between the macros and ports that it serves. The split
+units are split along their data flow: each detached cluster lies beside the
+unit that it exchanges most signals with (the command queue's notice logic
+beside the task manager's slot table, the response builder's queue beside
+the task manager's reports). The crossing wire totals 22.9 mm, 4.5% of the
+513 mm of signal wire. A region that pulled a cluster back to the rest of its
+unit would lengthen the wires to that neighbour instead, so no region is set.
+This was judged from the picture and the net counts; no run with regions was
+made.
+
 7 Power Grid and Bumps
 ======================
 

@@ -12,12 +12,13 @@
 FERRET-ISER is built flat in ASAP7 at 937.5 MHz. The netlist from
 synthesis goes through floorplan, placement, clock tree, routing and
 finishing, and the layout is then checked by the sign-off command. This file
-lists the runs up to the first whole sign-off. A synthesis made only to feed
+lists the runs that decided something. A synthesis made only to feed
 a placement run is counted with that run.
 
 The series are Y for synthesis, R for floorplan and placement, B for the
 clock tree, routing and finishing, L for the whole layout flow, F for the
-testbench and equivalence findings and S for sign-off. F1-2 and F-EQ-2
+testbench and equivalence findings, S for sign-off and O for the project's
+own checks. F1-2 and F-EQ-2
 repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
 committed names the commit whose RTL it matches, or says that it came before
 commit 9707e8d.
@@ -112,6 +113,14 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       pipeline run
    O2     2026-12-25 07:14-07:30 Commit 35154cb, L5   project checks       \-     \-     \-    \-       \-           \-     \-        Record L5. Quarter load 36.6%, idle
                                                                                                                                       9.9%
+   L6     2026-12-25 08:42-08:50 Commit 2776409       finish               +26.0  0      +11.9 0        \- / 0       15,949 59,667    Record L6. Frozen outline, ECO has
+                                                                                                                                      nothing to fix
+   S7     2026-12-25 08:51-09:13 As L6                whole sign-off       +36.2  0      +11.3 \-       0 / 0        15,949 59,667    Record L6. SIGNOFF PASS, setup 4.4 ps
+                                                                                                                                      below L5
+   L7     2026-12-25 09:15-09:18 Commit 2c3e075       finish               +40.1  0      +11.9 0        \- / 0       15,949 59,667    Record L6. ECO swaps 14 cells to
+                                                                                                                                      faster flavours
+   S8     2026-12-25 09:18-09:40 As L7                whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record L6. All pass but record
+                                                                                                                                      (cmd_per_kcycle moved)
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -171,4 +180,6 @@ Each record below is kept in a file named after its run, such as L3.rst.
    S2     First whole sign-off                       M9 in 2 um pairs, allow lists, patience 4
    S3     Second whole sign-off, after the fixes     rtl check run alone; bench gets the slots run
    L5     Slot-table gating, sign-off passes         RTL frozen at 62f31af
+   L6     Frozen outline and the ECO stage           ECO in the chain, setup goal 40 ps by
+                                                     threshold-voltage swaps
    ====== ========================================== ================================================

@@ -1,19 +1,19 @@
 name,figure,value
-ferret_iser,bench_cmd_per_kcycle,200
+ferret_iser,bench_cmd_per_kcycle,194.5
 ferret_iser,bench_load_end_ns,47557
 ferret_iser,bench_load_start_ns,4917
 ferret_iser,bench_response_latency_cycles,7
 ferret_iser,bench_wr_per_kcycle,1000
-ferret_iser,cell_area_um2,8415.3
-ferret_iser,core_area_um2,29158.1
-ferret_iser,die_area_um2,30658.6
+ferret_iser,cell_area_um2,8458.86
+ferret_iser,core_area_um2,29690.8
+ferret_iser,die_area_um2,31204.8
 ferret_iser,excepted_endpoints,4730
 ferret_iser,exceptions,9
-ferret_iser,hold_slack_ns,0.010022
+ferret_iser,hold_slack_ns,0.011283
 ferret_iser,max_delays_ns,5.69999
 ferret_iser,period_ns,1.06666
-ferret_iser,power_mw,16.0656
-ferret_iser,setup_slack_ns,0.040611
+ferret_iser,power_mw,16.1361
+ferret_iser,setup_slack_ns,0.04752
 ferret_iser,synth_cells,47311
 ferret_iser,timed_endpoints,46052
-ferret_iser,wire_length_um,518432
+ferret_iser,wire_length_um,513372
