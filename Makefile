@@ -128,25 +128,70 @@ finish: eco
 	  --log $(PNR_DIR)/logs/finish.log \
 	  -- $(LAYOUT_RUN) flow/finish.tcl
 
-# Hand-off views: the abstract, then one timing view a corner, each in a
-# session of its own
-VIEWS := $(PNR_DIR)/views
+# Hand-off views from the final layout, each timing session with one corner
+# loaded: the abstract, parasitics, a Liberty view a corner and an SDC a mode
+# and corner. The SDC files are read back alone in OpenSTA and held to the
+# last sign-off run, which must be of this layout and these constraints.
+# Copies of the project's SDC that earlier runs left there are removed.
+VIEWS          := $(PNR_DIR)/views
+VIEWS_WORK     := $(PNR_DIR)/views_work
+VIEWS_ENV       = $(LAYOUT_ENV) VIEW_TOP=$(TOP)
+VIEWS_VERSIONS := $(shell openroad -version 2>&1; sta -version 2>&1)
+VIEWS_OPENROAD  = env $(VIEWS_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_STA       = env $(VIEWS_ENV) sta -no_init -no_splash -threads $(THREADS) -exit
 
 views: finish
+	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/func_without_drivers.sdc
+	cp $(FINAL).v $(VIEWS)/$(TOP).v
+	cp $(FINAL).gds $(VIEWS)/$(TOP).gds
 	@$(STAGE) views_abstract $(PNR_DIR)/views_abstract.key \
-	  --inputs $(FINAL).odb flow/views_abstract.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  --inputs $(FINAL).odb flow/views_abstract.tcl \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(VIEWS)/$(TOP).lef \
 	  --log $(PNR_DIR)/logs/views_abstract.log \
 	  -- $(LAYOUT_RUN) flow/views_abstract.tcl
+	@$(STAGE) views_parasitics $(PNR_DIR)/views_parasitics.key \
+	  --inputs $(FINAL).def flow/views_parasitics.tcl flow/libraries.tcl \
+	  --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS)" \
+	  --outputs $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_tt.spef $(VIEWS)/$(TOP)_ff.spef \
+	  --log $(PNR_DIR)/logs/views_parasitics.log \
+	  -- $(VIEWS_OPENROAD) flow/views_parasitics.tcl
 	@for corner in ss tt ff; do \
 	  $(STAGE) views_$$corner $(PNR_DIR)/views_$$corner.key \
-	    --inputs $(FINAL).odb $(FINAL)_$$corner.spef flow/views_timing.tcl $(SDC_FUNC) \
+	    --inputs $(FINAL).odb $(VIEWS)/$(TOP)_$$corner.spef flow/views_timing.tcl $(SDC_FUNC) \
 	    --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS) $$corner" \
 	    --outputs $(VIEWS)/$(TOP)_$$corner.lib \
 	    --log $(PNR_DIR)/logs/views_$$corner.log \
-	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_timing.tcl; \
+	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_timing.tcl || exit 1; \
 	done
+	@for mode in func shift; do \
+	  for corner in ss tt ff; do \
+	    $(STAGE) views_sdc_$${mode}_$$corner $(PNR_DIR)/views_sdc_$${mode}_$$corner.key \
+	      --inputs $(FINAL).def $(VIEWS)/$(TOP)_$$corner.spef constraints/$$mode.sdc \
+	        flow/views_sdc.tcl flow/views_sdc_write.tcl flow/views_session.tcl \
+	      --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS) $$mode $$corner" \
+	      --outputs $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc $(VIEWS_WORK)/$${mode}_$$corner.project \
+	      --log $(PNR_DIR)/logs/views_sdc_$${mode}_$$corner.log \
+	      -- env VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc \
+	           $(VIEWS_OPENROAD) flow/views_sdc.tcl || exit 1; \
+	    $(STAGE) views_sdc_check_$${mode}_$$corner $(PNR_DIR)/views_sdc_check_$${mode}_$$corner.key \
+	      --inputs $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$$corner.spef \
+	        flow/views_sdc_check.tcl flow/views_session.tcl \
+	      --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS) $$mode $$corner" \
+	      --outputs $(VIEWS_WORK)/$${mode}_$$corner.handoff \
+	      --log $(PNR_DIR)/logs/views_sdc_check_$${mode}_$$corner.log \
+	      -- env VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_STA) flow/views_sdc_check.tcl || exit 1; \
+	  done; \
+	done
+	rm -f $(PNR_DIR)/reports/views_sdc.rpt $(PNR_DIR)/reports/views_ports.rpt $(PNR_DIR)/reports/views_abstract.rpt
+	status=0; \
+	env $(VIEWS_ENV) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json tclsh flow/views_sdc_compare.tcl || status=1; \
+	$(VIEWS_STA) flow/views_ports.tcl > $(PNR_DIR)/logs/views_ports.log 2>&1 || status=1; \
+	tail -n 3 $(PNR_DIR)/reports/views_ports.rpt || status=1; \
+	$(LAYOUT_RUN) flow/views_abstract_check.tcl > $(PNR_DIR)/logs/views_abstract_check.log 2>&1 || status=1; \
+	tail -n 3 $(PNR_DIR)/reports/views_abstract.rpt || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks on the placed block

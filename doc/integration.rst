@@ -11,77 +11,168 @@ FERRET-ISER Integration Notes
 
 FERRET-ISER is delivered as one flat hard block, ``ferret_iser``, that serves
 one 200 Gb/s port. The adapter uses two instances, one for each port. The
-block holds 12 SRAM macros and about 50,000 standard-cell instances. Its
-first outline estimate is a die of 181.1 x 150.9 um, with the core 2.16 um
-inside it on every side. The outline is fixed at RTL freeze, and the
-FERRET-ISER Specification, section 6.2, then gives it.
-
-Signals use M1 to M7 inside the block. M8 and M9 carry the chip's grid over
-the block, and the chip routes no signal over it. The SRAM macros are the
-kit's ``fakeram_256x64`` and ``fakeregfile_64x64``, which have abstracts and
-timing views but no layout. The block's GDS holds them as empty cells at
-their placed positions.
+block holds 12 SRAM macros and about 59,000 placed cells. Signals use M1 to M7
+inside the block. M8 and M9 carry the chip's grid over the block, and the chip
+routes no signal over it. The SRAM macros are the kit's ``fakeram_256x64`` and
+``fakeregfile_64x64``, which have abstracts and timing views but no layout.
+The block's GDS holds them as empty cells at their placed positions.
 
 Ports, formats and registers are given in the FERRET-ISER Interface
 Specification. These notes give what the chip must provide around the block.
+
+The outline is fixed at RTL freeze by the FERRET-ISER Specification, section
+6.2. The floorplan script snaps it to the grid, the die's width to the
+0.054 um placement site and its height to the 0.27 um row, with the core
+8 rows (2.16 um) inside the die on every side. The outline is listed below,
+with that of layout L5, from which the figures marked L5 in these notes are
+taken.
+
+.. table:: Outline
+
+   ==================== ============= =============== ==============
+   Item                 Frozen        Floorplan       Layout L5
+                        outline       script
+   ==================== ============= =============== ==============
+   Die width            193.6 um      193.590 um      191.808 um
+   Die height           161.3 um      161.190 um      159.840 um
+   Core width                         189.270 um      187.488 um
+   Core height                        156.870 um      155.520 um
+   Cell rows                          581             576
+   ==================== ============= =============== ==============
+
+The floorplan script's figures follow from its definitions and must be
+confirmed on the final layout (section 9). Layout L5 still took its outline
+from the synthesized netlist. Every coordinate in these notes counts from the
+lower left corner of the die, which is the block's origin.
 
 2 Edges and Pin Groups
 ======================
 
 The transport engine abuts the west edge and the command processor lies
-across the die to the east. The pin groups are listed below. The south edge
-has no pins.
+across the die to the east. Control, clocks, resets and scan enter on the
+north edge, and the south edge has no pins. Each pin sits on a track of its
+layer, and the pins of a group alternate between the two layers of their
+edge.
 
-.. table:: Pin groups
+The pin groups of layout L5 are listed below, as ``scripts/pin_groups.py``
+reads them from its DEF. A position runs along the edge from the origin (y on
+the west and east edges, x on the north edge) and is given for the first and
+the last pin of the group, in the order of the table.
 
-   ======== ======================================== ======= ======== ==========
-   Edge     Group, in order along the edge           Pins    Layers   Clock
-   ======== ======================================== ======= ======== ==========
-   West     ``rx_`` receive stream (north end)       299     M4, M6   core_clk
-   West     ``tc_`` transport completions            66      M4, M6   core_clk
-   West     ``wr_`` work requests                    258     M4, M6   core_clk
-   West     ``rs_`` response sends (south end)       331     M4, M6   core_clk
-   East     ``cq_`` command queue                    258     M4, M6   core_clk
-   East     ``cs_`` command status                   130     M4, M6   core_clk
-   North    Scan pairs 0 to 7 (west end)             16      M5, M7   Scan clock
-   North    ``axil_`` control port                   106     M5, M7   ctrl_clk
-   North    ``test_mode``, ``scan_en``               2       M5, M7   None
-   North    Resets and clocks (west of bank 0)       4       M5, M7   None
-   North    Scan pairs 8 to 15 (east of bank 0)      16      M5, M7   Scan clock
-   ======== ======================================== ======= ======== ==========
+.. table:: Pin groups (layout L5)
 
-The west edge carries 954 pins over its whole length, which uses about 18%
-of its M4 and M6 tracks. The transport engine's pins must face them in the
-same order. The east pins lie over the 84 um beside the command queue, at
-the middle of the east edge. On the north edge every group but the last lies
-west of task bank 0, in the order listed.
+   ===== ============================= ==== ========= ======= ======
+   Edge  Group                         Pins From (um) To (um) Layers
+   ===== ============================= ==== ========= ======= ======
+   West  ``rx_`` receive stream        299  157.6     109.0   M4, M6
+   West  ``tc_`` transport completions 66   108.8     98.2    M4, M6
+   West  ``wr_`` work requests         258  98.1      56.2    M4, M6
+   West  ``rs_`` response sends        331  56.0      2.2     M4, M6
+   North scan pairs 0 to 7             16   2.4       9.0     M5, M7
+   North ``axil_`` control port        106  9.5       56.1    M5, M7
+   North ``test_mode``                 1    93.1      93.1    M5
+   North ``ctrl_rst_n``                1    95.4      95.4    M7
+   North ``ctrl_clk``                  1    97.8      97.8    M5
+   North ``core_clk``                  1    100.1     100.1   M7
+   North ``core_rst_n``                1    102.5     102.5   M5
+   North ``scan_en``                   1    104.8     104.8   M7
+   North scan pairs 8 to 15            16   126.9     187.6   M5, M7
+   East  ``cq_`` command queue         258  121.8     66.1    M4, M6
+   East  ``cs_`` command status        130  65.9      37.9    M4, M6
+   ===== ============================= ==== ========= ======= ======
+
+The transport engine's pins must face the west pins in the same order, from
+north to south. The west groups spread over the whole height of the core,
+and the east groups lie beside the command queue, centred on the core's
+height. On the north edge the scan pairs 0 to 7 and the control port lie west
+of task bank 0, the test, reset and clock pins over the channel that splits
+bank 0, and the scan pairs 8 to 15 east of it. The macros are placed from the
+east edge of the core, so on the frozen outline the middle and east groups of
+the north edge move east by the growth of the die's width. The west groups
+stretch with the die's height, and the east groups move with the middle of
+the core. Every position in the table must be refreshed from the final
+layout.
 
 3 Clocks
 ========
 
-The block has two clock ports on the north edge. They are listed below.
+3.1 Clock ports
+---------------
+
+The block has two clock ports, side by side at the middle of the north edge.
+They are listed below.
 
 .. table:: Clock ports
 
-   ========== ============ =========== ===============================================
-   Port       Frequency    Period      Requirement
-   ========== ============ =========== ===============================================
-   core_clk   937.5 MHz    1.06667 ns  From the chip's clock at the port
-   ctrl_clk   468.75 MHz   2.13333 ns  Divided from core_clk by the chip, with rising
-                                       edges that coincide with every second core_clk
-                                       rising edge at the block's ports
-   ========== ============ =========== ===============================================
+   ========== ============ =========== ================= ================================
+   Port       Frequency    Period      Pin (layout L5)   Requirement
+   ========== ============ =========== ================= ================================
+   core_clk   937.5 MHz    1.06667 ns  x = 100.1 um, M7  From the chip's clock
+   ctrl_clk   468.75 MHz   2.13333 ns  x = 97.8 um, M5   Divided from core_clk by the
+                                                         chip, in phase as in section 3.2
+   ========== ============ =========== ================= ================================
 
-The block treats the two clocks as related synchronous clocks and has no
-synchronizer between them. Its constraints assume that the edges coincide
-at its ports. Any offset between them at the boundary adds directly to the
-skew of the paths between the domains, and the chip's flat timing must cover
-it.
-
-The Liberty views carry the block's clock insertion delay in their arcs.
-They are written without a driving cell at the clock ports, so the chip's
-own clock driver counts once. In shift mode both clock ports carry the same
+Each port drives its own tree inside the block. The chip's clock wires must
+reach the pins from the north. In shift mode both ports carry the same
 200 MHz scan clock.
+
+3.2 Phase rule
+--------------
+
+Each rising edge of ctrl_clk must coincide at the block's ports with every
+second rising edge of core_clk. The block finds the control phase itself
+from a toggle flop in the control domain (FERRET-ISER Specification, section
+4.2), so either core_clk edge of a pair may be the aligned one. The block
+treats the two clocks as related synchronous clocks and has no synchronizer
+between them. Its constraints assume that the edges coincide at its ports.
+Any offset between them at the boundary adds directly to the skew of the
+paths between the domains, and the chip's flat timing must cover it. In shift
+mode the scan clock must reach both ports with coincident edges for the same
+reason.
+
+3.3 Insertion delay and skew
+----------------------------
+
+The insertion delay is the arrival of the rising clock edge at a sink,
+counted from the clock port and taken midway between the early and the late
+arrival with the 5% on-chip variation. It is the same arrival from which the
+port budgets of section 5 count. The skew is the spread of those arrivals
+over the sinks. The flops and the SRAM clock pins are given apart. The 12
+macros have 14 clock pins, because each register file has a read and a write
+clock.
+
+The figures of layout L5 are listed below, as the clock report of section 9
+gives them with extracted parasitics and one corner loaded in each timing
+session.
+
+.. table:: Clock insertion delay and skew in ps (layout L5)
+
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+   Mode   Clock     Port      Sinks     Count  SS      SS      SS      SS      FF      FF      FF      FF
+                                               min     mean    max     skew    min     mean    max     skew
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+   func   core_clk  core_clk  Flops     9526   348.1   365.5   381.1   33.0    187.2   197.2   205.5   18.2
+   func   core_clk  core_clk  SRAM pins 14     360.9   372.4   379.6   18.7    193.4   200.9   209.3   15.9
+   func   ctrl_clk  ctrl_clk  Flops     707    368.5   371.2   373.6   5.1     201.4   204.3   207.7   6.3
+   shift  scan_clk  core_clk  Flops     9526   348.1   365.5   381.1   33.0    187.2   197.2   205.5   18.2
+   shift  scan_clk  core_clk  SRAM pins 14     360.9   372.4   379.6   18.7    193.4   200.9   209.3   15.9
+   shift  scan_clk  ctrl_clk  Flops     707    368.5   371.2   373.6   5.1     201.4   204.3   207.7   6.3
+   shift  scan_clk  both      Flops     10233  348.1   365.9   381.1   33.0    187.2   197.7   207.7   20.5
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+
+The shift-mode figures equal the functional ones, because test mode changes
+only the enables of the clock gates and not the tree. The mean of ctrl_clk
+lies 5.7 ps after that of core_clk at SS and 7.1 ps after it at FF, well
+within the 53 ps that the FERRET-ISER Specification, section 5.3, allows.
+The SRAM clock pins arrive on average 6.9 ps after the core_clk flops at SS
+and 3.7 ps after them at FF. These SRAM figures rest on the macros'
+typical-only views and are estimates. With the derate applied in full, the
+earliest early arrival at a core_clk flop is 316.7 ps at SS and 172.1 ps at
+FF, and the latest late arrival 412.0 ps at SS and 221.7 ps at FF.
+
+The Liberty views carry the insertion delay in their arcs. They are written
+without a driving cell at the clock ports, so the chip's own clock driver
+counts once.
 
 4 Resets
 ========
@@ -91,23 +182,40 @@ listed below.
 
 .. table:: Reset ports
 
-   ============ ============ ==============================================================
-   Port         Domain       Requirement
-   ============ ============ ==============================================================
-   core_rst_n   core_clk     Asserted at any time, released at any time, held low for at
-                             least 16 core_clk cycles with both clocks running
-   ctrl_rst_n   ctrl_clk     Asserted at any time, released at any time, held low for at
-                             least 8 ctrl_clk cycles (16 core_clk cycles) with both clocks
-                             running
-   ============ ============ ==============================================================
+   ============ ============ ============================== ================================
+   Port         Domain       Minimum low time, with both    Domain leaves reset
+                             clocks running
+   ============ ============ ============================== ================================
+   core_rst_n   core_clk     16 core_clk cycles             At the second core_clk rising
+                                                            edge after release
+   ctrl_rst_n   ctrl_clk     8 ctrl_clk cycles (16 core_clk At the second ctrl_clk rising
+                             cycles)                        edge after release
+   ============ ============ ============================== ================================
 
-Assertion acts at once. Release is synchronized inside the block and takes
-effect two cycles of the domain's clock later. While a domain is in reset no
-port of that domain accepts a transfer, and its valid and ready outputs fall
-at the assertion itself. The effect of each reset, alone and together, is
-given in the FERRET-ISER Interface Specification, section 8.3.
+Assertion is asynchronous and acts at once. The minimum length covers the
+longest chain that a reset must clear, the core reset's effect on the epoch
+in 7 core_clk cycles, doubled and rounded up (FERRET-ISER Specification,
+section 4.5). The two synchronizer cycles after release come on top. While a
+domain is in reset no port of that domain accepts a transfer, and its valid
+and ready outputs fall at the assertion itself.
 
-The chip must meet the following rules around the resets.
+At power-up, and for any reset of the whole block, the chip must follow the
+sequence below.
+
+#. Start core_clk and ctrl_clk in phase as in section 3.2.
+#. Assert both resets, at any time, before or after the clocks start.
+#. Hold both low for at least 16 core_clk cycles while both clocks run.
+#. Release them together or in either order. Each domain leaves reset at the
+   second rising edge of its own clock after its release, and the epoch is
+   then 0.
+#. A port may take its first transfer in the first cycle after its domain
+   leaves reset. The first ``rx_`` beat after a core reset is taken two
+   cycles after release at the earliest.
+
+Either reset may also be asserted alone at any time, for the same minimum
+length. The effect of each reset, alone and together, is given in the
+FERRET-ISER Interface Specification, section 8.3. The chip must meet the
+following rules around the resets.
 
 * The transport engine's ends of ``rx_``, ``wr_``, ``tc_`` and ``rs_`` are
   reset with ``core_rst_n``, that is, whenever ``core_rst_n`` is asserted.
@@ -128,100 +236,432 @@ processor and the transport engine need not be reset with it.
 5 Port Budgets, Drivers and Loads
 =================================
 
-The block is timed with the external budgets below. They count from the mean
-clock arrival at the block's registers of each port, for inputs and outputs
-alike.
+The block is timed with the external budgets below, which the neighbours
+must meet. Every budget counts from the clock edge at the block's registers,
+which comes the mean insertion delay of section 3.3 after the edge at the
+clock port. In layout L5 that is 365.5 ps for core_clk and 371.2 ps for
+ctrl_clk at SS, and 197.2 ps and 204.3 ps at FF.
 
 .. table:: Port budgets and assumed drivers and loads
 
-   ================= ======== ============= ====================== ==========
-   Ports             Clock    Outside the   Driver at each input   Load at
-                              block                                each output
-   ================= ======== ============= ====================== ==========
-   West streams      core_clk 427 ps (40%)  ``BUFx4_ASAP7_75t_R``  3 fF
-   East streams      core_clk 533 ps (50%)  ``BUFx4_ASAP7_75t_R``  10 fF
-   Control port      ctrl_clk 1.07 ns (50%) ``BUFx4_ASAP7_75t_R``  3 fF
-   Other ports       None     None          ``BUFx4_ASAP7_75t_R``  3 fF
-   ================= ======== ============= ====================== ==========
+   ================= ======== ================ ============ ====================== ===========
+   Ports             Clock    Outside the      Outside the  Driver at each input   Load at
+                              block, func      block, shift                        each output
+   ================= ======== ================ ============ ====================== ===========
+   West streams      core_clk 427 ps (40%)     2.0 ns       ``BUFx4_ASAP7_75t_R``  3 fF
+   East streams      core_clk 533 ps (50%)     2.0 ns       ``BUFx4_ASAP7_75t_R``  10 fF
+   Control port      ctrl_clk 1.07 ns (50%)    2.0 ns       ``BUFx4_ASAP7_75t_R``  3 fF
+   Scan ports        core_clk 533 ps (50%)     2.0 ns       ``BUFx4_ASAP7_75t_R``  3 fF
+   ================= ======== ================ ============ ====================== ===========
 
-The other ports are the clocks, the resets and the test ports. In
-functional mode ``scan_in`` and ``scan_out`` are timed like the east streams.
-In shift mode the scan ports and the data ports of the streams and the
-control port are timed with 2.0 ns outside the block, 40% of the shift
-period.
+The west streams are ``rx_``, ``tc_``, ``wr_`` and ``rs_``, the east streams
+``cq_`` and ``cs_``, the control port ``axil_`` and the scan ports
+``scan_in`` and ``scan_out``. In shift mode every budget is 2.0 ns, 40% of
+the 5.0 ns period, on the scan clock.
 
 An input must arrive at the block's pin within the outside budget of the
-clock edge, and the neighbour must capture an output within the same budget,
-its setup included. For the east streams the 533 ps include the wire across
-the die and its repeaters. The minimum delays are 0, so the neighbours must
-hold their outputs to the block until the clock edge at the block's
-registers and need no hold time beyond that edge for the block's outputs. A
-weaker driver or a larger load than the table gives must be checked in the
-chip's timing.
+clock edge at the block's registers, and the neighbour must capture an output
+within the same budget, its setup included. For the east streams the 533 ps
+include the wire across the die and its repeaters. The minimum delays are 0,
+so the neighbours must hold their outputs to the block until the clock edge
+at the block's registers and need no hold time beyond that edge for the
+block's outputs. A weaker driver or a larger load than the table gives must
+be checked in the chip's timing.
+
+The port registers of each interface lie within 5% of the period of their
+clock's mean arrival, 53 ps for core_clk and 107 ps for ctrl_clk. The largest
+offset in layout L5 was 14.5 ps (sign-off run S6).
+
+The resets are asynchronous. Inside the block every path from
+``core_rst_n`` and ``ctrl_rst_n`` is bounded at one period of the reset's
+own clock in functional mode (1,066.665 ps and 2,133.33 ps) and at 2.5 ns in
+shift mode, without a hold check, so the chip's reset tree needs no timing
+against the block's clocks. The block's timing assumes ``BUFx4_ASAP7_75t_R``
+and 3 fF at the clock, reset and test ports as well. ``test_mode`` and
+``scan_en`` are held constant by case analysis in each mode and are not
+timed, so the chip must change them only while the block's clocks are
+stopped.
 
 6 Power
 =======
 
+6.1 Supply straps
+-----------------
+
 The block has one supply pair, VDD and VSS. Its grid runs from the M1 and M2
-rails through straps on M5, M6 and M7 to M8 and M9 straps. M8 has one 2 um
-strap of each rail along every bump row and midway between rows. M9 has four
-interleaved pairs of 2 um VDD and VSS straps centred on every bump column.
-Its supply pins lie on those M9 straps.
+rails through straps on M5, M6 and M7 to the M8 and M9 straps listed below,
+which the chip's grid must meet at the same pitch. The supply pins of the
+block are its M9 straps, which run over the whole height of the core.
+
+.. table:: M8 and M9 straps
+
+   ====== =========== ======= ================================== ================================
+   Layer  Direction   Width   Arrangement                        Centres in layout L5
+   ====== =========== ======= ================================== ================================
+   M8     Horizontal  2.0 um  One VDD and one VSS strap, 1.0 um  VDD at y = 3.16, 23.5, 48.5,
+                              apart, along every line at y = 0,  73.5, 98.5, 123.5 and 148.5 um,
+                              25, 50 ... um (each bump row and   VSS 3.0 um above each
+                              midway), VDD 1.5 um below the line
+                              and VSS 1.5 um above it
+   M9     Vertical    2.0 um  Four interleaved VDD and VSS       VDD at x = 3.16 to 21.16,
+                              pairs, 1.0 um apart at a pitch of  39.5 to 57.5, 89.5 to 107.5
+                              6.0 um, a 23 um group centred on   and 139.5 to 157.5 um, every
+                              each bump column (x = 0, 50, 100,  6.0 um, VSS 3.0 um east of each
+                              150 um)
+   ====== =========== ======= ================================== ================================
+
+A pair or group whose bump line lies on the core's edge, or beyond it, moves
+inside the core. This moves the M8 pair of the row y = 0 and the M9 group of
+the column x = 0, which is why their straps start at 3.16 um. The frozen
+outline spans the same bump lines as layout L5 and keeps the core's margin,
+so the straps are expected at the same centres. The deck allows M8 and M9 at
+most 2 um wide, so the M9 metal under each bump column is split into four
+pairs, 8 um of each rail.
+
+6.2 Bump sites
+--------------
 
 The package's bumps are expected on one 50 um grid aligned to the block's
-origin, with VDD and VSS alternating. A site at (x, y) from the origin
-carries VDD when (x + y) / 50 is even, so the origin is a VDD site, and bumps
-of the same rail are 70.7 um apart. The chip must place the block in R0 with
-its origin on a VDD site of the bump grid. A mirrored copy changes which
-sites fall on which straps, and needs its own IR analysis.
+origin, with VDD and VSS alternating. A site at (x, y) carries VDD when
+(x + y) / 50 is even, so the origin is a VDD site and bumps of the same rail
+are 70.7 um apart. The sites over the block, on the frozen outline as on
+layout L5, are listed below.
 
-The block's IR budget is a static drop of at most 3% per rail at 1.25 times
-its full-load power, or 2.4% at full-load power, fed from the bumps over the
-block. Drop in the package and in the chip's grid outside the block is not
-part of this budget. The chip's grid must meet the block's M8 and M9 straps
-at the same 50 um pitch.
+.. table:: Bump sites over the block
+
+   ============ ======== ======== ======== ========
+   y (um)       x = 0    x = 50   x = 100  x = 150
+   ============ ======== ======== ======== ========
+   150          VSS      VDD      VSS      VDD
+   100          VDD      VSS      VDD      VSS
+   50           VSS      VDD      VSS      VDD
+   0            VDD      VSS      VDD      VSS
+   ============ ======== ======== ======== ========
+
+The IR analysis takes one source point for each site, on the nearest M9
+strap of the site's rail and inside the core. The chip must place the block
+in R0 with its origin on a VDD site of the bump grid. A mirrored copy changes
+which sites fall on which straps, and needs its own IR analysis. Bumps beyond
+the die also feed the chip's grid but are not counted, so the analysis is
+pessimistic near the north and east edges.
+
+6.3 IR drop
+-----------
+
+The block takes a static drop of 3% per rail at 1.25 times its full-load
+power as its share of the chip's supply budget, which is 2.4% or 16.8 mV of
+the 0.70 V supply at TT at full-load power (FERRET-ISER Specification,
+section 7.3). Drop in the package and in the chip's grid outside the block
+adds to the block's own and must come out of the rest of the chip's budget.
+The block's figures on layout L5 are listed below.
+
+.. table:: Static IR drop (layout L5)
+
+   ============================ ================== ================= ======
+   Analysis                     Load               Worst drop        Run
+   ============================ ================== ================= ======
+   Project IR check, VDD        1.25 x full load   1.73% (12.1 mV)   O2
+   Project IR check, VSS        1.25 x full load   1.87% (13.1 mV)   O2
+   Project IR check, VDD        Full load          1.38% (9.7 mV)    O2
+   Project IR check, VSS        Full load          1.49% (10.5 mV)   O2
+   Sign-off IR check            Full load          0.79% (5.6 mV)    S6
+   ============================ ================== ================= ======
+
+The share at 1.25 times full load is judged on the project's check. The
+full-load power behind these figures is 16.07 mW at TT, macros included
+(sign-off run S6). Its SRAM part of 7.98 mW rests on the macros'
+typical-only view, so every drop figure is an estimate.
 
 7 Hand-off Views
 ================
 
-The Makefile builds the hand-off views from the final database. They are
-listed below. None of them is kept in the repository.
+``make views`` writes the hand-off views of the final layout into
+``build/pnr/views`` and checks them. None of them is kept in the repository.
+Every timing session loads one corner only, because with several corners
+loaded the timer gives the fast corner the slow corner's clock arrival. The
+views are listed below with the script that writes each one and the check
+that holds it.
 
 .. table:: Hand-off views
 
-   ============ ================================================================
-   View         Content
-   ============ ================================================================
-   GDS          Layout of the block, with the SRAM macros as empty cells
-   LEF          Abstract with the outline, signal pins, supply pins on M9 and
-                obstructions
-   Liberty      Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-                (0.77 V, 0 C), each written with only its own corner loaded
-   Netlist      Final Verilog netlist with the stitched scan chains
-   SPEF         Parasitics extracted from the final layout, one file per corner
-   SDC          Constraints for each mode, ``func`` and ``shift``
-   ============ ================================================================
+   ======== =========================================== ============================== ====================================
+   View     Files in ``build/pnr/views``                Written by                     Checked by
+   ======== =========================================== ============================== ====================================
+   GDS      ``ferret_iser.gds``                         Copy of ``6_final.gds``        Sign-off's drc and lvs, which read
+                                                                                       ``6_final.gds``
+   LEF      ``ferret_iser.lef``                         ``flow/views_abstract.tcl``    ``flow/views_abstract_check.tcl``
+   Netlist  ``ferret_iser.v``                           Copy of ``6_final.v``          Read by the SDC and port checks
+   SPEF     ``ferret_iser_ss.spef``, ``_tt``, ``_ff``   ``flow/views_parasitics.tcl``  Compared once with sign-off's
+                                                                                       parasitics (section 7.2)
+   Liberty  ``ferret_iser_ss.lib``, ``_tt``, ``_ff``    ``flow/views_timing.tcl``      ``flow/views_ports.tcl``
+   SDC      ``ferret_iser_func_ss.sdc`` and so on, one  ``flow/views_sdc.tcl``         ``flow/views_sdc_check.tcl`` and
+            for each mode and corner                                                   ``flow/views_sdc_compare.tcl``
+   ======== =========================================== ============================== ====================================
+
+The checks write ``views_abstract.rpt``, ``views_ports.rpt`` and
+``views_sdc.rpt`` in ``build/pnr/reports``, and ``make views`` fails when
+any of them fails. The SDC check needs the report of a sign-off run on the
+same ``6_final.def`` and constraint files, so ``make signoff`` comes first.
+The figures below come from ``make views`` run on layout L5, against
+sign-off run S6.
+
+7.1 Abstract
+------------
+
+The abstract is OpenROAD's abstract of the final database with two changes.
+Every M8 and M9 strap of VDD and VSS is a pin shape, so that the chip's grid
+can meet the block on either layer. The obstructions that the abstract
+writer puts over those straps are removed, because the block has nothing
+else on M8 and M9. The check compares the abstract with the final database:
+the die size, each pin's direction and placed shapes, signal pins on M4 to
+M7 only, every M8 and M9 strap as a supply pin shape, and no obstruction and
+no signal wiring on M8 or M9. The pin shapes of layout L5 are listed below.
+
+.. table:: Pin shapes of the abstract (layout L5)
+
+   ============ ======= ========
+   Pins         Layer   Shapes
+   ============ ======= ========
+   VDD          M8      7
+   VDD          M9      16
+   VSS          M8      7
+   VSS          M9      16
+   Signal pins  M4      671
+   Signal pins  M5      72
+   Signal pins  M6      671
+   Signal pins  M7      72
+   ============ ======= ========
+
+7.2 Parasitics
+--------------
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values. OpenROAD extracts them from ``6_final.def`` with the via
+resistances of the kit's ``setRC.tcl``, as sign-off does. On layout L5 they
+equal the parasitics of sign-off run S6 but for the date line. That
+comparison was made once and is not part of ``make views``. The layout
+flow's own ``6_final_*.spef`` come from the router's extraction, with which
+the functional setup slack at SS reads 34.4 ps against sign-off's 40.6 ps,
+so they are not handed off.
+
+7.3 Timing Views
+----------------
+
+The Liberty views are written in functional mode at SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C), from the functional constraints without
+their driving cells. The port check reads the three views and the netlist
+with the functional SDC. Every pin of the abstract must be a port of each
+view, with a timing arc or constraint in every view or else a written reason
+in ``flow/views_ports.tcl``. The netlist must bear out the kind of each
+reason: a supply pin, an input under case analysis, an input that no logic
+reads or an output held constant. The three views of layout L5 gave the
+same result, which is listed below.
+
+.. table:: Ports against the timing views (layout L5)
+
+   ============================ ================================================= =====
+   Arcs or reason               Ports                                             Count
+   ============================ ================================================= =====
+   Clock                        ``core_clk``, ``ctrl_clk``                        2
+   Setup and hold, core_clk     Inputs of the streams and ``scan_in``             416
+   Setup and hold, ctrl_clk     Inputs of the control port and ``scan_in``        59
+   Setup only                   ``core_rst_n``, ``ctrl_rst_n``                    2
+   Clock-to-output, core_clk    Outputs of the streams and ``scan_out``           666
+   Clock-to-output, ctrl_clk    Outputs of the control port and ``scan_out``      40
+   Reason: supply               VDD, VSS                                          2
+   Reason: case analysis        ``scan_en``, ``test_mode``                        2
+   Reason: not read             ``axil_araddr[1:0]``, ``axil_awaddr[1:0]``,       101
+                                ``axil_wstrb``, ``rx_tuser[7:6]``,
+                                ``cs_tdata[15:14]``, ``cs_tdata[63:24]``,
+                                ``tc_tdata[11:0]``, ``tc_tdata[31:26]``,
+                                ``tc_tdata[63:33]``
+   Reason: constant             ``axil_bresp[0]``, ``axil_rresp``,                198
+                                ``cq_tdata[1]``, ``cq_tdata[31:23]``,
+                                ``cq_tdata[63:56]``, ``wr_tdata[171:160]``,
+                                ``wr_tdata[255:231]``, ``rs_tdata[3:0]``,
+                                ``rs_tdata[95:5]``, ``rs_tdata[159:128]``,
+                                ``rs_tkeep[11:0]``, ``rs_tuser[39]``
+   ============================ ================================================= =====
+
+The reasons follow the formats of the FERRET-ISER Interface Specification,
+sections 3.4, 5 to 7 and 9. The views hold no shift-mode arcs.
+
+7.4 Constraints
+---------------
+
+The project's constraints count each port budget from the mean clock arrival
+at the registers. They find the register nearest that mean at run time with
+a script of the sign-off installation, and they test a flow variable, so
+chip integration cannot read them. The hand-off SDC files are written from
+the timed final layout instead. OpenROAD reads ``6_final.def``, the corner's
+Liberty and SPEF and the project's SDC as sign-off does, ``write_sdc`` gives
+the constraints as the timer holds them, and each delay against the
+reference register becomes a plain delay from the clock's edge at the port,
+as listed below. Times are in ps and capacitances in fF, and each exception
+keeps the comment of the project's SDC as its written reason.
+
+.. table:: Plain port delays
+
+   ============ ====== ==========================================================
+   Port         Delay  Value
+   ============ ====== ==========================================================
+   Input        -max   Budget plus the late clock arrival at the reference register
+   Input        -min   Budget plus the early arrival
+   Output       -max   Budget less the late arrival
+   Output       -min   Budget less the early arrival
+   ============ ====== ==========================================================
+
+Each file therefore serves setup and hold at its own corner only. The
+reference registers and their arrivals in layout L5 are listed below.
+
+.. table:: Reference registers and clock arrivals in ps (layout L5)
+
+   ====== ====== ======== ========================================================= ======= =======
+   Mode   Corner Clock    Register                                                  Early   Late
+   ====== ====== ======== ========================================================= ======= =======
+   func   SS     core_clk ``u_task_manager.queue_entry_q[5][32]$_DFFE_PP_``         334.4   399.1
+   func   SS     ctrl_clk ``u_control_regs.readback_maxcmdsn_q[25]$_DFFE_PP_``      342.3   397.6
+   func   TT     core_clk ``u_rx_parser.command_cdb[41]$_DFFE_PP_``                 237.3   279.2
+   func   TT     ctrl_clk ``u_control_regs.axil_rdata[31]$_DFFE_PP_``               244.2   283.5
+   func   FF     core_clk ``u_response_builder.fifo_entry_q[6][13]$_DFFE_PP_``      181.8   214.5
+   func   FF     ctrl_clk ``u_control_regs.axil_rdata[27]$_DFFE_PP_``               188.6   219.1
+   shift  SS     scan_clk ``gen_segmenter[3].u_segmenter.current_q[57]$_DFFE_PP_``  336.1   397.8
+   shift  TT     scan_clk ``u_task_manager.queue_entry_q[1][140]$_DFFE_PP_``        236.2   281.1
+   shift  FF     scan_clk ``u_task_manager.queue_entry_q[2][69]$_DFFE_PP_``         181.2   215.8
+   ====== ====== ======== ========================================================= ======= =======
+
+Two settings of the timing session are not part of the SDC. Sign-off also
+times recovery, removal and clock gating checks (OpenSTA's
+``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled``). In shift mode ``test_mode`` holds the
+SE pin of every clock gate at 1, and OpenSTA then passes no rising edge
+through the kit's clock gates, whose GCLK arcs carry a when condition on ENA
+and SE. Shift mode must therefore be read with a copy of the sequential
+Liberty whose clock gate arcs have no such condition, as the check reads it
+(``build/pnr/views_work/liberty``). With the kit's Liberty as shipped, the
+shift-mode SDC of layout L5 gave a hold slack of 52.8 ps at SS against
+sign-off's 27.9 ps, because the gated registers were left untimed.
+
+7.5 SDC Check
+-------------
+
+OpenSTA reads each hand-off SDC alone, with the netlist and the corner's
+Liberty and SPEF. Its worst setup and hold slack must agree with the
+sign-off report within 5 ps, and its worst slack of the paths from the
+inputs and of the paths to the outputs must agree within 5 ps with the
+project's SDC in the resolving session. The check refuses a sign-off report
+of another ``6_final.def`` or of other constraint files. The slack of layout
+L5 is listed below against sign-off run S6.
+
+.. table:: Worst slack in ps, sign-off run S6 against the hand-off SDC (layout L5)
+
+   ====== ====== ========== ========== ========== ==========
+   Mode   Corner Setup,     Setup,     Hold,      Hold,
+                 sign-off   hand-off   sign-off   hand-off
+   ====== ====== ========== ========== ========== ==========
+   func   SS     40.611     40.611     27.935     27.935
+   func   TT     200.110    200.110    17.468     17.468
+   func   FF     275.733    275.733    10.022     10.022
+   shift  SS     1407.412   1407.412   27.935     27.935
+   shift  TT     1740.950   1740.950   17.468     17.468
+   shift  FF     1925.540   1925.540   10.022     10.022
+   ====== ====== ========== ========== ========== ==========
+
+The port-path figures agreed within 0.001 ps. Each check was seen to fail
+once on a bad input. The SDC check failed on a copy of the functional FF
+file whose -min input delay on ``rx_tdata[128]`` was 20 ps lower, with a hold
+slack of -1.1 ps against 10.0 ps. The port check failed on a view without
+the arcs of ``rx_tvalid`` and on a wrong reason for that port. The abstract
+check failed on the abstract of the earlier views step, which had supply
+pins on M9 only and obstructions on M8 and M9.
 
 8 Test Mode
 ===========
 
 The block has full scan in 16 chains. Chain *i* runs from ``scan_in[i]`` to
 ``scan_out[i]`` and holds flops of one clock domain only, so no chain needs a
-lockup latch. The chain order is in the final netlist. The chip must keep to
-the rules below.
+lockup latch. In layout L5, 14 chains are on core_clk with 586 or 587 flops
+each and 2 on ctrl_clk with 352 or 353. The chain order is in the final
+netlist. The chip must hold the block's test and reset inputs as listed
+below.
 
-* ``test_mode`` and ``scan_en`` are held at 0 in functional operation.
-* ``test_mode`` is 1 throughout any scan test. Every clock gate then passes
-  the clock, and the reset synchronizers are bypassed, so ``core_rst_n`` and
-  ``ctrl_rst_n`` act directly on their domains.
-* ``scan_en`` is 1 while shifting. The SRAM clocks pass in test mode and
-  their enables follow the chains, so a scan test can write the memories,
-  and their contents are not kept across it.
-* Shift runs at up to 200 MHz, with the same scan clock on ``core_clk`` and
-  ``ctrl_clk``.
-* Capture uses the same scan clock with ``scan_en`` at 0 and ``test_mode``
-  at 1.
+.. table:: Test and reset inputs by phase
 
-The flops of the two reset synchronizers are outside the chains. The SRAM
-macros have no built-in self-test, and scan covers only the logic around
-them.
+   ============ =========== ========= ========================== ==============================
+   Phase        test_mode   scan_en   core_rst_n, ctrl_rst_n     Clock ports
+   ============ =========== ========= ========================== ==============================
+   Functional   0           0         As in section 4            core_clk and ctrl_clk
+   Shift        1           1         High and still             Scan clock, up to 200 MHz, on
+                                                                 both ports
+   Capture      1           0         Driven by the tester,      The same scan clock on both
+                                      acting directly            ports
+   ============ =========== ========= ========================== ==============================
+
+With ``test_mode`` at 1 every clock gate passes the clock and the reset
+synchronizers are bypassed, so ``core_rst_n`` and ``ctrl_rst_n`` act directly
+on their domains. The project's shift simulation holds both resets high
+through the shift. The SRAM clocks pass in test mode and their enables follow
+the chains, so a scan test can write the memories, and their contents are not
+kept across it. The flops of the two reset synchronizers are outside the
+chains. The SRAM macros have no built-in self-test, and scan covers only the
+logic around them.
+
+9 Layout Figures
+================
+
+The figures marked L5 come from layout L5 and must be read again from the
+final layout in ``build/pnr``. The scripts that give them are listed below.
+
+.. table:: Sources of the layout figures
+
+   ============================ ========= ===================================================
+   Figures                      Sections  Command and output
+   ============================ ========= ===================================================
+   Outline, pins and straps     1, 2,     ``python3 scripts/pin_groups.py build/pnr/6_final.def``
+                                3.1, 6.1  prints the die size, the pin groups and the M8 and
+                                          M9 straps, and with ``--rst`` the pin group table
+   Insertion delay and skew     3.3, 5    ``scripts/report_clock_tree.tcl``, which the layout
+                                          tool runs in ``make own-checks``, writes
+                                          ``build/pnr/reports/6_final_clock_insertion.rst``
+                                          (the table) and ``.txt`` (with the early and late
+                                          bounds). ``CLOCK_CORNERS`` selects the corners,
+                                          SS and FF by default.
+   Bump source points           6.2       ``build/pnr/power_sources.toml``, written by the
+                                          floorplan stage
+   IR drop                      6.3       ``make own-checks`` (``build/own_checks/ir``) and
+                                          ``make signoff`` (sign-off ir check)
+   Port-register offset         5         ``make signoff`` (sign-off clocks check)
+   ============================ ========= ===================================================
+
+The clock report starts one timing session for each corner, because with
+several corners in one session the timer can mix their clock latencies. It
+stops with an error when a clock has no register sinks, when a register or
+SRAM clock pin has no clock or no readable arrival, or when a corner's
+session fails.
+
+10 Estimates and Items Not Checked
+==================================
+
+The following figures are estimates.
+
+* Timing to and from the SRAM macros, hold repair at their inputs and the
+  clock arrival at their clock pins rest on their typical-only views
+  (FERRET-ISER Specification, section 3.3).
+* The SRAM power, and with it the full-load power and every IR drop figure,
+  rests on the energy per access of the same views (FERRET-ISER
+  Specification, section 3.4).
+* Every figure marked L5 comes from a layout whose die, 191.8 x 159.8 um, was
+  smaller than the frozen outline.
+
+The following items were not checked for the block.
+
+* The block inside the chip: flat timing with its neighbours, the offset
+  between core_clk and ctrl_clk at the ports, and the hand-off views against
+  flat timing.
+* A mirrored or rotated copy, for the order of its pins and for its IR drop.
+* Drop in the package and in the chip's grid, dynamic drop and
+  electromigration.
+* Crosstalk, since the block's timing has no signal-integrity analysis.
+* Changes of ``test_mode`` or ``scan_en`` while the clocks run.
+* The pin positions, the outline and the clock figures on the final layout,
+  until they are refreshed as in section 9.

@@ -8,7 +8,8 @@ set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(VIEW_CORNER)
 set views    $build/views
-file mkdir $views
+set work     $build/views_work
+file mkdir $views $work
 
 set_thread_count $::env(THREADS)
 
@@ -45,12 +46,13 @@ set source [open $::env(SDC_FUNC)]
 set text [read $source]
 close $source
 set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
-set sdc $views/func_without_drivers.sdc
+set sdc $work/func_without_drivers.sdc
 set channel [open $sdc w]
 puts $channel [join $kept \n]
 close $channel
 
-read_spef $build/6_final_$corner.spef
+set top [[ord::get_db_block] getName]
+read_spef $views/${top}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -58,7 +60,6 @@ read_sdc $sdc
 # View
 # ---------------------------------------------------------------------------
 
-set top [[ord::get_db_block] getName]
 write_timing_model \
     -library_name ${top}_$corner \
     -cell_name    $top \
