@@ -298,7 +298,7 @@ own-checks: finish
 	  --sources $(PNR_DIR)/power_sources.toml --out $(OWN)/ir || status=1; \
 	python3 scripts/test_checks.py --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' \
 	  --out $(OWN)/tests --def $(FINAL).def --spef $(FINAL)_tt.spef \
-	  --saif $(OWN)/activity/workload_full.saif || status=1; \
+	  --saif $(OWN)/activity/workload_full.saif --sources $(PNR_DIR)/power_sources.toml || status=1; \
 	$(LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
 	cat $(PNR_DIR)/reports/6_final_clock_insertion.txt || status=1; \
 	exit $$status

@@ -28,7 +28,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final layout for the IR case")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--saif", required=True, help="full-load activity of that layout")
+    parser.add_argument("--sources", help="bumps of that layout (default: power_sources.toml beside the DEF)")
     options = parser.parse_args()
+    sources = options.sources or os.path.join(os.path.dirname(options.def_file), "power_sources.toml")
     out = lambda name: os.path.join(options.out, name)
 
     # Name, command, exit codes that count as failing, lines that must appear
@@ -67,6 +69,10 @@ def main():
             "--def", options.def_file, "--spef", options.spef, "--saif", options.saif,
             "--sources", case("ir_drop", "corner_sources.toml"), "--out", out("ir_drop")],
          [1], ["MISS  VDD drops", "MISS  VSS drops"]),
+        ("ir_drop_point_sources", script("ir_drop.py") + [
+            "--def", options.def_file, "--spef", options.spef, "--saif", options.saif,
+            "--sources", sources, "--source-size", "0.1", "--out", out("ir_drop_point_sources")],
+         [2], ["bumps feed no current"]),
     ]
 
     failures = 0

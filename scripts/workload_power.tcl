@@ -32,3 +32,24 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation > $::env(POWER_OUT).annotation
 report_power > $::env(POWER_OUT).rpt
 report_power -digits 6 -format json > $::env(POWER_OUT).json
+
+# Clock gates, which the timer counts in its clock group when their output
+# is a clock
+set scene [sta::cmd_scene]
+set count 0
+set clocked 0
+set dynamic 0.0
+foreach inst [get_cells -quiet -filter "is_clock_gate==1" *] {
+    incr count
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    if {[llength $output] == 1 && [sta::is_clock $output]} {
+        incr clocked
+        lassign [sta::instance_power $inst $scene] internal switching
+        set dynamic [expr {$dynamic + $internal + $switching}]
+    }
+}
+set handle [open $::env(POWER_OUT).gates w]
+puts $handle "gates $count"
+puts $handle "clocked $clocked"
+puts $handle "dynamic $dynamic"
+close $handle
