@@ -101,7 +101,8 @@ also gets a transfer-done notice on ``cq_``. The slot is freed once its
 response has been sent and, for a started task, its notice has been taken.
 
 The cycle-level schedule of each unit, its stalls and bypasses, and the count
-of the completion-to-response latency are given in :doc:`pipeline`.
+of the completion-to-response latency are given in the FERRET-ISER Units and
+Pipeline document.
 
 2.3 Task context and slot state
 -------------------------------
@@ -829,27 +830,102 @@ origin is a VDD site. Bumps of the same rail are then 50 x 1.414 = 70.7 um
 apart on the diagonals. Each bump feeds 70.7 x 70.7 = 5,000 um2 of its rail,
 and the farthest point of a rail lies 50 um from its nearest bump.
 
-On the estimated die the sites lie at x = 0, 50, 100 and 150 um and at
+On the frozen die the sites lie at x = 0, 50, 100 and 150 um and at
 y = 0, 50, 100 and 150 um. That makes 16 sites, 8 of each rail. Each bump is
-one source point of the IR analysis, on the M9 strap of its rail under the
-site, and the floorplan script writes these points for the sign-off
-configuration. Bumps beyond the die also feed the chip's grid but are not
+one source of the IR analysis, on the M9 strap of its rail under the site,
+and the floorplan script writes these points for the sign-off configuration. Bumps beyond the die also feed the chip's grid but are not
 counted, so the analysis is pessimistic near the east and north edges. The
 M8 and M9 straps are sized for the same-rail spacing of 70.7 um.
 
 7.3 IR drop
 -----------
 
-The static drop must be at most 3% per rail at 1.25 times full-load power.
-Static drop is linear in the current, so the limit is 3 / 1.25 = 2.4% at
-full-load power, or 16.8 mV of the 0.70 V supply at TT. The block is fed
-straight from the bumps over it, so the whole budget is its own.
+The static drop must be at most 3% per rail at 1.25 times full-load power. The
+target is judged on the project's IR check, which analyses both rails at
+exactly that load and fails above 3% (21.0 mV of the 0.70 V supply at TT). The
+sign-off command's check ``ir`` analyses the same rails at full-load power and
+holds them to 2.4%, which is the same limit, because static drop is linear in
+the current. Its figure is reported beside the project's but does not decide
+the target.
 
-Full-load power is the power of the final netlist with extracted parasitics
-on the full-load workload, at TT. Each SRAM counts by its access rate
-(section 3.4). The task banks are the densest load, so each IR map is read at
-the banks first. The drop is reported at full load and scaled to 1.25 times
-full load.
+Both analyses read the final layout, the full-load activity, the TT corner at
+0.70 V with the typical libraries and TT parasitics, and the eight bumps of
+each rail that the floorplan script writes. Each bump feeds the M9 strap of
+its rail under the site through a square as wide as the strap (2 um). The grid
+analysis ties a source only to the grid nodes that lie inside its shape and
+drops a source that holds none without a message. The project's check
+therefore stops with a failure unless every bump carries at least 5% of its
+rail's mean bump current and the bumps together carry the whole load current
+within 1%.
+
+The two analyses gave different figures on layout L5 until the source shape
+was changed. The project's check fed each bump through a 0.1 um square. The
+nodes of an M9 strap lie 0.8 um apart, so the four bumps of each rail at y =
+50 um and y = 150 um fell between two nodes and fed nothing. Half of the bumps
+then carried the whole load, which doubled the drop. The table below separates
+the causes on VSS at full load, on layout L5.
+
+.. table:: Causes of the difference between the IR figures (VSS, full load, layout L5)
+
+   ========================================================= ========= ===========
+   Analysis                                                  Drop (mV) Drop (%)
+   ========================================================= ========= ===========
+   Project check with 0.1 um sources, 4 of 8 bumps feeding   10.46     1.49
+   Same with strap-wide sources, 8 of 8 bumps feeding        5.25      0.75
+   Same with the sign-off command's M8 and M9 resistance     5.58      0.80
+   Sign-off command, run S6                                  5.55      0.79
+   ========================================================= ========= ===========
+
+The sources account for a factor of 1.99. The rest of the difference comes
+from the sheet resistance of M8 and M9. The kit's RC file stops at M7, so the
+project's check takes M8 and M9 from the kit's extraction rules (0.338 and
+0.356 ohm per square), whereas the sign-off command carries the M7 value of
+0.401 ohm per square up to both layers. This adds 6% to the drop. The other
+inputs agree, as listed below.
+
+.. table:: Inputs of the two IR analyses
+
+   ===================== ================================= =================================
+   Input                 Project check                     Sign-off command
+   ===================== ================================= =================================
+   Full-load power       16.04 mW                          16.07 mW
+   SRAM power            7.91 mW (49%)                     7.98 mW (50%)
+   Corner                TT, 0.70 V, 25 C                  TT, 0.70 V, 25 C
+   M1 to M7, vias        Kit RC file                       Kit RC file
+   M8, M9                0.338, 0.356 ohm per square       0.401 ohm per square
+   Bumps                 8 per rail, strap-wide squares    8 per rail, 2 um squares
+   Load                  1.25 x full load                  Full load
+   ===================== ================================= =================================
+
+Both take the SRAM power from the macros' Liberty at the measured activity of
+their clock pins, which charges 2.52 mW to an SRAM port accessed every cycle
+(section 3.4). The full-load workload never accesses the four command-queue
+macros, because a descriptor skips the SRAM whenever none waits in it and the
+command processor keeps up, so the measured SRAM power (6.36 mW dynamic, 1.55
+mW leakage) is below the 7.88 mW of section 3.4. Counting each SRAM at its
+section 3.4 rate gives 17.54 mW and 0.93% on VSS at 1.25 times that load.
+Counting every SRAM port as accessed every cycle gives 44.96 mW and 2.82% on
+VSS (2.71% on VDD) at 1.25 times that load, which is still within the limit.
+These two figures are estimates and come from the same grid analysis with the
+macro powers replaced.
+
+The project's check gives the figures below on layouts L5 and L7.
+
+.. table:: Static IR drop at TT, 0.70 V
+
+   ====== ====== ============== ============== ============== ==================================================
+   Layout Rail   Full load      1.25 x full    Worst pin (um) Worst instance
+   ====== ====== ============== ============== ============== ==================================================
+   L5     VDD    5.17 mV, 0.74% 6.46 mV, 0.92% 43.47, 82.89   ``clkbuf_leaf_11__011001_``
+   L5     VSS    5.26 mV, 0.75% 6.57 mV, 0.94% 22.54, 93.84   ``u_seq_window.u_table.gen_regfile[0].u_regfile``
+   L7     VDD    5.87 mV, 0.84% 7.34 mV, 1.05% 127.82, 131.49 ``FILLER_479_2326``
+   L7     VSS    6.00 mV, 0.86% 7.50 mV, 1.07% 16.58, 96.66   ``clkbuf_leaf_0__011002_``
+   ====== ====== ============== ============== ============== ==================================================
+
+On layout L5 both worst pins lie in the west half of the core near the
+session-state register files, 27 um (VSS) and 34 um (VDD) from the nearest
+bump of their rail. The maps show the drop at the cells' M1 rails at 1.25
+times full-load power, with the bumps of both rails and the worst pin marked.
 
 8 Clock Gating and Idle Power
 =============================
@@ -964,7 +1040,8 @@ them.
 ===============
 
 The verification plan, with the reference model, the testbench and every
-run, is given in :doc:`verification`. The testbench is written from this
+run, is given in the FERRET-ISER Testbench and Reference Model document. The
+testbench is written from this
 specification and the FERRET-ISER Interface Specification, by an author
 other than the RTL's. Its runs are listed below.
 
@@ -987,15 +1064,24 @@ other than the RTL's. Its runs are listed below.
    errors             Malformed packets, failed work requests, failed commands
    late_cp            Command processor answering late and out of order, with
                       ``cq_tready`` held low
+   slots              All 512 task slots in use, freed and reused
+   pipeline           Session operations, window checks and responses swept
+                      cycle by cycle against one another, on one session and
+                      on two
+   pipe_window_back_  Commands on one session as close as the receive port
+   to_back            allows, across the serial-number wrap
+   pipe_last_         A closing session's last response with a command from
+   response_then_     one cycle before to six cycles after it
+   command
    ================== ==========================================================
 
 Two Murphi models run under ``make model``, outside CI. One covers the
 message protocol of one session at the smallest size at which requests
 collide. The other covers the session update of section 2.4 cycle by cycle,
 with its bypass and all three requesters. They check order, the window, lost
-updates and deadlock. No model result is recorded yet. Their findings, and
-each choice that they force, are added to this section, and each
-counterexample becomes a testbench case.
+updates and deadlock. Both pass, and their findings and the choices that they
+force are given in the FERRET-ISER Protocol Models document. Each
+counterexample is a testbench run or a sweep of the pipeline run.
 
 11 Targets
 ==========
