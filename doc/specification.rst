@@ -1047,33 +1047,34 @@ other than the RTL's. Its runs are listed below.
 
 .. table:: Testbench runs
 
-   ================== ==========================================================
-   Run                Purpose
-   ================== ==========================================================
-   workload_full      Full-load workload, activity for power
-   workload_quarter   Quarter-load workload, activity for power
-   workload_idle      Idle workload, activity for power, no SRAM access
-   throughput         Command rate (``FIGURE cmd_per_kcycle``), work request
-                      rate on 64 KB transfers (``FIGURE wr_per_kcycle``) and
-                      uncontended completion-to-response latency
-                      (``FIGURE response_latency_cycles``), one after another
-   window             Window edge cases with serial wrap-around, session
-                      open and close
-   resets             Each reset alone and both together, in mid-traffic, at
-                      the minimum length
-   errors             Malformed packets, failed work requests, failed commands
-   late_cp            Command processor answering late and out of order, with
-                      ``cq_tready`` held low
-   slots              All 512 task slots in use, freed and reused
-   pipeline           Session operations, window checks and responses swept
-                      cycle by cycle against one another, on one session and
-                      on two
-   pipe_window_back_  Commands on one session as close as the receive port
-   to_back            allows, across the serial-number wrap
-   pipe_last_         A closing session's last response with a command from
-   response_then_     one cycle before to six cycles after it
-   command
-   ================== ==========================================================
+   ===================================== ====================================================
+   Run                                   Purpose
+   ===================================== ====================================================
+   ``workload_full``                     Full-load workload, activity for power
+   ``workload_quarter``                  Quarter-load workload, activity for power
+   ``workload_idle``                     Idle workload, activity for power, no SRAM access
+   ``throughput``                        Command rate (``FIGURE cmd_per_kcycle``), work
+                                         request rate on 64 KB transfers (``FIGURE
+                                         wr_per_kcycle``) and uncontended
+                                         completion-to-response latency (``FIGURE
+                                         response_latency_cycles``), one after another
+   ``window``                            Window edge cases with serial wrap-around, session
+                                         open and close
+   ``resets``                            Each reset alone and both together, in mid-traffic,
+                                         at the minimum length
+   ``errors``                            Malformed packets, failed work requests, failed
+                                         commands
+   ``late_cp``                           Command processor answering late and out of order,
+                                         with ``cq_tready`` held low
+   ``slots``                             All 512 task slots in use, freed and reused
+   ``pipeline``                          Session operations, window checks and responses
+                                         swept cycle by cycle against one another, on one
+                                         session and on two
+   ``pipe_window_back_to_back``          Commands on one session as close as the receive port
+                                         allows, across the serial-number wrap
+   ``pipe_last_response_then_command``   A closing session's last response with a command
+                                         from one cycle before to six cycles after it
+   ===================================== ====================================================
 
 Two Murphi models run under ``make model``, outside CI. One covers the
 message protocol of one session at the smallest size at which requests
