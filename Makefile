@@ -33,7 +33,7 @@ include tools/tools.mk
 STAGE := python3 scripts/stage.py
 
 .PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
-        bench model signoff own-checks ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+        bench model signoff release own-checks ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
 all: finish
 
@@ -262,9 +262,14 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 signoff: finish
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The release bars on the same layout, at the flow's thread count; the run's
+# figures are written to runs/signoff.csv
+release: finish
+	signoff run signoff/$(TOP).toml --release --record -j $(THREADS) --out $(BUILD)/signoff/release
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
