@@ -1004,6 +1004,43 @@ at TT with extracted parasitics, from each workload's activity. Idle
 standard-cell power must be at most 15% of full-load standard-cell power,
 and quarter-load standard-cell power at most 40% of it.
 
+The table below gives the power of the final netlist of layout L7 (project
+checks O3, table from ``scripts/workload_power.py``) with extracted
+parasitics at TT for each workload, from its activity over the window shown.
+The clock network is the timer's clock group, which holds every cell whose
+outputs are all clocks (the clock-tree buffers and the clock gates) with the
+clock nets that they drive. Registers are the flops, with the power of their
+own clock pins. The leakage of all standard cells is taken out of these groups
+into a row of its own. The SRAM figures rest on the macros' typical-only view
+and are estimates.
+
+.. table:: Workload power at TT, 0.70 V and 25 C (mW)
+
+   ===================================== ================= ================= =================
+   Figure                                Full load         Quarter load      Idle
+   ===================================== ================= ================= =================
+   Activity window (ns)                  42,640            46,904            46,934
+   Activity window (core_clk cycles)     39,975            43,972            44,000
+   Pins annotated from the activity      100.0% of 239,254 100.0% of 239,254 100.0% of 239,254
+   Clock network                         3.937             1.782             0.573
+   Clock gates, within the clock network 0.505             0.169             0.012
+   Registers                             2.490             0.808             0.158
+   Combinational logic                   1.754             0.440             0.017
+   Standard-cell leakage                 0.023             0.024             0.024
+   Standard cells                        8.205             3.054             0.772
+   Share of full load (limit)            100.0%            37.2% (40%)       9.4% (15%)
+   SRAMs, dynamic (estimate)             6.359             1.593             0.000
+   SRAMs, leakage (estimate)             1.547             1.547             1.547
+   SRAMs (estimate)                      7.906             3.140             1.547
+   Total (estimate)                      16.111            6.194             2.319
+   ===================================== ================= ================= =================
+
+Quarter load takes 37.2% and idle 9.4% of full-load standard-cell power,
+within the limits of 40% and 15%. Idle power is mostly the clock network up
+to the root gates and the ungated flops. The four command-queue SRAMs are
+not accessed at full load, because a descriptor passes by the SRAM whenever
+none waits in it and the command processor keeps up.
+
 8.5 Threshold voltages
 ----------------------
 
