@@ -11,7 +11,7 @@ FERRET-ISER Integration Notes
 
 FERRET-ISER is delivered as one flat hard block, ``ferret_iser``, that serves
 one 200 Gb/s port. The adapter uses two instances, one for each port. The
-block holds 12 SRAM macros and about 59,000 placed cells. Signals use M1 to M7
+block holds 12 SRAM macros and about 59,700 placed cells. Signals use M1 to M7
 inside the block. M8 and M9 carry the chip's grid over the block, and the chip
 routes no signal over it. The SRAM macros are the kit's ``fakeram_256x64`` and
 ``fakeregfile_64x64``, which have abstracts and timing views but no layout.
@@ -23,26 +23,26 @@ Specification. These notes give what the chip must provide around the block.
 The outline is fixed at RTL freeze by the FERRET-ISER Specification, section
 6.2. The floorplan script snaps it to the grid, the die's width to the
 0.054 um placement site and its height to the 0.27 um row, with the core
-8 rows (2.16 um) inside the die on every side. The outline is listed below,
-with that of layout L5, from which the figures marked L5 in these notes are
-taken.
+8 rows (2.16 um) inside the die on every side. The outline is listed below
+with that of layout L7, the final layout (commit 2c3e075), from which every
+layout figure in these notes is taken.
 
 .. table:: Outline
 
    ==================== ============= =============== ==============
-   Item                 Frozen        Floorplan       Layout L5
+   Item                 Frozen        Floorplan       Layout L7
                         outline       script
    ==================== ============= =============== ==============
-   Die width            193.6 um      193.590 um      191.808 um
-   Die height           161.3 um      161.190 um      159.840 um
-   Core width                         189.270 um      187.488 um
-   Core height                        156.870 um      155.520 um
-   Cell rows                          581             576
+   Die width            193.6 um      193.590 um      193.590 um
+   Die height           161.3 um      161.190 um      161.190 um
+   Core width                         189.270 um      189.270 um
+   Core height                        156.870 um      156.870 um
+   Cell rows                          581             581
    ==================== ============= =============== ==============
 
-The floorplan script's figures follow from its definitions and must be
-confirmed on the final layout (section 9). Layout L5 still took its outline
-from the synthesized netlist. Every coordinate in these notes counts from the
+The die of layout L7 is read from its DEF by ``scripts/pin_groups.py``, and
+its core and rows from the rows of the same DEF. Sign-off run S8 reports the
+same die and core. Every coordinate in these notes counts from the
 lower left corner of the die, which is the block's origin.
 
 2 Edges and Pin Groups
@@ -54,44 +54,41 @@ north edge, and the south edge has no pins. Each pin sits on a track of its
 layer, and the pins of a group alternate between the two layers of their
 edge.
 
-The pin groups of layout L5 are listed below, as ``scripts/pin_groups.py``
+The pin groups of layout L7 are listed below, as ``scripts/pin_groups.py``
 reads them from its DEF. A position runs along the edge from the origin (y on
 the west and east edges, x on the north edge) and is given for the first and
 the last pin of the group, in the order of the table.
 
-.. table:: Pin groups (layout L5)
+.. table:: Pin groups (layout L7)
 
    ===== ============================= ==== ========= ======= ======
    Edge  Group                         Pins From (um) To (um) Layers
    ===== ============================= ==== ========= ======= ======
-   West  ``rx_`` receive stream        299  157.6     109.0   M4, M6
-   West  ``tc_`` transport completions 66   108.8     98.2    M4, M6
-   West  ``wr_`` work requests         258  98.1      56.2    M4, M6
-   West  ``rs_`` response sends        331  56.0      2.2     M4, M6
-   North scan pairs 0 to 7             16   2.4       9.0     M5, M7
-   North ``axil_`` control port        106  9.5       56.1    M5, M7
-   North ``test_mode``                 1    93.1      93.1    M5
-   North ``ctrl_rst_n``                1    95.4      95.4    M7
-   North ``ctrl_clk``                  1    97.8      97.8    M5
-   North ``core_clk``                  1    100.1     100.1   M7
-   North ``core_rst_n``                1    102.5     102.5   M5
-   North ``scan_en``                   1    104.8     104.8   M7
-   North scan pairs 8 to 15            16   126.9     187.6   M5, M7
-   East  ``cq_`` command queue         258  121.8     66.1    M4, M6
-   East  ``cs_`` command status        130  65.9      37.9    M4, M6
+   West  ``rx_`` receive stream        299  158.9     109.9   M4, M6
+   West  ``tc_`` transport completions 66   109.8     99.1    M4, M6
+   West  ``wr_`` work requests         258  98.9      56.7    M4, M6
+   West  ``rs_`` response sends        331  56.5      2.2     M4, M6
+   North scan pairs 0 to 7             16   2.4       9.2     M5, M7
+   North ``axil_`` control port        106  9.7       57.9    M5, M7
+   North ``test_mode``                 1    94.9      94.9    M5
+   North ``ctrl_rst_n``                1    97.2      97.2    M7
+   North ``ctrl_clk``                  1    99.6      99.6    M5
+   North ``core_clk``                  1    101.9     101.9   M7
+   North ``core_rst_n``                1    104.3     104.3   M5
+   North ``scan_en``                   1    106.6     106.6   M7
+   North scan pairs 8 to 15            16   128.7     189.4   M5, M7
+   East  ``cq_`` command queue         258  122.5     66.8    M4, M6
+   East  ``cs_`` command status        130  66.5      38.5    M4, M6
    ===== ============================= ==== ========= ======= ======
 
 The transport engine's pins must face the west pins in the same order, from
 north to south. The west groups spread over the whole height of the core,
 and the east groups lie beside the command queue, centred on the core's
 height. On the north edge the scan pairs 0 to 7 and the control port lie west
-of task bank 0, the test, reset and clock pins over the channel that splits
-bank 0, and the scan pairs 8 to 15 east of it. The macros are placed from the
-east edge of the core, so on the frozen outline the middle and east groups of
-the north edge move east by the growth of the die's width. The west groups
-stretch with the die's height, and the east groups move with the middle of
-the core. Every position in the table must be refreshed from the final
-layout.
+of task bank 0, and the scan pairs 8 to 15 east of it. The test, reset and
+clock pins sit at the middle of the north edge, over the channel inside
+bank 0 (x = 92.7 to 108.9 um). The chip's clock wires must reach the two
+clock pins from the north.
 
 3 Clocks
 ========
@@ -99,22 +96,21 @@ layout.
 3.1 Clock ports
 ---------------
 
-The block has two clock ports, side by side at the middle of the north edge.
-They are listed below.
+The block has two clock ports, listed below. Their pins are given in
+section 2.
 
 .. table:: Clock ports
 
-   ========== ============ =========== ================= ================================
-   Port       Frequency    Period      Pin (layout L5)   Requirement
-   ========== ============ =========== ================= ================================
-   core_clk   937.5 MHz    1.06667 ns  x = 100.1 um, M7  From the chip's clock
-   ctrl_clk   468.75 MHz   2.13333 ns  x = 97.8 um, M5   Divided from core_clk by the
-                                                         chip, in phase as in section 3.2
-   ========== ============ =========== ================= ================================
+   ========== ============ =========== ================================
+   Port       Frequency    Period      Requirement
+   ========== ============ =========== ================================
+   core_clk   937.5 MHz    1.06667 ns  From the chip's clock
+   ctrl_clk   468.75 MHz   2.13333 ns  Divided from core_clk by the
+                                       chip, in phase as in section 3.2
+   ========== ============ =========== ================================
 
-Each port drives its own tree inside the block. The chip's clock wires must
-reach the pins from the north. In shift mode both ports carry the same
-200 MHz scan clock.
+Each port drives its own tree inside the block. In shift mode both ports
+carry the same 200 MHz scan clock.
 
 3.2 Phase rule
 --------------
@@ -141,34 +137,35 @@ over the sinks. The flops and the SRAM clock pins are given apart. The 12
 macros have 14 clock pins, because each register file has a read and a write
 clock.
 
-The figures of layout L5 are listed below, as the clock report of section 9
+The figures of layout L7 are listed below, as the clock report of section 9
 gives them with extracted parasitics and one corner loaded in each timing
-session.
+session (run O3).
 
-.. table:: Clock insertion delay and skew in ps (layout L5)
+.. table:: Clock insertion delay and skew in ps (layout L7)
 
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
    Mode   Clock     Port      Sinks     Count  SS      SS      SS      SS      FF      FF      FF      FF
                                                min     mean    max     skew    min     mean    max     skew
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
-   func   core_clk  core_clk  Flops     9526   348.1   365.5   381.1   33.0    187.2   197.2   205.5   18.2
-   func   core_clk  core_clk  SRAM pins 14     360.9   372.4   379.6   18.7    193.4   200.9   209.3   15.9
-   func   ctrl_clk  ctrl_clk  Flops     707    368.5   371.2   373.6   5.1     201.4   204.3   207.7   6.3
-   shift  scan_clk  core_clk  Flops     9526   348.1   365.5   381.1   33.0    187.2   197.2   205.5   18.2
-   shift  scan_clk  core_clk  SRAM pins 14     360.9   372.4   379.6   18.7    193.4   200.9   209.3   15.9
-   shift  scan_clk  ctrl_clk  Flops     707    368.5   371.2   373.6   5.1     201.4   204.3   207.7   6.3
-   shift  scan_clk  both      Flops     10233  348.1   365.9   381.1   33.0    187.2   197.7   207.7   20.5
+   func   core_clk  core_clk  Flops     9526   373.6   393.9   407.6   34.0    202.5   215.5   224.2   21.7
+   func   core_clk  core_clk  SRAM pins 14     387.2   396.5   404.9   17.6    210.9   214.6   218.9   8.0
+   func   ctrl_clk  ctrl_clk  Flops     707    403.7   417.9   419.8   16.1    224.3   230.4   232.9   8.6
+   shift  scan_clk  core_clk  Flops     9526   373.6   393.9   407.6   34.0    202.5   215.5   224.2   21.7
+   shift  scan_clk  core_clk  SRAM pins 14     387.2   396.5   404.9   17.6    210.9   214.6   218.9   8.0
+   shift  scan_clk  ctrl_clk  Flops     707    403.7   417.9   419.8   16.1    224.3   230.4   232.9   8.6
+   shift  scan_clk  both      Flops     10233  373.6   395.6   419.8   46.2    202.5   216.6   232.9   30.4
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
 
 The shift-mode figures equal the functional ones, because test mode changes
 only the enables of the clock gates and not the tree. The mean of ctrl_clk
-lies 5.7 ps after that of core_clk at SS and 7.1 ps after it at FF, well
-within the 53 ps that the FERRET-ISER Specification, section 5.3, allows.
-The SRAM clock pins arrive on average 6.9 ps after the core_clk flops at SS
-and 3.7 ps after them at FF. These SRAM figures rest on the macros'
+lies 24.0 ps after that of core_clk at SS and 14.9 ps after it at FF, within
+the 53 ps that the FERRET-ISER Specification, section 5.3, allows. An offset
+between the two clocks at the ports adds to these figures (section 3.2). The
+SRAM clock pins arrive on average 2.6 ps after the core_clk flops at SS and
+0.9 ps before them at FF. These SRAM figures rest on the macros'
 typical-only views and are estimates. With the derate applied in full, the
-earliest early arrival at a core_clk flop is 316.7 ps at SS and 172.1 ps at
-FF, and the latest late arrival 412.0 ps at SS and 221.7 ps at FF.
+earliest early arrival at a core_clk flop is 344.3 ps at SS and 186.7 ps at
+FF, and the latest late arrival 440.1 ps at SS and 241.9 ps at FF.
 
 The Liberty views carry the insertion delay in their arcs. They are written
 without a driving cell at the clock ports, so the chip's own clock driver
@@ -239,8 +236,10 @@ processor and the transport engine need not be reset with it.
 The block is timed with the external budgets below, which the neighbours
 must meet. Every budget counts from the clock edge at the block's registers,
 which comes the mean insertion delay of section 3.3 after the edge at the
-clock port. In layout L5 that is 365.5 ps for core_clk and 371.2 ps for
-ctrl_clk at SS, and 197.2 ps and 204.3 ps at FF.
+clock port. In layout L7 that is 393.9 ps for core_clk and 417.9 ps for
+ctrl_clk at SS, and 215.5 ps and 230.4 ps at FF. Sign-off takes its own mean
+over the registers of each clock, and its figures are given at the end of
+this section.
 
 .. table:: Port budgets and assumed drivers and loads
 
@@ -268,9 +267,26 @@ at the block's registers and need no hold time beyond that edge for the
 block's outputs. A weaker driver or a larger load than the table gives must
 be checked in the chip's timing.
 
-The port registers of each interface lie within 5% of the period of their
-clock's mean arrival, 53 ps for core_clk and 107 ps for ctrl_clk. The largest
-offset in layout L5 was 14.5 ps (sign-off run S6).
+The port registers of each interface must lie within 5% of the period of
+their clock's mean arrival, 53 ps for core_clk, 107 ps for ctrl_clk and
+250 ps for the scan clock. The mean arrival and the largest offset of a port
+register from it in layout L7, as sign-off run S8 measured them, are listed
+below in ps.
+
+.. table:: Mean clock arrival at the registers and port-register offset in ps (layout L7, run S8)
+
+   ====== ========= ======= ======= ======= ======= ======= ======= =======
+   Mode   Clock     SS      SS      TT      TT      FF      FF      Limit
+                    mean    offset  mean    offset  mean    offset
+   ====== ========= ======= ======= ======= ======= ======= ======= =======
+   func   core_clk  392.9   21.6    279.2   16.5    215.7   13.7    53.3
+   func   ctrl_clk  416.1   12.4    297.4   6.1     230.0   3.3     106.7
+   shift  scan_clk  394.5   23.2    280.4   17.9    216.7   14.7    250.0
+   ====== ========= ======= ======= ======= ======= ======= ======= =======
+
+Sign-off's means lie within 1.8 ps of those of section 3.3. No port register
+is over its limit, of 1,058 on core_clk, 95 on ctrl_clk and 1,153 in shift
+mode.
 
 The resets are asynchronous. Inside the block every path from
 ``core_rst_n`` and ``ctrl_rst_n`` is bounded at one period of the reset's
@@ -296,7 +312,7 @@ block are its M9 straps, which run over the whole height of the core.
 .. table:: M8 and M9 straps
 
    ====== =========== ======= ================================== ================================
-   Layer  Direction   Width   Arrangement                        Centres in layout L5
+   Layer  Direction   Width   Arrangement                        Centres in layout L7
    ====== =========== ======= ================================== ================================
    M8     Horizontal  2.0 um  One VDD and one VSS strap, 1.0 um  VDD at y = 3.16, 23.5, 48.5,
                               apart, along every line at y = 0,  73.5, 98.5, 123.5 and 148.5 um,
@@ -312,11 +328,11 @@ block are its M9 straps, which run over the whole height of the core.
 
 A pair or group whose bump line lies on the core's edge, or beyond it, moves
 inside the core. This moves the M8 pair of the row y = 0 and the M9 group of
-the column x = 0, which is why their straps start at 3.16 um. The frozen
-outline spans the same bump lines as layout L5 and keeps the core's margin,
-so the straps are expected at the same centres. The deck allows M8 and M9 at
-most 2 um wide, so the M9 metal under each bump column is split into four
-pairs, 8 um of each rail.
+the column x = 0, which is why their straps start at 3.16 um. The straps are
+read from the DEF of layout L7 by ``scripts/pin_groups.py``, which finds 7
+M8 and 16 M9 straps of each rail. The deck allows M8 and M9 at most 2 um
+wide, so the M9 metal under each bump column is split into four pairs, 8 um
+of each rail.
 
 6.2 Bump sites
 --------------
@@ -324,8 +340,7 @@ pairs, 8 um of each rail.
 The package's bumps are expected on one 50 um grid aligned to the block's
 origin, with VDD and VSS alternating. A site at (x, y) carries VDD when
 (x + y) / 50 is even, so the origin is a VDD site and bumps of the same rail
-are 70.7 um apart. The sites over the block, on the frozen outline as on
-layout L5, are listed below.
+are 70.7 um apart. The sites over the block, on layout L7, are listed below.
 
 .. table:: Bump sites over the block
 
@@ -338,12 +353,13 @@ layout L5, are listed below.
    0            VDD      VSS      VDD      VSS
    ============ ======== ======== ======== ========
 
-The IR analysis takes one source point for each site, on the nearest M9
-strap of the site's rail and inside the core. The chip must place the block
-in R0 with its origin on a VDD site of the bump grid. A mirrored copy changes
-which sites fall on which straps, and needs its own IR analysis. Bumps beyond
-the die also feed the chip's grid but are not counted, so the analysis is
-pessimistic near the north and east edges.
+The IR analysis feeds each site through one source, a square as wide as the
+strap (2 um), on the nearest M9 strap of the site's rail and inside the
+core. The chip must place the block in R0 with its origin on a VDD site of
+the bump grid. A mirrored copy changes which sites fall on which straps, and
+needs its own IR analysis. Bumps beyond the die also feed the chip's grid
+but are not counted, so the analysis is pessimistic near the north and east
+edges.
 
 6.3 IR drop
 -----------
@@ -353,24 +369,64 @@ power as its share of the chip's supply budget, which is 2.4% or 16.8 mV of
 the 0.70 V supply at TT at full-load power (FERRET-ISER Specification,
 section 7.3). Drop in the package and in the chip's grid outside the block
 adds to the block's own and must come out of the rest of the chip's budget.
-The block's figures on layout L5 are listed below.
+The block's figures on layout L7 are listed below.
 
-.. table:: Static IR drop (layout L5)
+.. table:: Static IR drop at TT, 0.70 V (layout L7)
 
-   ============================ ================== ================= ======
-   Analysis                     Load               Worst drop        Run
-   ============================ ================== ================= ======
-   Project IR check, VDD        1.25 x full load   1.73% (12.1 mV)   O2
-   Project IR check, VSS        1.25 x full load   1.87% (13.1 mV)   O2
-   Project IR check, VDD        Full load          1.38% (9.7 mV)    O2
-   Project IR check, VSS        Full load          1.49% (10.5 mV)   O2
-   Sign-off IR check            Full load          0.79% (5.6 mV)    S6
-   ============================ ================== ================= ======
+   ======================== ================ =============== ============== =================
+   Analysis                 Load             Worst drop      Worst pin (um) Made by
+   ======================== ================ =============== ============== =================
+   Project IR check, VDD    1.25 x full load 1.05% (7.34 mV) 127.82, 131.49 Check of 8e2ad03
+   Project IR check, VSS    1.25 x full load 1.07% (7.50 mV) 16.58, 96.66   Check of 8e2ad03
+   Project IR check, VDD    Full load        0.84% (5.87 mV) 127.82, 131.49 Check of 8e2ad03
+   Project IR check, VSS    Full load        0.86% (6.00 mV) 16.58, 96.66   Check of 8e2ad03
+   Sign-off IR check, VDD   Full load        0.86% (6.01 mV) 127.82, 131.49 Run S8
+   Sign-off IR check, VSS   Full load        0.90% (6.27 mV) 16.58, 96.66   Run S8
+   ======================== ================ =============== ============== =================
 
-The share at 1.25 times full load is judged on the project's check. The
-full-load power behind these figures is 16.07 mW at TT, macros included
-(sign-off run S6). Its SRAM part of 7.98 mW rests on the macros'
-typical-only view, so every drop figure is an estimate.
+The share at 1.25 times full load is judged on the project's check. Its
+figures come from the check as corrected in commit 8e2ad03, which feeds every
+bump through a strap-wide source, run on layout L7. Run O3 still used the
+earlier check, which fed only four of the eight bumps of each rail, so its IR
+figures are not valid (FERRET-ISER Specification, section 7.3). The two
+analyses find the worst pin of each rail at the same place. Sign-off's
+figures lie 2% to 5% above the project's, mainly because it takes a higher
+sheet resistance for M8 and M9.
+
+The full-load power behind these figures is 16.14 mW at TT, macros included
+(sign-off run S8), and 16.11 mW in the project's check. Its SRAM part of
+7.98 mW (7.91 mW in the project's check) rests on the macros' typical-only
+view, so every drop figure is an estimate.
+
+6.4 Workload power
+------------------
+
+The power of the three workloads of the FERRET-ISER Specification, section
+8.4, is listed below in mW at TT, 0.70 V and 25 C. It comes from the final
+netlist of layout L7, the layout flow's TT parasitics and the activity of
+run O3, through ``scripts/workload_power.py``. The activity covers 39,975
+core_clk cycles at full load, 43,972 at quarter load and 44,000 in idle.
+
+.. table:: Workload power in mW (layout L7, run O3)
+
+   ============================= ========== ============ ==========
+   Figure                        Full load  Quarter load Idle
+   ============================= ========== ============ ==========
+   Clock network                 3.937      1.782        0.573
+   Registers                     2.490      0.808        0.158
+   Combinational logic           1.754      0.440        0.017
+   Standard-cell leakage         0.023      0.024        0.024
+   Standard cells                8.205      3.054        0.772
+   Standard cells, share (limit) 100%       37.2% (40%)  9.4% (15%)
+   SRAMs (estimate)              7.906      3.140        1.547
+   Total (estimate)              16.111     6.194        2.319
+   ============================= ========== ============ ==========
+
+The clock network holds the tree buffers and the clock gates with the clock
+nets that they drive, and the registers include their own clock pins. The
+idle SRAM power is the macros' leakage alone, since no SRAM is enabled or
+clocked in an idle cycle. The SRAM figures rest on the macros' typical-only
+view.
 
 7 Hand-off Views
 ================
@@ -391,7 +447,7 @@ that holds it.
                                                                                        ``6_final.gds``
    LEF      ``ferret_iser.lef``                         ``flow/views_abstract.tcl``    ``flow/views_abstract_check.tcl``
    Netlist  ``ferret_iser.v``                           Copy of ``6_final.v``          Read by the SDC and port checks
-   SPEF     ``ferret_iser_ss.spef``, ``_tt``, ``_ff``   ``flow/views_parasitics.tcl``  Compared once with sign-off's
+   SPEF     ``ferret_iser_ss.spef``, ``_tt``, ``_ff``   ``flow/views_parasitics.tcl``  Compared by hand with sign-off's
                                                                                        parasitics (section 7.2)
    Liberty  ``ferret_iser_ss.lib``, ``_tt``, ``_ff``    ``flow/views_timing.tcl``      ``flow/views_ports.tcl``
    SDC      ``ferret_iser_func_ss.sdc`` and so on, one  ``flow/views_sdc.tcl``         ``flow/views_sdc_check.tcl`` and
@@ -402,8 +458,8 @@ The checks write ``views_abstract.rpt``, ``views_ports.rpt`` and
 ``views_sdc.rpt`` in ``build/pnr/reports``, and ``make views`` fails when
 any of them fails. The SDC check needs the report of a sign-off run on the
 same ``6_final.def`` and constraint files, so ``make signoff`` comes first.
-The figures below come from ``make views`` run on layout L5, against
-sign-off run S6.
+The figures below come from ``make views`` run on layout L7, against
+sign-off run S8, and every check of that run passed.
 
 7.1 Abstract
 ------------
@@ -415,9 +471,9 @@ writer puts over those straps are removed, because the block has nothing
 else on M8 and M9. The check compares the abstract with the final database:
 the die size, each pin's direction and placed shapes, signal pins on M4 to
 M7 only, every M8 and M9 strap as a supply pin shape, and no obstruction and
-no signal wiring on M8 or M9. The pin shapes of layout L5 are listed below.
+no signal wiring on M8 or M9. The pin shapes of layout L7 are listed below.
 
-.. table:: Pin shapes of the abstract (layout L5)
+.. table:: Pin shapes of the abstract (layout L7)
 
    ============ ======= ========
    Pins         Layer   Shapes
@@ -437,12 +493,12 @@ no signal wiring on M8 or M9. The pin shapes of layout L5 are listed below.
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same values. OpenROAD extracts them from ``6_final.def`` with the via
-resistances of the kit's ``setRC.tcl``, as sign-off does. On layout L5 they
-equal the parasitics of sign-off run S6 but for the date line. That
-comparison was made once and is not part of ``make views``. The layout
+resistances of the kit's ``setRC.tcl``, as sign-off does. On layout L7 they
+equal the parasitics of sign-off run S8 but for the date line. That
+comparison is made by hand and is not part of ``make views``. The layout
 flow's own ``6_final_*.spef`` come from the router's extraction, with which
-the functional setup slack at SS reads 34.4 ps against sign-off's 40.6 ps,
-so they are not handed off.
+the ECO stage of layout L7 read the functional setup slack at SS as 40.1 ps
+against sign-off's 47.5 ps, so they are not handed off.
 
 7.3 Timing Views
 ----------------
@@ -454,10 +510,10 @@ with the functional SDC. Every pin of the abstract must be a port of each
 view, with a timing arc or constraint in every view or else a written reason
 in ``flow/views_ports.tcl``. The netlist must bear out the kind of each
 reason: a supply pin, an input under case analysis, an input that no logic
-reads or an output held constant. The three views of layout L5 gave the
+reads or an output held constant. The three views of layout L7 gave the
 same result, which is listed below.
 
-.. table:: Ports against the timing views (layout L5)
+.. table:: Ports against the timing views (layout L7)
 
    ============================ ================================================= =====
    Arcs or reason               Ports                                             Count
@@ -512,23 +568,24 @@ keeps the comment of the project's SDC as its written reason.
    ============ ====== ==========================================================
 
 Each file therefore serves setup and hold at its own corner only. The
-reference registers and their arrivals in layout L5 are listed below.
+reference registers and their arrivals in layout L7, as the header of each
+file gives them, are listed below.
 
-.. table:: Reference registers and clock arrivals in ps (layout L5)
+.. table:: Reference registers and clock arrivals in ps (layout L7)
 
-   ====== ====== ======== ========================================================= ======= =======
-   Mode   Corner Clock    Register                                                  Early   Late
-   ====== ====== ======== ========================================================= ======= =======
-   func   SS     core_clk ``u_task_manager.queue_entry_q[5][32]$_DFFE_PP_``         334.4   399.1
-   func   SS     ctrl_clk ``u_control_regs.readback_maxcmdsn_q[25]$_DFFE_PP_``      342.3   397.6
-   func   TT     core_clk ``u_rx_parser.command_cdb[41]$_DFFE_PP_``                 237.3   279.2
-   func   TT     ctrl_clk ``u_control_regs.axil_rdata[31]$_DFFE_PP_``               244.2   283.5
-   func   FF     core_clk ``u_response_builder.fifo_entry_q[6][13]$_DFFE_PP_``      181.8   214.5
-   func   FF     ctrl_clk ``u_control_regs.axil_rdata[27]$_DFFE_PP_``               188.6   219.1
-   shift  SS     scan_clk ``gen_segmenter[3].u_segmenter.current_q[57]$_DFFE_PP_``  336.1   397.8
-   shift  TT     scan_clk ``u_task_manager.queue_entry_q[1][140]$_DFFE_PP_``        236.2   281.1
-   shift  FF     scan_clk ``u_task_manager.queue_entry_q[2][69]$_DFFE_PP_``         181.2   215.8
-   ====== ====== ======== ========================================================= ======= =======
+   ====== ====== ======== =============================================================== ======= =======
+   Mode   Corner Clock    Register                                                        Early   Late
+   ====== ====== ======== =============================================================== ======= =======
+   func   SS     core_clk ``u_wr_arbiter.skid_data_q[136]$_DFFE_PP_``                     360.4   425.3
+   func   SS     ctrl_clk ``u_control_regs.axil_rdata[6]$_DFFE_PP_``                      384.9   447.4
+   func   TT     core_clk ``u_command_queue.head_q[2]$_DFFE_PP_``                         256.6   301.7
+   func   TT     ctrl_clk ``u_control_regs.read_address_q[9]$_DFFE_PP_``                  275.2   319.6
+   func   FF     core_clk ``gen_segmenter[3].u_segmenter.current_q[104]$_DFFE_PP_``       199.0   232.5
+   func   FF     ctrl_clk ``u_control_regs.axil_rdata[4]$_DFFE_PP_``                      212.9   247.1
+   shift  SS     scan_clk ``u_task_manager.queue_entry_q[4][54]$_DFFE_PP_``               362.0   427.0
+   shift  TT     scan_clk ``u_task_manager.queue_entry_q[6][55]$_DFFE_PP_``               257.6   303.2
+   shift  FF     scan_clk ``u_response_builder.fifo_entry_q[0][13]$_DFFE_PP_``            198.7   234.8
+   ====== ====== ======== =============================================================== ======= =======
 
 Two settings of the timing session are not part of the SDC. Sign-off also
 times recovery, removal and clock gating checks (OpenSTA's
@@ -539,8 +596,10 @@ through the kit's clock gates, whose GCLK arcs carry a when condition on ENA
 and SE. Shift mode must therefore be read with a copy of the sequential
 Liberty whose clock gate arcs have no such condition, as the check reads it
 (``build/pnr/views_work/liberty``). With the kit's Liberty as shipped, the
-shift-mode SDC of layout L5 gave a hold slack of 52.8 ps at SS against
-sign-off's 27.9 ps, because the gated registers were left untimed.
+shift-mode SDC of layout L7 gives a hold slack of 51.5 ps at SS against
+sign-off's 40.8 ps (run S8), because the gated registers are left untimed.
+That figure comes from a separate timing session with the kit's Liberty and
+is not part of ``make views``.
 
 7.5 SDC Check
 -------------
@@ -551,39 +610,42 @@ sign-off report within 5 ps, and its worst slack of the paths from the
 inputs and of the paths to the outputs must agree within 5 ps with the
 project's SDC in the resolving session. The check refuses a sign-off report
 of another ``6_final.def`` or of other constraint files. The slack of layout
-L5 is listed below against sign-off run S6.
+L7 is listed below against sign-off run S8.
 
-.. table:: Worst slack in ps, sign-off run S6 against the hand-off SDC (layout L5)
+.. table:: Worst slack in ps, sign-off run S8 against the hand-off SDC (layout L7)
 
    ====== ====== ========== ========== ========== ==========
    Mode   Corner Setup,     Setup,     Hold,      Hold,
                  sign-off   hand-off   sign-off   hand-off
    ====== ====== ========== ========== ========== ==========
-   func   SS     40.611     40.611     27.935     27.935
-   func   TT     200.110    200.110    17.468     17.468
-   func   FF     275.733    275.733    10.022     10.022
-   shift  SS     1407.412   1407.412   27.935     27.935
-   shift  TT     1740.950   1740.950   17.468     17.468
-   shift  FF     1925.540   1925.540   10.022     10.022
+   func   SS     47.520     47.520     40.813     40.813
+   func   TT     209.167    209.167    24.068     24.068
+   func   FF     280.420    280.420    11.283     11.283
+   shift  SS     1561.623   1561.623   40.813     40.813
+   shift  TT     1871.072   1871.072   24.068     24.068
+   shift  FF     2039.231   2039.231   11.283     11.283
    ====== ====== ========== ========== ========== ==========
 
-The port-path figures agreed within 0.001 ps. Each check was seen to fail
-once on a bad input. The SDC check failed on a copy of the functional FF
-file whose -min input delay on ``rx_tdata[128]`` was 20 ps lower, with a hold
-slack of -1.1 ps against 10.0 ps. The port check failed on a view without
-the arcs of ``rx_tvalid`` and on a wrong reason for that port. The abstract
-check failed on the abstract of the earlier views step, which had supply
-pins on M9 only and obstructions on M8 and M9.
+The port-path figures agreed within 0.001 ps. Run S8 failed only its record
+check, on the testbench's throughput figure, which has no bearing on these
+slacks. Each check was seen to fail once on a bad input, on layout L5. The
+SDC check failed on a copy of the functional FF file whose -min input delay
+on ``rx_tdata[128]`` was 20 ps lower, with a hold slack of -1.1 ps against
+10.0 ps. The port check failed on a view without the arcs of ``rx_tvalid``
+and on a wrong reason for that port. The abstract check failed on the
+abstract of the earlier views step, which had supply pins on M9 only and
+obstructions on M8 and M9.
 
 8 Test Mode
 ===========
 
 The block has full scan in 16 chains. Chain *i* runs from ``scan_in[i]`` to
-``scan_out[i]`` and holds flops of one clock domain only, so no chain needs a
-lockup latch. In layout L5, 14 chains are on core_clk with 586 or 587 flops
-each and 2 on ctrl_clk with 352 or 353. The chain order is in the final
-netlist. The chip must hold the block's test and reset inputs as listed
-below.
+``scan_out[i]`` and holds flops of one clock domain only, so no chain needs
+a lockup latch. In layout L7, 14 chains are on core_clk with 680 or 681
+flops each and 2 on ctrl_clk with 352 or 353, 10,229 flops in all. The chain
+order is in the final netlist. The project's scan shift simulation shifted
+every chain of the final netlist end to end in run O3. The chip must hold
+the block's test and reset inputs as listed below.
 
 .. table:: Test and reset inputs by phase
 
@@ -609,16 +671,17 @@ logic around them.
 9 Layout Figures
 ================
 
-The figures marked L5 come from layout L5 and must be read again from the
-final layout in ``build/pnr``. The scripts that give them are listed below.
+Every layout figure in these notes comes from layout L7 in ``build/pnr``
+(commit 2c3e075). The scripts that give them are listed below, so that they
+can be read again from any later layout.
 
 .. table:: Sources of the layout figures
 
    ============================ ========= ===================================================
    Figures                      Sections  Command and output
    ============================ ========= ===================================================
-   Outline, pins and straps     1, 2,     ``python3 scripts/pin_groups.py build/pnr/6_final.def``
-                                3.1, 6.1  prints the die size, the pin groups and the M8 and
+   Outline, pins and straps     1, 2, 6.1 ``python3 scripts/pin_groups.py build/pnr/6_final.def``
+                                          prints the die size, the pin groups and the M8 and
                                           M9 straps, and with ``--rst`` the pin group table
    Insertion delay and skew     3.3, 5    ``scripts/report_clock_tree.tcl``, which the layout
                                           tool runs in ``make own-checks``, writes
@@ -626,11 +689,18 @@ final layout in ``build/pnr``. The scripts that give them are listed below.
                                           (the table) and ``.txt`` (with the early and late
                                           bounds). ``CLOCK_CORNERS`` selects the corners,
                                           SS and FF by default.
+   Mean arrival, port-register  5         ``make signoff`` (sign-off clocks check, its
+   offset                                 ``clock_arrival`` figures and ``port_skew`` items)
    Bump source points           6.2       ``build/pnr/power_sources.toml``, written by the
                                           floorplan stage
-   IR drop                      6.3       ``make own-checks`` (``build/own_checks/ir``) and
-                                          ``make signoff`` (sign-off ir check)
-   Port-register offset         5         ``make signoff`` (sign-off clocks check)
+   IR drop                      6.3       ``make own-checks`` (``scripts/ir_drop.py``, maps
+                                          in ``build/own_checks/ir``) and ``make signoff``
+                                          (sign-off ir check)
+   Workload power               6.3, 6.4  ``make own-checks`` (``scripts/workload_power.py``,
+                                          tables in ``build/own_checks/power``) and
+                                          ``make signoff`` (sign-off power check)
+   Scan chains                  8         ``build/pnr/scan_chains.txt``, and
+                                          ``scripts/scan_shift.py`` in ``make own-checks``
    ============================ ========= ===================================================
 
 The clock report starts one timing session for each corner, because with
@@ -650,8 +720,6 @@ The following figures are estimates.
 * The SRAM power, and with it the full-load power and every IR drop figure,
   rests on the energy per access of the same views (FERRET-ISER
   Specification, section 3.4).
-* Every figure marked L5 comes from a layout whose die, 191.8 x 159.8 um, was
-  smaller than the frozen outline.
 
 The following items were not checked for the block.
 
@@ -663,5 +731,3 @@ The following items were not checked for the block.
   electromigration.
 * Crosstalk, since the block's timing has no signal-integrity analysis.
 * Changes of ``test_mode`` or ``scan_en`` while the clocks run.
-* The pin positions, the outline and the clock figures on the final layout,
-  until they are refreshed as in section 9.
