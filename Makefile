@@ -266,10 +266,11 @@ signoff: finish
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The release bars on the same layout, at the flow's thread count; the run's
-# figures are written to runs/signoff.csv
+# The release bars on the same layout, at the flow's thread count. The
+# release compares its figures with runs/signoff.csv, which a run of its own
+# writes (signoff run --record).
 release: finish
-	signoff run signoff/$(TOP).toml --release --record -j $(THREADS) --out $(BUILD)/signoff/release
+	signoff run signoff/$(TOP).toml --release -j $(THREADS) --out $(BUILD)/signoff/release
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
