@@ -41,7 +41,7 @@ layout figure in these notes is taken.
    ==================== ============= =============== ==============
 
 The die of layout L7 is read from its DEF by ``scripts/pin_groups.py``, and
-its core and rows from the rows of the same DEF. Sign-off run S8 reports the
+its core and rows from the rows of the same DEF. Sign-off run S9 reports the
 same die and core. Every coordinate in these notes counts from the
 lower left corner of the die, which is the block's origin.
 
@@ -139,7 +139,7 @@ clock.
 
 The figures of layout L7 are listed below, as the clock report of section 9
 gives them with extracted parasitics and one corner loaded in each timing
-session (run O3).
+session (run O4).
 
 .. table:: Clock insertion delay and skew in ps (layout L7)
 
@@ -270,10 +270,10 @@ be checked in the chip's timing.
 The port registers of each interface must lie within 5% of the period of
 their clock's mean arrival, 53 ps for core_clk, 107 ps for ctrl_clk and
 250 ps for the scan clock. The mean arrival and the largest offset of a port
-register from it in layout L7, as sign-off run S8 measured them, are listed
+register from it in layout L7, as sign-off run S9 measured them, are listed
 below in ps.
 
-.. table:: Mean clock arrival at the registers and port-register offset in ps (layout L7, run S8)
+.. table:: Mean clock arrival at the registers and port-register offset in ps (layout L7, run S9)
 
    ====== ========= ======= ======= ======= ======= ======= ======= =======
    Mode   Clock     SS      SS      TT      TT      FF      FF      Limit
@@ -376,25 +376,25 @@ The block's figures on layout L7 are listed below.
    ======================== ================ =============== ============== =================
    Analysis                 Load             Worst drop      Worst pin (um) Made by
    ======================== ================ =============== ============== =================
-   Project IR check, VDD    1.25 x full load 1.05% (7.34 mV) 127.82, 131.49 Check of 8e2ad03
-   Project IR check, VSS    1.25 x full load 1.07% (7.50 mV) 16.58, 96.66   Check of 8e2ad03
-   Project IR check, VDD    Full load        0.84% (5.87 mV) 127.82, 131.49 Check of 8e2ad03
-   Project IR check, VSS    Full load        0.86% (6.00 mV) 16.58, 96.66   Check of 8e2ad03
-   Sign-off IR check, VDD   Full load        0.86% (6.01 mV) 127.82, 131.49 Run S8
-   Sign-off IR check, VSS   Full load        0.90% (6.27 mV) 16.58, 96.66   Run S8
+   Project IR check, VDD    1.25 x full load 1.05% (7.34 mV) 127.82, 131.49 Run O4
+   Project IR check, VSS    1.25 x full load 1.07% (7.50 mV) 16.58, 96.66   Run O4
+   Project IR check, VDD    Full load        0.84% (5.87 mV) 127.82, 131.49 Run O4
+   Project IR check, VSS    Full load        0.86% (6.00 mV) 16.58, 96.66   Run O4
+   Sign-off IR check, VDD   Full load        0.86% (6.01 mV) 127.82, 131.49 Run S9
+   Sign-off IR check, VSS   Full load        0.90% (6.27 mV) 16.58, 96.66   Run S9
    ======================== ================ =============== ============== =================
 
 The share at 1.25 times full load is judged on the project's check. Its
-figures come from the check as corrected in commit 8e2ad03, which feeds every
-bump through a strap-wide source, run on layout L7. Run O3 still used the
-earlier check, which fed only four of the eight bumps of each rail, so its IR
-figures are not valid (FERRET-ISER Specification, section 7.3). The two
+figures come from run O4 on layout L7, with the check as corrected in commit
+8e2ad03, which feeds every bump through a strap-wide source. The earlier
+check fed only four of the eight bumps of each rail, so the IR figures of
+the runs before O4 are not valid (FERRET-ISER Specification, section 7.3). The two
 analyses find the worst pin of each rail at the same place. Sign-off's
 figures lie 2% to 5% above the project's, mainly because it takes a higher
 sheet resistance for M8 and M9.
 
 The full-load power behind these figures is 16.14 mW at TT, macros included
-(sign-off run S8), and 16.11 mW in the project's check. Its SRAM part of
+(sign-off run S9), and 16.11 mW in the project's check. Its SRAM part of
 7.98 mW (7.91 mW in the project's check) rests on the macros' typical-only
 view, so every drop figure is an estimate.
 
@@ -404,10 +404,10 @@ view, so every drop figure is an estimate.
 The power of the three workloads of the FERRET-ISER Specification, section
 8.4, is listed below in mW at TT, 0.70 V and 25 C. It comes from the final
 netlist of layout L7, the layout flow's TT parasitics and the activity of
-run O3, through ``scripts/workload_power.py``. The activity covers 39,975
+run O4, through ``scripts/workload_power.py``. The activity covers 39,975
 core_clk cycles at full load, 43,972 at quarter load and 44,000 in idle.
 
-.. table:: Workload power in mW (layout L7, run O3)
+.. table:: Workload power in mW (layout L7, run O4)
 
    ============================= ========== ============ ==========
    Figure                        Full load  Quarter load Idle
@@ -458,8 +458,8 @@ The checks write ``views_abstract.rpt``, ``views_ports.rpt`` and
 ``views_sdc.rpt`` in ``build/pnr/reports``, and ``make views`` fails when
 any of them fails. The SDC check needs the report of a sign-off run on the
 same ``6_final.def`` and constraint files, so ``make signoff`` comes first.
-The figures below come from ``make views`` run on layout L7, against
-sign-off run S8, and every check of that run passed.
+The figures below come from ``make views`` (run V1) on layout L7 in the
+release build, against sign-off run S9, and every check of that run passed.
 
 7.1 Abstract
 ------------
@@ -494,7 +494,7 @@ no signal wiring on M8 or M9. The pin shapes of layout L7 are listed below.
 The kit has one set of extraction rules, so the three SPEF files hold the
 same values. OpenROAD extracts them from ``6_final.def`` with the via
 resistances of the kit's ``setRC.tcl``, as sign-off does. On layout L7 they
-equal the parasitics of sign-off run S8 but for the date line. That
+equal the parasitics of sign-off run S9 but for the date line. That
 comparison is made by hand and is not part of ``make views``. The layout
 flow's own ``6_final_*.spef`` come from the router's extraction, with which
 the ECO stage of layout L7 read the functional setup slack at SS as 40.1 ps
@@ -597,7 +597,7 @@ and SE. Shift mode must therefore be read with a copy of the sequential
 Liberty whose clock gate arcs have no such condition, as the check reads it
 (``build/pnr/views_work/liberty``). With the kit's Liberty as shipped, the
 shift-mode SDC of layout L7 gives a hold slack of 51.5 ps at SS against
-sign-off's 40.8 ps (run S8), because the gated registers are left untimed.
+sign-off's 40.8 ps (run S9), because the gated registers are left untimed.
 That figure comes from a separate timing session with the kit's Liberty and
 is not part of ``make views``.
 
@@ -610,9 +610,9 @@ sign-off report within 5 ps, and its worst slack of the paths from the
 inputs and of the paths to the outputs must agree within 5 ps with the
 project's SDC in the resolving session. The check refuses a sign-off report
 of another ``6_final.def`` or of other constraint files. The slack of layout
-L7 is listed below against sign-off run S8.
+L7 is listed below against sign-off run S9.
 
-.. table:: Worst slack in ps, sign-off run S8 against the hand-off SDC (layout L7)
+.. table:: Worst slack in ps, sign-off run S9 against the hand-off SDC (layout L7)
 
    ====== ====== ========== ========== ========== ==========
    Mode   Corner Setup,     Setup,     Hold,      Hold,
@@ -626,9 +626,7 @@ L7 is listed below against sign-off run S8.
    shift  FF     2039.231   2039.231   11.283     11.283
    ====== ====== ========== ========== ========== ==========
 
-The port-path figures agreed within 0.001 ps. Run S8 failed only its record
-check, on the testbench's throughput figure, which has no bearing on these
-slacks. Each check was seen to fail once on a bad input, on layout L5. The
+The port-path figures agreed within 0.001 ps. Each check was seen to fail once on a bad input, on layout L5. The
 SDC check failed on a copy of the functional FF file whose -min input delay
 on ``rx_tdata[128]`` was 20 ps lower, with a hold slack of -1.1 ps against
 10.0 ps. The port check failed on a view without the arcs of ``rx_tvalid``
@@ -644,7 +642,7 @@ The block has full scan in 16 chains. Chain *i* runs from ``scan_in[i]`` to
 a lockup latch. In layout L7, 14 chains are on core_clk with 680 or 681
 flops each and 2 on ctrl_clk with 352 or 353, 10,229 flops in all. The chain
 order is in the final netlist. The project's scan shift simulation shifted
-every chain of the final netlist end to end in run O3. The chip must hold
+every chain of the final netlist end to end in run O4. The chip must hold
 the block's test and reset inputs as listed below.
 
 .. table:: Test and reset inputs by phase
