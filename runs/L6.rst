@@ -2,9 +2,9 @@
 .. L6.rst -- layout on the frozen outline, and the ECO stage
 .. ===========================================================================
 
-==================================================
+=====================================================
  L6: Layout on the Frozen Outline, and the ECO Stage
-==================================================
+=====================================================
 
 1 Outline
 =========

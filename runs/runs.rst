@@ -17,8 +17,8 @@ a placement run is counted with that run.
 
 The series are Y for synthesis, R for floorplan and placement, B for the
 clock tree, routing and finishing, L for the whole layout flow, F for the
-testbench and equivalence findings, S for sign-off and O for the project's
-own checks. F1-2 and F-EQ-2
+testbench and equivalence findings, S for sign-off, O for the project's
+own checks and V for the hand-off views. F1-2 and F-EQ-2
 repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
 committed names the commit whose RTL it matches, or says that it came before
 commit 9707e8d.
@@ -121,6 +121,18 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       faster flavours
    S8     2026-12-25 09:18-09:40 As L7                whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record L6. All pass but record
                                                                                                                                       (cmd_per_kcycle moved)
+   O3     2026-12-25 09:46-10:13 Commit edc308d, L7   project checks       \-     \-     \-    \-       \-           \-     \-        Record L6. All pass; its IR figure
+                                                                                                                                      (2.04%) came from the faulty check,
+                                                                                                                                      see S10
+   S9     2026-12-25 10:42-11:21 Commit ddeb157, L7   whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S10. SIGNOFF PASS inside make
+                                 rebuilt from a fresh                                                                                 signoff
+                                 clone
+   O4     2026-12-25 11:21-11:50 As S9                project checks       \-     \-     \-    \-       \-           \-     \-        Record S10. All pass; IR 1.07% (VSS)
+                                                                                                                                      at 1.25 times full load
+   S10    2026-12-25 11:54-12:31 As S9                release sign-off     +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S10. Release 1.0, SIGNOFF PASS
+                                                                                                                                      under the release bars
+   V1     2026-12-25 11:54-12:09 As S9                hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S10. Every view checked, SDC
+                                                                                                                                      equal to S9 within 0.001 ps
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -182,4 +194,5 @@ Each record below is kept in a file named after its run, such as L3.rst.
    L5     Slot-table gating, sign-off passes         RTL frozen at 62f31af
    L6     Frozen outline and the ECO stage           ECO in the chain, setup goal 40 ps by
                                                      threshold-voltage swaps
+   S10    Release 1.0 from a fresh clone             Release at ddeb157
    ====== ========================================== ================================================
