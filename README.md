@@ -45,7 +45,7 @@ typical-only timing and power views are estimates.
 |---|---|---|---|
 | Setup slack, SS, TT and FF, both modes | >= 0 | +47.5 ps (func, SS) | ddeb157, S10 |
 | Hold slack, SS, TT and FF, both modes | >= 0 | +11.3 ps (func and shift, FF) | ddeb157, S10 |
-| Port-register skew | <= 53.3 ps | 23.2 ps (shift, SS) | ddeb157, S10 |
+| Port-register skew, core_clk and ctrl_clk | <= 53.3 ps, <= 106.7 ps | 21.6 ps, 12.4 ps (func, SS) | ddeb157, S10 |
 | Clock-pin slew at TT | <= 60 ps | 39.3 ps | ddeb157, S10 |
 | Static IR drop at 1.25 times full load, judged target | <= 3% | 1.07% (VSS), 1.05% (VDD), estimate | ddeb157, O4 |
 | Static IR drop at full load, sign-off | <= 2.4% | 0.90% (VSS), 0.86% (VDD), estimate | ddeb157, S10 |
