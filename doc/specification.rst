@@ -1005,7 +1005,7 @@ standard-cell power must be at most 15% of full-load standard-cell power,
 and quarter-load standard-cell power at most 40% of it.
 
 The table below gives the power of the final netlist of layout L7 (project
-checks O3, table from ``scripts/workload_power.py``) with extracted
+checks O4 of release 1.0, table from ``scripts/workload_power.py``) with extracted
 parasitics at TT for each workload, from its activity over the window shown.
 The clock network is the timer's clock group, which holds every cell whose
 outputs are all clocks (the clock-tree buffers and the clock gates) with the
