@@ -577,7 +577,8 @@ and its result is then lost.
 ===========
 
 The control port holds the registers below. Reads of unlisted addresses
-return 0, and writes to them and to read-only registers are ignored. Every
+return 0, and writes to them and to read-only (RO) registers are ignored. A
+write to an event counter (RC) clears it, as section 9.1 gives. Every
 response is OKAY (``2'b00``), except a write to SESSION_CMD that is refused,
 which gets SLVERR (``2'b10``). Every register resets to 0 unless the table
 says otherwise.
@@ -603,15 +604,15 @@ says otherwise.
    0x044   RB_MAXCMDSN         RO   Read-back MaxCmdSN
    0x048   RB_STATSN           RO   Read-back StatSN
    0x04C   RB_OUTSTANDING      RO   [9:0] read-back outstanding count
-   0x100   CMD_ACCEPTED        RO   Commands accepted
-   0x104   CMD_MALFORMED       RO   Packets dropped as malformed
-   0x108   CMD_WINDOW_DROP     RO   Commands dropped by the window check
-   0x10C   WR_ISSUED           RO   Work requests taken on wr_
-   0x110   RESP_SENT           RO   Responses whose last beat was taken on rs_
-   0x114   TC_ERROR            RO   Reports taken with error set
-   0x118   TC_DROPPED          RO   Reports dropped
-   0x11C   CS_DROPPED          RO   Command status beats dropped
-   0x120   NOTICE_SENT         RO   Transfer-done notices taken on cq_
+   0x100   CMD_ACCEPTED        RC   Commands accepted
+   0x104   CMD_MALFORMED       RC   Packets dropped as malformed
+   0x108   CMD_WINDOW_DROP     RC   Commands dropped by the window check
+   0x10C   WR_ISSUED           RC   Work requests taken on wr_
+   0x110   RESP_SENT           RC   Responses whose last beat was taken on rs_
+   0x114   TC_ERROR            RC   Reports taken with error set
+   0x118   TC_DROPPED          RC   Reports dropped
+   0x11C   CS_DROPPED          RC   Command status beats dropped
+   0x120   NOTICE_SENT         RC   Transfer-done notices taken on cq_
    ======= =================== ==== ============================================================
 
 A write to SESSION_CMD with a value of 1, 2 or 3 starts the operation on the
@@ -624,8 +625,61 @@ set if it failed. A read operation's results are in the RB registers when
 op_busy clears. The open and closing flags follow the session table within
 four ``ctrl_clk`` cycles.
 
-The counters are 32 bits wide, wrap, and are cleared only by the control
-reset.
+The counters are 32 bits wide and wrap. The control reset clears them all,
+and a write clears one of them.
+
+9.1 Counter clear
+-----------------
+
+A write to a counter's address clears that counter and is answered OKAY,
+whatever its data and ``axil_wstrb``. The clear acts in the ``ctrl_clk``
+cycle in which the write acts. A write acts in the cycle after the later of
+its address and data transfers, and its response is valid from the cycle
+after that. A read samples its register in the cycle after its address
+transfer, so it returns the counter as it stood at the start of that cycle.
+
+No event is lost. The events that reach a counter in the cycle in which a
+clear acts are counted after the clear, so the counter then holds their
+number (0 to 2, section 8.5). The value that a read returns before a clear
+and the value that it returns after the clear therefore add up to every
+event counted.
+
+The outcome of every case in which requests meet on one counter is given
+below. Cycles are ``ctrl_clk`` cycles.
+
+.. table:: Requests that meet on one counter
+
+   ================================= ===================================================================
+   Case                              Outcome
+   ================================= ===================================================================
+   Read and clear in the same cycle  The read's address transfer is in the same cycle as the write's
+                                     later transfer, so both act in the next cycle. The read returns
+                                     the value before the clear. The counter then holds the events of
+                                     the cycle in which both acted.
+   Read one cycle after the clear's  The read returns the events of the cycle in which the clear acted,
+   later transfer, or later          and those counted since.
+   Clear after a control reset       The write ports take no transfer while the control domain is in
+                                     reset, nor in the first two cycles after it leaves reset, since
+                                     their ready outputs are registered. A write presented in the
+                                     first cycle after the domain leaves reset is taken in the third
+                                     cycle, and the clear acts in the fourth.
+   Clear on an idle block            The clear acts as in any other cycle, and the counter reads 0
+                                     until the next event.
+   Clear while the core is in reset  The clear acts. The core counts no event while it is in reset, so
+                                     the counter reads 0 until events follow the core reset.
+   Clear and a core event            The event is counted after the clear, and the counter reads 1 or 2.
+   in the same cycle
+   Two clears in a row               Each write acts in its own cycle, at least three cycles apart, since
+                                     the second write is taken only after the first response. The
+                                     counter holds the events counted since the later clear acted.
+   Clear and control reset           The reset wins. A write that has not acted when ``ctrl_rst_n`` is
+                                     asserted is dropped, with no response, and every counter is 0.
+   Clear and core reset              The clear acts. An event that reaches the counter in the clear's
+                                     cycle is counted after it.
+   ================================= ===================================================================
+
+In release 1.0 of the block the counters are cleared only by the control
+reset, and a write to them is ignored and answered OKAY.
 
 10 Throughput
 =============
