@@ -202,3 +202,120 @@ or the check that must cover the case. The table records no result.
      - Progress travels with the task in the segmenter's registers and its
        start queue, and the context is never written after allocation.
      - throughput on 64 KB transfers, and the bench's large-transfer cases.
+
+2 Review of ECO 1
+=================
+
+The plan of ECO 1 (counters cleared by a write, FERRET-ISER Specification,
+section 12, with FERRET-ISER Interface Specification, section 9.1) was
+reviewed before its RTL, by working cases cycle by cycle through the plan,
+the counter and clock-gate logic of release 1.0 and its routed netlist. Rows
+E1 to E4 come from a first reading of the plan and were folded into it before
+it was written down. Rows F1 to F6 come from the review of the written plan,
+and each fix is now part of the plan.
+
+.. list-table:: Review findings of ECO 1
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious
+     - A clear written on an idle block, or with the core in reset, was
+       lost. The counters run on the gated ``counter_clk``, whose enable
+       opens only on an event or the control reset, so the clear got no
+       clock edge.
+     - The clearing write opens the counter gate in the control cycle in
+       which it acts, without a new flop.
+     - counter_clear_idle and counter_clear_core_reset, each from a count
+       that is not zero. The ECO's second fault, which drops the write from
+       the gate's enable.
+   * - E2
+     - Serious
+     - The finish stage fills every site, so the patch had no legal place.
+       Fill taken out and put back counts as removed and added start cells,
+       and a plain detailed route moves untouched wires.
+     - Fill is taken out only in windows around the new cells, and is
+       listed and counted apart from the patch's cells. The rerouted-nets
+       goal comes from a trial round.
+     - Sign-off check frozen of the ECO, and its goals.
+   * - E3
+     - Serious
+     - Release 1.0 routed at 54.17% against the utilization bar of 54.2%.
+       A clear on 288 counter bits adds at least one gate a bit, about
+       17 um2 at the smallest cell, so the check failed.
+     - The net area of the change is measured from its synthesis first.
+       Area is recovered by in-place downsizing inside the ECO if the patch
+       needs more than the margin. The outline stays frozen.
+     - The project's utilization check on the ECO's layout.
+   * - E4
+     - Minor
+     - A clear in the first cycle after the control reset cannot be
+       produced: the write ports are held in reset, so the first write is
+       taken in the third cycle. The bench's model treated the counters as
+       ranges for 12 cycles after a control reset.
+     - The write is presented in the first cycle after release, and the
+       interface gives the cycle in which it acts. The core is held idle in
+       that run. The fault that restores the old counter is caught by clears
+       of counters that are not zero.
+     - counter_clear_after_reset. The ECO's first fault.
+   * - F1
+     - Serious
+     - Bit 1 of a counter has no adder cell of its own. Its stored value
+       reaches the adder through one inverter that also feeds the carry into
+       bit 2. Masking only a gate private to bit 1 gave a count of 0 instead
+       of 2 for a clear with two events in its cycle.
+     - The stored bits 0 and 1 are masked at every load of the flop output
+       inside the fan-in of bits 0 and 1 (the full adder's input for bit 0,
+       the inverter for bit 1). The carry that this also changes only reaches
+       bits that ``keep`` clears. The read multiplexer and the scan input
+       keep the unmasked output.
+     - Sign-off checks equiv and rtl on the ECO's layout. counter_clear_read
+       and counter_clear_twice, with 1 or 2 events in the clear's cycle.
+   * - F2
+     - Minor
+     - The gate planned before ``count_enable_q`` lands on a core path from
+       ``cq_tready`` with 56 to 78 ps of setup slack at SS. A trial round put
+       it at 0.1 ps.
+     - The clear term joins at the gate's enable pin, after
+       ``count_enable_q``. The gate's latch samples it while ``ctrl_clk`` is
+       low, with a full control period from the control flops.
+     - Sign-off check slack of the ECO, SS and FF.
+   * - F3
+     - Minor
+     - The scan-input paths from bits 0 and 1 of the counters have 15 to
+       31 ps of hold slack at FF. The masks replace the adder's input load on
+       those flop outputs with a smaller one, so the paths get faster.
+     - Each mask is placed beside the cell that it feeds. A path that goes
+       short gets a hold buffer at its scan input only.
+     - Sign-off check slack of the ECO, hold at FF in both modes.
+   * - F4
+     - Minor
+     - The area margin is 7.7 um2, not about 9: release 1.0 uses 16,084.7 of
+       29,690.8 um2 (54.174%).
+     - The figure is corrected. The patch is measured on the ECO's layout.
+     - The project's utilization check on the ECO's layout.
+   * - F5
+     - Minor
+     - The interface did not say at the ports which events count after a
+       clear. A work request taken at the core edge of the write's later
+       transfer counts after the clear, and a read whose address transfer is
+       at that edge leaves it out.
+     - The interface gives it for the events of port transfers: those at the
+       core edge of the write's later transfer, and at the next core edge,
+       count after the clear.
+     - counter_clear_read, with one work request swept over the core edges
+       around the clear.
+   * - F6
+     - Minor
+     - The only planned fault restored the release 1.0 counter, which every
+       new run fails. It could not show that the runs guarding E1 work: with
+       only the gate's term dropped, a clear with an event in its cycle
+       still passes.
+     - A second fault drops the clear from the gate's enable. The idle and
+       core-reset runs start from a count that is not zero.
+     - The ECO's faults.

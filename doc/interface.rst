@@ -644,6 +644,13 @@ number (0 to 2, section 8.5). The value that a read returns before a clear
 and the value that it returns after the clear therefore add up to every
 event counted.
 
+For the counters of port transfers (WR_ISSUED, RESP_SENT and NOTICE_SENT),
+a transfer at the ``core_clk`` edge that ends the clearing write's later
+transfer, or at the next ``core_clk`` edge, is counted after the clear. A
+transfer at an earlier edge is counted before it. The other counters count
+events inside the core, whose delay from the ports is not specified, so only
+their sums are defined.
+
 The outcome of every case in which requests meet on one counter is given
 below. Cycles are ``ctrl_clk`` cycles.
 

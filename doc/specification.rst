@@ -1181,7 +1181,8 @@ to an event counter clears it (FERRET-ISER Interface Specification, section
 9.1). The change is made as an ECO on release 1.0's routed database. The RTL
 and scripts of release 1.0 stay as they are, so ``make`` still rebuilds that
 database exactly, and the changed RTL, reference model and testbench are
-patches in ``eco/`` that ``make`` applies to a copy.
+patches in ``eco/`` that ``make`` applies to a copy. The plan below includes
+the fixes of its review (FERRET-ISER Design Review, section 2).
 
 12.1 Logic
 ----------
@@ -1197,84 +1198,96 @@ The counters run on ``counter_clk``, from the gate ``u_gate_counter``, whose
 enable ``count_enable_q`` opens only on an event or the control reset. A
 clear on an idle block, or with the core in reset, would get no clock edge
 and be lost. The write must therefore open the gate in the cycle in which it
-acts. ``count_enable_q`` is an ungated ``core_clk`` flop. The gate's latch is
-transparent while ``ctrl_clk`` is low, which is the second core cycle of the
-control cycle, so the edge that ends a control cycle passes when
-``count_enable_q`` was set at the core edge in the middle of that cycle. The
-OR of the nine clears (``counter_write``) is added to that flop's input.
-``write_act`` and the held address are stable for the whole control cycle,
-so the flop sees the clear at that middle edge. The new path runs from
-control flops to a core flop in one core period (1.067 ns) and takes about
-five gates. No flop is added.
+acts. The OR of the nine clears (``counter_write``) joins ``count_enable_q``
+at the gate's enable pin. The gate's latch is transparent while ``ctrl_clk``
+is low, and ``write_act`` and the held address come from control flops that
+are stable for the whole control cycle, so the edge that ends the cycle
+passes. The path from the control flops to the gate has a full control
+period. The term was first planned at ``count_enable_q``'s input, which ends
+a core path from ``cq_tready`` with about 60 ps of slack, and a trial round
+left that path at 0.1 ps. No flop is added.
 
 12.2 Size of the change
 -----------------------
 
 Synthesis of the patched RTL, with the script of release 1.0, gives the
-fan-in cones of the 288 counter bits 925 cells and 83.7 um2, against 807
-cells and 76.3 um2 in release 1.0's synthesis. That is 118 cells and
-7.4 um2 more. The rest of the netlist changes too, because synthesis does
-not repeat its structure after a small change (47,323 cells in release 1.0,
-47,182 with the patch), so only the cones of the changed registers are
-compared.
+figures below for the fan-in cones of the changed registers and of the
+counter gate's enable. The rest of the netlist changes too, because
+synthesis does not repeat its structure after a small change (47,323 cells
+in release 1.0, 47,182 with the patch), so only these cones are compared.
+
+.. table:: Cones of the change in synthesis (``make eco1``, cones.rpt)
+
+   ================ ====== ============ =========== ===== ========== ========= =========
+   Cone             Sinks  Cells before Cells after Added um2 before um2 after Added um2
+   ================ ====== ============ =========== ===== ========== ========= =========
+   Counters         288    807          888         +81   76.31      82.51     +6.20
+   Counter gate     1      1            37          +36   0.04       2.84      +2.80
+   Net change                                       +117                       +9.00
+   ================ ====== ============ =========== ===== ========== ========= =========
 
 Copying those cones whole into the routed database would replace 807 placed
-cells. The routed netlist offers a smaller patch. In release 1.0 every
-counter bit from 2 to 31 takes the control reset at one or two pins of a gate
-that feeds that bit alone, and bits 0 and 1 take it at the last gate before
-the flop. The patch therefore adds, for each counter:
+cells and add 9.0 um2, more than the area left under the utilization bar.
+The routed netlist offers a smaller patch. In release 1.0 every counter bit
+from 2 to 31 takes the control reset at one or two pins of a gate that feeds
+that bit alone. The patch therefore adds, for each counter:
 
-* ``keep`` = reset released and no clear, as one gate and its complement,
-  which replace the reset net at the reset pins of bits 2 to 31;
-* two OR gates that present bits 0 and 1 of the counter as 0 to the adder
-  cells of those two bits while the clear is set, so that they load the
-  cycle's events.
+* ``keep``, which is 1 when the reset is released and no clear is set, as
+  one gate and its complement, to replace the reset net at the reset pins of
+  bits 2 to 31;
+* two OR gates that present the stored bits 0 and 1 as 0 while the clear is
+  set, at every load of those flop outputs inside the fan-in of bits 0 and 1
+  (the full adder's input for bit 0, an inverter for bit 1). The carry that
+  this also changes reaches only bits that ``keep`` clears, and the read
+  multiplexer and the scan input keep the unmasked output.
 
-The decoder (about 15 gates) is shared, and one gate is added before
-``count_enable_q``. That is about 60 cells and 4.5 um2, and no cell is
-removed, apart from reset buffers left without a load. The patch is
-generated by a script from the release 1.0 netlist, which finds the reset
-pins and the adder inputs by tracing each counter bit's fan-in, and it stops
-when a bit does not have the expected form. The patched layout's netlist is
-proved equal to the synthesis of the patched RTL (sign-off check equiv, with
-that synthesis as ``files.synth``) and to the patched RTL (check rtl).
+The decoder (15 gates) is shared, and one OR gate joins the counter gate's
+enable. That is 62 cells. The reset buffers that are left without a load are
+removed. The patch is written by a script from release 1.0's final netlist,
+which finds the reset pins and the adder inputs by tracing each counter
+bit's fan-in, and which stops when a bit does not have the expected form.
+The ECO layout's netlist is proved equal to the synthesis of the patched RTL
+(sign-off check equiv, with that synthesis as ``files.synth``) and to the
+patched RTL (check rtl).
 
-12.3 Placement and routing
---------------------------
+12.3 Placement, routing and area
+--------------------------------
 
 The block has no spare cells, and the finish stage fills every free site, so
-the change cannot be made in metal alone. Fill is taken out only in a window
-around the control registers: the bounding box of the counter flops, the
-write address flops and ``count_enable_q``, grown by 5 um. Each new cell is
-placed at the centre of the pins that it connects and is legalized with
-every other cell locked. Fill is then put back in the window. Incremental
-global routing and detailed routing connect the changed nets. The router
-also moves some neighbouring wires, so the goal on rerouted nets is set from
-a trial round (section 12.5).
+the change cannot be made in metal alone. Each new cell is given the centre
+of the cells that it connects. Fill is taken out only in a window of
+3.0 x 0.54 um around each of those places, which covers the control
+registers and their neighbours, and the new cells are legalized with every
+other cell locked. Incremental global routing and detailed routing then
+connect the nets whose pins changed, and the finish stage of release 1.0
+puts fill back and writes the DEF, GDS, netlist, SPEF per corner and the
+picture. The router also moves some neighbouring wires, so the goal on
+rerouted nets is set from a trial round (section 12.5).
 
-Release 1.0 routed at 54.17% utilization against the bar of 54.2%, which
-leaves about 9 um2. The patch needs about 4.5 um2, so no area is recovered.
-Should the measured patch exceed the margin, cells with slack in the window
-are downsized in place, and each is named in the run record.
+Release 1.0 uses 16,084.7 of 29,690.8 um2 of core (54.174%), which leaves
+7.7 um2 under the bar of 54.2%. The patch adds 5.2 um2 net of the removed
+buffers, so no area is recovered. Had it needed more, cells with slack near
+the patch would have been downsized in place and named in the run record.
 
 12.4 ECO stages
 ---------------
 
 The ECO is a chain of scripted stages after release 1.0's ``finish``, in its
-own build folder (``build/eco1``):
+own build folder (``build/eco1``), built by ``make eco1``:
 
 .. table:: ECO stages
 
    =============== ===================================================================
    Stage           Work
    =============== ===================================================================
-   sources         Applies the patches in ``eco/`` to a copy of the RTL and testbench
-   synth           Synthesizes the patched RTL with release 1.0's script
-   netlist         Writes the patch from release 1.0's final netlist
-   place           Takes fill out of the window, adds and places the patch cells
-   route           Routes the changed nets incrementally
-   finish          Puts fill back, writes the DEF, GDS, netlist, SPEF per corner and
-                   the layout picture
+   eco_sources     Applies the patches in ``eco/`` to a copy of the RTL and testbench
+   eco_synth       Synthesizes the patched RTL with release 1.0's script, and
+                   compares the changed cones with release 1.0's synthesis
+   eco_netlist     Writes the patch from release 1.0's final netlist and DEF
+   eco_route       Takes fill out of the windows, adds and places the patch cells,
+                   routes the changed nets
+   eco_finish      Release 1.0's finish stage on the routed patch: fill, DEF, GDS,
+                   netlist, SPEF per corner and the layout picture
    =============== ===================================================================
 
 12.5 Sign-off
@@ -1283,11 +1296,11 @@ own build folder (``build/eco1``):
 The ECO has its own sign-off configuration with the same limits. Its
 ``[frozen]`` table holds the ports, pin shapes and order, the outline, the
 clock tree and the placement of every start cell of release 1.0. Fill that
-the window gives up, and start cells that the patch removes, are listed under
+the windows give up, and start cells that the patch removes, are listed under
 ``except`` with their reason. Its goals bound cells added and removed (fill
 apart), cells moved (none) and nets rerouted.
 
 The testbench of the ECO adds one directed run for each case of the
 FERRET-ISER Interface Specification, section 9.1, that a bench can produce.
-A fault in the ECO configuration restores the release 1.0 counter, and the
-new runs must fail on it.
+Two faults in the ECO configuration must fail the new runs: one restores the
+release 1.0 counter, and one drops the clear from the counter gate's enable.
