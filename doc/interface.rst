@@ -665,11 +665,14 @@ below. Cycles are ``ctrl_clk`` cycles.
                                      the cycle in which both acted.
    Read one cycle after the clear's  The read returns the events of the cycle in which the clear acted,
    later transfer, or later          and those counted since.
-   Clear after a control reset       The write ports take no transfer while the control domain is in
-                                     reset, nor in the first two cycles after it leaves reset, since
-                                     their ready outputs are registered. A write presented in the
-                                     first cycle after the domain leaves reset is taken in the third
-                                     cycle, and the clear acts in the fourth.
+   Clear after a control reset       The control domain leaves reset at the second ``ctrl_clk`` edge
+                                     after ``ctrl_rst_n`` is released (FERRET-ISER Specification,
+                                     section 4.4). The write ports take no transfer while the domain
+                                     is in reset, nor in the first two cycles after it leaves reset,
+                                     since their ready outputs are registered. A write presented in
+                                     the first cycle after the domain leaves reset is taken in the
+                                     third cycle, the clear acts in the fourth, and the response is
+                                     valid from the fifth.
    Clear on an idle block            The clear acts as in any other cycle, and the counter reads 0
                                      until the next event.
    Clear while the core is in reset  The clear acts. The core counts no event while it is in reset, so

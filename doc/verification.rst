@@ -547,3 +547,177 @@ The bench does not check the following.
   there does not give way after 16 work requests. The large-transfer cases of
   the ``errors`` run do not catch this mutant, and no run has been written
   for it yet.
+
+7 Release 1.1: Counter Clear
+============================
+
+Release 1.1 clears an event counter on a write to its address (FERRET-ISER
+Interface Specification, section 9.1). The testbench, the reference model and
+the RTL of release 1.0 stay as they are. The changes for release 1.1 are the
+patch ``eco/bench.patch`` to ``tb/``, which the build applies to a copy, and
+the list of runs in ``eco/design.json``.
+
+7.1 Model
+---------
+
+The model keeps each counter as a range, as in release 1.0, and beside it the
+events counted since the last control reset and the part of them that clears
+have removed. A clear is applied at the port cycle of its later transfer. An
+event taken at a port after that cycle is counted after the clear, an event
+whose latest possible arrival lies two cycles before it is lost, and any other
+event may fall on either side, which widens the range. A read of the cleared
+counter whose address transfer is in the same cycle as the clear's later
+transfer returns the value before the clear. The model checks that value
+against its range and then holds the counter at the total less the values
+read before each clear, which is exact wherever the total is exact.
+
+The counter is therefore exact after a clear when no event is near it, and
+after every clear with a read in the same cycle. It is a range after a clear
+near an event with no such read (the read one control cycle later in
+``counter_clear_read``), and near a control reset or a core reset as in
+release 1.0. Writes to read-only and unlisted registers are still ignored by
+the model, and the ``window`` run now expects RESP_SENT to read 0 after its
+write.
+
+7.2 Joined runs
+---------------
+
+The sign-off command's bench check takes at most twelve runs, and release 1.1
+adds five. ``+test=`` therefore takes a comma-separated list. Each run of the
+list starts on a fresh bench and model, with both resets held for the minimum
+length from an edge of the same ctrl_clk phase as in a run alone, and is
+checked at its end as a run alone. A failing run ends the simulation with
+``BENCH FAIL``, and only the last run of the list prints ``BENCH PASS``. The
+runs are joined in ``eco/design.json`` as follows: ``workload_quarter`` with
+``workload_idle``, ``window`` with ``slots``, ``resets`` with
+``pipe_last_response_then_command``, ``errors`` with ``late_cp``, and
+``pipeline`` with ``pipe_window_back_to_back``.
+
+7.3 Runs
+--------
+
+The five runs below cover every case of the table of requests that meet on
+one counter (FERRET-ISER Interface Specification, section 9.1). Each run first
+gives every counter at least one event, on four sessions.
+
+.. table:: Counter clear runs
+
+   ============================= =====================================================================
+   Run                           Content
+   ============================= =====================================================================
+   ``counter_clear_read``        A clear of four counters with a read taken in the same cycle, on an
+                                 idle block: the read returns the count, a later read 0. Sixteen such
+                                 clears in traffic, then the values read at the clears and the value
+                                 at the end must add up to every event. Reads taken one, two and three
+                                 control cycles after a clear on an idle block return 0. Two work
+                                 requests in consecutive cycles, swept from 6 cycles before to 6
+                                 cycles after the clear's later transfer: with a read in the same
+                                 cycle no event is lost and none moves back across the clear, and
+                                 with a read one control cycle later the value is at most 2 and is 2
+                                 at some offset.
+   ``counter_clear_after_reset`` With the core idle, a clear and a read presented in the first cycle
+                                 after the control domain leaves reset, with ``ctrl_rst_n`` released
+                                 on a ctrl_clk edge and between two. Address and data must be taken
+                                 in cycle 3, the response valid from cycle 5, and the counter 0. Two
+                                 clears met by a control reset 0 and 1 core cycles after the later
+                                 transfer: no response, and every counter 0.
+   ``counter_clear_idle``        Writes to unlisted addresses next to the counters and to read-only
+                                 registers change no counter. Each of the nine counters is cleared
+                                 with no port transfer for 40 cycles before, with varied data,
+                                 strobes, order of address and data and low address bits. The counter
+                                 reads 0 after its clear and the other eight keep their values.
+   ``counter_clear_core_reset``  All nine counters cleared and read 0 while the core is held in reset,
+                                 and counted from 0 after it. WR_ISSUED cleared in traffic with a
+                                 core reset 0, 1 and 2 core cycles after the later transfer: the
+                                 value read at the clear and the value after the reset add up to
+                                 every work request.
+   ``counter_clear_twice``       Two clears as fast as the port takes them, each with a read in its
+                                 own cycle: one counter twice and two counters, on an idle block and
+                                 in traffic. The writes must be taken at least 3 control cycles apart
+                                 and the second after the first response. The values read and the
+                                 value at the end must add up to every event.
+   ============================= =====================================================================
+
+The cycles of ``counter_clear_after_reset`` are counted as the specification
+defines the end of a reset: the control domain leaves reset at the second
+ctrl_clk edge after ``ctrl_rst_n`` is released (FERRET-ISER Specification,
+section 4.4), as the interface's table states, and cycle 1 ends at the edge
+after that. Counted from the release at the port, the clear is taken in
+cycle 5.
+
+7.4 Results
+-----------
+
+All twelve entries of ``eco/design.json`` pass in the four-state simulator
+with ``make eco-bench`` on the patched RTL, and all twelve runs of release
+1.0 pass with ``make bench``. The sign-off command's design and bench checks
+(``--only design,bench``, in Verilator) pass on the ECO configuration with 14
+of 14 and 16 of 16 items. The times below are wall-clock seconds of the whole
+simulator command of ``make eco-bench``, build included. Cycles are
+``core_clk`` cycles of the run, summed over the runs of a joined entry.
+
+.. table:: Release 1.1 run results
+
+   =============================================== ======== ========
+   Entry                                           Cycles   Seconds
+   =============================================== ======== ========
+   ``workload_full``                               45,025   2.0
+   ``workload_quarter,workload_idle``              93,791   1.7
+   ``throughput``                                  20,577   0.7
+   ``window,slots``                                35,349   1.1
+   ``resets,pipe_last_response_then_command``      23,977   0.5
+   ``errors,late_cp``                              41,559   1.5
+   ``pipeline,pipe_window_back_to_back``           76,857   0.9
+   ``counter_clear_read``                          6,141    0.4
+   ``counter_clear_after_reset``                   3,939    0.2
+   ``counter_clear_idle``                          2,969    0.3
+   ``counter_clear_core_reset``                    6,537    0.5
+   ``counter_clear_twice``                         2,383    0.2
+   =============================================== ======== ========
+
+In ``counter_clear_twice`` the two writes are taken 5 control cycles apart.
+In the sweep of ``counter_clear_read`` the work requests are counted before
+the clear up to an offset of -2, one of them at -1 and neither from 0, and
+the read one control cycle later returns 1, 2 and 1 at offsets -1, 0 and 1.
+
+The fault ``tests/cases/faults/eco1_counter_not_cleared.patch`` restores the
+release 1.0 counter in the patched RTL. It was applied to a copy of the
+patched sources outside the build folder and run with the command line of
+``make eco-bench``. The results are listed below.
+
+.. table:: Runs on the release 1.0 counter
+
+   ============================= ======= ==============================================================
+   Run                           Result  First mismatch
+   ============================= ======= ==============================================================
+   ``counter_clear_read``        Fails   WR_ISSUED reads 16 after its clear on an idle block
+   ``counter_clear_idle``        Fails   CMD_MALFORMED reads 4 after its clear
+   ``counter_clear_core_reset``  Fails   CMD_ACCEPTED reads 16 after its clear in a core reset
+   ``counter_clear_twice``       Fails   CMD_ACCEPTED reads 16 at the second clear, 0 expected
+   ``counter_clear_after_reset`` Passes  The counter is 0 at its clear, so the clear changes nothing
+   Other seven entries           Pass    The ``window`` run clears RESP_SENT while it is 0
+   ============================= ======= ==============================================================
+
+The checks of the cycle after a control reset and of the spacing of two
+clears were also seen to fail once, with cycle 4 and 6 control cycles
+expected in a scratch copy of the testbench.
+
+7.5 Not Checked
+---------------
+
+* The cycle in which a clear after a control reset acts. The core is held
+  idle there, so the counter is 0 before and after the clear, and only the
+  transfers and the response are timed. The fault of section 7.4 passes that
+  run.
+* A clear in the same cycle as a core event with no read in that cycle: the
+  model keeps the counter as a range there, and exactness comes from the
+  sweep with a read in the same cycle.
+* Which counters a control reset that meets a clear leaves behind beyond all
+  being 0, since the reset clears them all.
+* Clears at netlist level. The gate-level check has not been run on release
+  1.1.
+* With the kit's Verilog cell models in Verilator (not the sign-off command's
+  own models), both flops of the reset synchronizer take the release at the
+  same edge, so a clear after a control reset is taken one cycle early and
+  ``counter_clear_after_reset`` fails. The sign-off command's bench check
+  passes.

@@ -12,10 +12,14 @@ import time
 
 
 def main():
-    if len(sys.argv) < 5 or sys.argv[1] != "--out" or sys.argv[3] != "--":
-        sys.exit("usage: run_bench.py --out DIR -- COMMAND..")
-    out, command = sys.argv[2], sys.argv[4:]
-    design = json.load(open("design.json"))
+    words = sys.argv[1:]
+    design_path = "design.json"
+    if words[:1] == ["--design"]:
+        design_path, words = words[1], words[2:]
+    if len(words) < 4 or words[0] != "--out" or words[2] != "--":
+        sys.exit("usage: run_bench.py [--design FILE] --out DIR -- COMMAND..")
+    out, command = words[1], words[3:]
+    design = json.load(open(design_path))
     period = design["clocks"][0]["period_ns"]
     os.makedirs(out, exist_ok=True)
 
