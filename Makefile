@@ -33,9 +33,9 @@ include tools/tools.mk
 STAGE := python3 scripts/stage.py
 
 .PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
-        bench model signoff release own-checks ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+        bench model signoff release record own-checks eco-own-checks ci-eco-bench ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
-all: finish
+all: finish eco1
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -260,17 +260,25 @@ model:
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-signoff: finish
+# Release 1.0 and ECO 1 are both rebuilt and signed off, and the project's
+# own checks run on ECO 1's layout, which is release 1.1
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco1
+
+signoff: finish eco1
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# The release bars on the same layout, at the flow's thread count. The
+# The release bars on release 1.1's layout, at the flow's thread count. The
 # release compares its figures with runs/signoff.csv, which a run of its own
-# writes (signoff run --record).
-release: finish
-	signoff run signoff/$(TOP).toml --release -j $(THREADS) --out $(BUILD)/signoff/release
+# writes (make record).
+release: eco1
+	signoff run signoff/$(TOP)_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/release
+
+record: eco1
+	signoff run signoff/$(TOP)_eco1.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -281,33 +289,129 @@ release: finish
 # share, utilization, IR drop at 1.25 times full load and the clock report.
 # Each check is first seen to fail on its bad case; every check runs, and the
 # target fails if any of them failed.
-OWN := $(BUILD)/own_checks
+# Release 1.0's layout by default; eco-own-checks runs them on ECO 1's
+OWN        ?= $(BUILD)/own_checks
+OWN_PNR    ?= $(PNR_DIR)
+OWN_FINAL  ?= $(FINAL)
+OWN_DESIGN ?= design.json
+OWN_LAYOUT_RUN = $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(OWN_PNR),$(LAYOUT_RUN))
 
 own-checks: finish
 	mkdir -p $(OWN)
-	export PLATFORM_DIR=$(PLATFORM_DIR) PYTHONDONTWRITEBYTECODE=1; status=0; \
+	export PLATFORM_DIR=$(PLATFORM_DIR) PYTHONDONTWRITEBYTECODE=1 DESIGN_JSON=$(OWN_DESIGN); status=0; \
 	python3 scripts/scan_shift.py --netlist $(PNR_DIR)/2_global_place.v --chains $(PNR_DIR)/scan_chains.txt \
 	  --out $(OWN)/scan_placed --simulator '$(GATE_SIM_RUN)' || status=1; \
-	python3 scripts/scan_shift.py --netlist $(FINAL).v --chains $(PNR_DIR)/scan_chains.txt \
+	python3 scripts/scan_shift.py --netlist $(OWN_FINAL).v --chains $(PNR_DIR)/scan_chains.txt \
 	  --out $(OWN)/scan_final --simulator '$(GATE_SIM_RUN)' || status=1; \
 	python3 scripts/x_after_reset.py --rtl --out $(OWN)/x_rtl --simulator '$(GATE_SIM_RUN)' || status=1; \
-	python3 scripts/x_after_reset.py --netlist $(FINAL).v --out $(OWN)/x_final --simulator '$(GATE_SIM_RUN)' || status=1; \
-	python3 scripts/workload_activity.py --netlist $(FINAL).v --out $(OWN)/activity \
+	python3 scripts/x_after_reset.py --netlist $(OWN_FINAL).v --out $(OWN)/x_final --simulator '$(GATE_SIM_RUN)' || status=1; \
+	python3 scripts/workload_activity.py --netlist $(OWN_FINAL).v --out $(OWN)/activity \
 	  --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' || status=1; \
-	python3 scripts/workload_power.py --netlist $(FINAL).v --spef $(FINAL)_tt.spef \
+	python3 scripts/workload_power.py --netlist $(OWN_FINAL).v --spef $(OWN_FINAL)_tt.spef \
 	  --activity $(OWN)/activity --out $(OWN)/power || status=1; \
-	python3 scripts/sram_idle.py --netlist $(FINAL).v --saif $(OWN)/activity/workload_idle.saif || status=1; \
-	python3 scripts/gated_flops.py $(FINAL).v || status=1; \
-	python3 scripts/slvt_share.py $(FINAL).v || status=1; \
-	python3 scripts/utilization.py $(FINAL).def || status=1; \
-	python3 scripts/ir_drop.py --def $(FINAL).def --spef $(FINAL)_tt.spef --saif $(OWN)/activity/workload_full.saif \
+	python3 scripts/sram_idle.py --netlist $(OWN_FINAL).v --saif $(OWN)/activity/workload_idle.saif || status=1; \
+	python3 scripts/gated_flops.py $(OWN_FINAL).v || status=1; \
+	python3 scripts/slvt_share.py $(OWN_FINAL).v || status=1; \
+	python3 scripts/utilization.py $(OWN_FINAL).def || status=1; \
+	python3 scripts/ir_drop.py --def $(OWN_FINAL).def --spef $(OWN_FINAL)_tt.spef --saif $(OWN)/activity/workload_full.saif \
 	  --sources $(PNR_DIR)/power_sources.toml --out $(OWN)/ir || status=1; \
 	python3 scripts/test_checks.py --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' \
-	  --out $(OWN)/tests --def $(FINAL).def --spef $(FINAL)_tt.spef \
+	  --out $(OWN)/tests --def $(OWN_FINAL).def --spef $(OWN_FINAL)_tt.spef \
 	  --saif $(OWN)/activity/workload_full.saif --sources $(PNR_DIR)/power_sources.toml || status=1; \
-	$(LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
-	cat $(PNR_DIR)/reports/6_final_clock_insertion.txt || status=1; \
+	$(OWN_LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
+	cat $(OWN_PNR)/reports/6_final_clock_insertion.txt || status=1; \
 	exit $$status
+
+eco-own-checks: eco1
+	$(MAKE) --no-print-directory own-checks OWN=$(ECO_DIR)/own_checks OWN_PNR=$(ECO_PNR) \
+	  OWN_FINAL=$(ECO_FINAL) OWN_DESIGN=$(ECO_DESIGN)
+
+# ---------------------------------------------------------------------------
+# Functional ECO 1: counters cleared by a write, on release 1.0's database
+# ---------------------------------------------------------------------------
+
+# The RTL, model and testbench changes are patches applied to a copy, so
+# release 1.0 still builds from the committed sources
+ECO         := eco1
+ECO_DIR     := $(BUILD)/$(ECO)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_DESIGN  := eco/design.json
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_JSON     = python3 -c 'import json; design = json.load(open("$(ECO_DESIGN)")); print($(1))'
+ECO_RTL     := $(shell $(call ECO_JSON," ".join(design["files"])))
+ECO_BENCH   := $(shell $(call ECO_JSON," ".join(design["bench"]["files"])))
+
+.PHONY: eco-sources eco-bench eco-synth eco-netlist eco-route eco-finish eco1
+
+eco-sources: | $(BUILD)
+	mkdir -p $(ECO_DIR)
+	@$(STAGE) eco_sources $(ECO_DIR)/sources.key \
+	  --inputs rtl tb models $(ECO_PATCHES) scripts/eco_sources.sh \
+	  --outputs $(ECO_SRC) \
+	  --log $(ECO_DIR)/sources.log \
+	  -- bash scripts/eco_sources.sh $(ECO_SRC) $(ECO_PATCHES)
+
+eco-bench: private RTL_FILES := $(ECO_RTL)
+eco-bench: private BENCH_FILES := $(ECO_BENCH)
+eco-bench: eco-sources
+	python3 scripts/run_bench.py --design $(ECO_DESIGN) --out $(ECO_DIR)/bench -- $(SIM_RUN)
+
+# Synthesis of the patched RTL with release 1.0's script: the reference for
+# equivalence, and the size of the change
+ECO_SYNTH := $(ECO_DIR)/synth
+
+eco-synth: private RTL_FILES := $(ECO_RTL)
+eco-synth: private SYNTH_DIR := $(ECO_SYNTH)
+eco-synth: eco-sources synth
+	mkdir -p $(ECO_SYNTH)
+	@$(STAGE) eco_synth $(ECO_SYNTH)/key \
+	  --inputs $(ECO_RTL) $(SDC_FUNC) $(SYNTH_TOOL_INPUTS) \
+	  --settings "$(SYNTH_PARAMETERS) $(PLATFORM_DIR) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO_SYNTH)/$(TOP).v $(ECO_SYNTH)/hints \
+	  --log $(ECO_SYNTH)/synth.log \
+	  -- $(SYNTH_RUN)
+	python3 scripts/eco_cones.py --before $(BUILD)/synth/$(TOP).v --after $(ECO_SYNTH)/$(TOP).v \
+	  --lef-dir $(PLATFORM_DIR)/lef > $(ECO_SYNTH)/cones.rpt
+	cat $(ECO_SYNTH)/cones.rpt
+
+# The patch is written from release 1.0's final netlist, then placed in
+# windows of fill and routed, and the finish stage of release 1.0 fills,
+# extracts and streams the result
+ECO_PNR   := $(ECO_DIR)/pnr
+ECO_FINAL := $(ECO_PNR)/6_final
+ECO_FINAL_FILES := $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).gds $(ECO_FINAL).png \
+                   $(ECO_FINAL)_ss.spef $(ECO_FINAL)_tt.spef $(ECO_FINAL)_ff.spef
+
+eco-netlist: finish
+	mkdir -p $(ECO_PNR)
+	@$(STAGE) eco_netlist $(ECO_PNR)/netlist.key \
+	  --inputs $(FINAL).v $(FINAL).def scripts/eco_counter_patch.py \
+	  --outputs $(ECO_PNR)/patch.txt $(ECO_PNR)/patch.rpt \
+	  --log $(ECO_PNR)/logs/netlist.log \
+	  -- python3 scripts/eco_counter_patch.py --netlist $(FINAL).v --def $(FINAL).def \
+	       --out $(ECO_PNR)/patch.txt --report $(ECO_PNR)/patch.rpt
+
+eco-route: private PNR_DIR := $(ECO_PNR)
+eco-route: eco-netlist
+	@$(STAGE) eco_route $(ECO_PNR)/route.key \
+	  --inputs $(FINAL).odb $(ECO_PNR)/patch.txt flow/eco1_route.tcl $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO_PNR)/7_1_patch.odb $(ECO_PNR)/7_2_route.odb $(ECO_PNR)/5_2_eco.odb \
+	  --log $(ECO_PNR)/logs/route.log \
+	  -- env ECO_START=$(FINAL).odb ECO_PATCH=$(ECO_PNR)/patch.txt $(LAYOUT_RUN) flow/eco1_route.tcl
+
+eco-finish: private PNR_DIR := $(ECO_PNR)
+eco-finish: eco-route
+	@$(STAGE) eco_finish $(ECO_PNR)/finish.key \
+	  --inputs $(ECO_PNR)/5_2_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    scripts/layout_picture.py scripts/unit_placement.tcl \
+	    $(LAYOUT_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO_FINAL_FILES) \
+	  --log $(ECO_PNR)/logs/finish.log \
+	  -- $(LAYOUT_RUN) flow/finish.tcl
+
+eco1: eco-finish eco-synth
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -316,6 +420,9 @@ own-checks: finish
 ci-bench: | $(BUILD)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 
+ci-eco-bench: eco-sources
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench
+
 ci-place: place
 ci-checks: checks
 ci-equiv: equiv
@@ -323,4 +430,4 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 ci: | $(BUILD)
-	bash scripts/ci_steps.sh ci-bench synth ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+	bash scripts/ci_steps.sh ci-bench ci-eco-bench synth ci-place ci-checks ci-equiv ci-early ci-floorplan-check

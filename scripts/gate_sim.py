@@ -20,7 +20,7 @@ class CannotRun(Exception):
 
 
 def design():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))) as handle:
         return json.load(handle)
 
 
