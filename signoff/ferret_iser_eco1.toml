@@ -44,6 +44,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The patch changes the pins of 105 nets, and the router moved 11 neighbours
+# in the trial round; the bound leaves room for 9 more neighbours
+[[goal]]
+figure = "nets_rerouted"
+max    = 125
+
 # ---------------------------------------------------------------------------
 # Faults of the ECO
 # ---------------------------------------------------------------------------
