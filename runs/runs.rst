@@ -18,7 +18,7 @@ a placement run is counted with that run.
 The series are Y for synthesis, R for floorplan and placement, B for the
 clock tree, routing and finishing, L for the whole layout flow, F for the
 testbench and equivalence findings, S for sign-off, O for the project's
-own checks and V for the hand-off views. F1-2 and F-EQ-2
+own checks, V for the hand-off views and E for the layout of an ECO. F1-2 and F-EQ-2
 repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
 committed names the commit whose RTL it matches, or says that it came before
 commit 9707e8d.
@@ -133,6 +133,10 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       under the release bars
    V1     2026-12-25 11:54-12:09 As S9                hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S10. Every view checked, SDC
                                                                                                                                       equal to S9 within 0.001 ps
+   E1     2026-12-25 15:02-15:05 Commit 7bc7708 (ECO   ECO finish           +40.1  0      +11.9 0        \- / 0       15,955 59,725    Record E1. 62 cells added, 4
+                                 1 on L7)                                                                                             removed, 116 nets rerouted
+   S11    2026-12-25 15:14-15:38 As E1, ECO            whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record E1. SIGNOFF PASS, figures
+                                 configuration                                                                                        recorded
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -195,4 +199,6 @@ Each record below is kept in a file named after its run, such as L3.rst.
    L6     Frozen outline and the ECO stage           ECO in the chain, setup goal 40 ps by
                                                      threshold-voltage swaps
    S10    Release 1.0 from a fresh clone             Release at ddeb157
+   E1     Counter clear as an ECO on release 1.0     Clear joined at the counter gate's enable;
+                                                     patch written from the routed netlist
    ====== ========================================== ================================================

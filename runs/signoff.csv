@@ -17,3 +17,21 @@ ferret_iser,setup_slack_ns,0.04752
 ferret_iser,synth_cells,47311
 ferret_iser,timed_endpoints,46052
 ferret_iser,wire_length_um,513372
+ferret_iser_eco1,bench_cmd_per_kcycle,194.5
+ferret_iser_eco1,bench_load_end_ns,47557
+ferret_iser_eco1,bench_load_start_ns,4917
+ferret_iser_eco1,bench_response_latency_cycles,7
+ferret_iser_eco1,bench_wr_per_kcycle,1000
+ferret_iser_eco1,cell_area_um2,8464.1
+ferret_iser_eco1,core_area_um2,29690.8
+ferret_iser_eco1,die_area_um2,31204.8
+ferret_iser_eco1,excepted_endpoints,4730
+ferret_iser_eco1,exceptions,9
+ferret_iser_eco1,hold_slack_ns,0.011274
+ferret_iser_eco1,max_delays_ns,5.69999
+ferret_iser_eco1,period_ns,1.06666
+ferret_iser_eco1,power_mw,16.1393
+ferret_iser_eco1,setup_slack_ns,0.04752
+ferret_iser_eco1,synth_cells,47227
+ferret_iser_eco1,timed_endpoints,46052
+ferret_iser_eco1,wire_length_um,515141
