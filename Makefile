@@ -129,10 +129,13 @@ finish: eco
 	  -- $(LAYOUT_RUN) flow/finish.tcl
 
 # Hand-off views from the final layout, each timing session with one corner
-# loaded: the abstract, parasitics, a Liberty view a corner and an SDC a mode
-# and corner. The SDC files are read back alone in OpenSTA and held to the
-# last sign-off run, which must be of this layout and these constraints.
-# Copies of the project's SDC that earlier runs left there are removed.
+# loaded: the abstract, parasitics, a functional Liberty view a corner, a
+# shift-mode one at SS and FF, and an SDC a mode and corner. The SDC files
+# are read back alone in OpenSTA and held to the last sign-off run, which
+# must be of this layout and these constraints, and the shift-mode views are
+# timed against the netlist under them. The abstract check is first seen to
+# fail on its bad cases. Copies of the project's SDC that earlier runs left
+# there are removed.
 VIEWS          := $(PNR_DIR)/views
 VIEWS_WORK     := $(PNR_DIR)/views_work
 VIEWS_ENV       = $(LAYOUT_ENV) VIEW_TOP=$(TOP)
@@ -140,7 +143,13 @@ VIEWS_VERSIONS := $(shell openroad -version 2>&1; sta -version 2>&1)
 VIEWS_OPENROAD  = env $(VIEWS_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_STA       = env $(VIEWS_ENV) sta -no_init -no_splash -threads $(THREADS) -exit
 
-views: finish
+# Release 1.1's views come from ECO 1's layout and its sign-off run
+views: private PNR_DIR = $(ECO_PNR)
+views: private FINAL = $(ECO_FINAL)
+views: private VIEWS = $(ECO_PNR)/views
+views: private VIEWS_WORK = $(ECO_PNR)/views_work
+views: private SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
+views: eco1
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/func_without_drivers.sdc
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
@@ -165,6 +174,14 @@ views: finish
 	    --log $(PNR_DIR)/logs/views_$$corner.log \
 	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_timing.tcl || exit 1; \
 	done
+	@for corner in ss ff; do \
+	  $(STAGE) views_shift_$$corner $(PNR_DIR)/views_shift_$$corner.key \
+	    --inputs $(FINAL).odb $(VIEWS)/$(TOP)_$$corner.spef flow/views_shift.tcl flow/views_session.tcl $(SDC_SHIFT) \
+	    --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS) $$corner" \
+	    --outputs $(VIEWS)/$(TOP)_shift_$$corner.lib \
+	    --log $(PNR_DIR)/logs/views_shift_$$corner.log \
+	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_shift.tcl || exit 1; \
+	done
 	@for mode in func shift; do \
 	  for corner in ss tt ff; do \
 	    $(STAGE) views_sdc_$${mode}_$$corner $(PNR_DIR)/views_sdc_$${mode}_$$corner.key \
@@ -184,11 +201,34 @@ views: finish
 	      -- env VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_STA) flow/views_sdc_check.tcl || exit 1; \
 	  done; \
 	done
-	rm -f $(PNR_DIR)/reports/views_sdc.rpt $(PNR_DIR)/reports/views_ports.rpt $(PNR_DIR)/reports/views_abstract.rpt
+	@for corner in ss ff; do \
+	  $(STAGE) views_shift_check_$$corner $(PNR_DIR)/views_shift_check_$$corner.key \
+	    --inputs $(VIEWS)/$(TOP)_shift_$$corner.lib $(VIEWS)/$(TOP)_shift_$$corner.sdc $(VIEWS)/$(TOP).v \
+	      $(VIEWS)/$(TOP)_$$corner.spef flow/views_shift_check.tcl flow/views_session.tcl \
+	    --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS) $$corner" \
+	    --outputs $(VIEWS_WORK)/shift_$$corner.ports \
+	    --log $(PNR_DIR)/logs/views_shift_check_$$corner.log \
+	    -- env VIEW_CORNER=$$corner $(VIEWS_STA) flow/views_shift_check.tcl || exit 1; \
+	done
+	rm -f $(PNR_DIR)/reports/views_sdc.rpt $(PNR_DIR)/reports/views_ports.rpt $(PNR_DIR)/reports/views_ports_shift.rpt \
+	  $(PNR_DIR)/reports/views_abstract.rpt
+	rm -rf $(VIEWS_WORK)/abstract_cases
+	mkdir -p $(VIEWS_WORK)/abstract_cases
 	status=0; \
 	env $(VIEWS_ENV) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json tclsh flow/views_sdc_compare.tcl || status=1; \
-	$(VIEWS_STA) flow/views_ports.tcl > $(PNR_DIR)/logs/views_ports.log 2>&1 || status=1; \
-	tail -n 3 $(PNR_DIR)/reports/views_ports.rpt || status=1; \
+	for mode in func shift; do \
+	  env VIEW_MODE=$$mode $(VIEWS_STA) flow/views_ports.tcl > $(PNR_DIR)/logs/views_ports_$$mode.log 2>&1 || status=1; \
+	done; \
+	tail -n 3 $(PNR_DIR)/reports/views_ports.rpt $(PNR_DIR)/reports/views_ports_shift.rpt || status=1; \
+	tclsh tests/cases/views_abstract/bad_abstracts.tcl $(VIEWS)/$(TOP).lef $(VIEWS_WORK)/abstract_cases || status=1; \
+	for case in open_grid covered_straps; do \
+	  if env VIEW_LEF=$(VIEWS_WORK)/abstract_cases/$$case.lef VIEW_REPORT=$(VIEWS_WORK)/abstract_cases/$$case.rpt \
+	       $(LAYOUT_RUN) flow/views_abstract_check.tcl > $(PNR_DIR)/logs/views_abstract_$$case.log 2>&1; then \
+	    echo "abstract check passed its bad case $$case"; status=1; \
+	  fi; \
+	done; \
+	grep -H -m 1 'is neither pin nor obstruction' $(VIEWS_WORK)/abstract_cases/open_grid.rpt || status=1; \
+	grep -H -m 1 'lie under an obstruction' $(VIEWS_WORK)/abstract_cases/covered_straps.rpt || status=1; \
 	$(LAYOUT_RUN) flow/views_abstract_check.tcl > $(PNR_DIR)/logs/views_abstract_check.log 2>&1 || status=1; \
 	tail -n 3 $(PNR_DIR)/reports/views_abstract.rpt || status=1; \
 	exit $$status
@@ -317,7 +357,10 @@ own-checks: finish
 	  --sources $(PNR_DIR)/power_sources.toml --out $(OWN)/ir || status=1; \
 	python3 scripts/test_checks.py --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' \
 	  --out $(OWN)/tests --def $(OWN_FINAL).def --spef $(OWN_FINAL)_tt.spef \
-	  --saif $(OWN)/activity/workload_full.saif --sources $(PNR_DIR)/power_sources.toml || status=1; \
+	  --saif $(OWN)/activity/workload_full.saif --sources $(PNR_DIR)/power_sources.toml \
+	  --layout-run "$(OWN_LAYOUT_RUN)" || status=1; \
+	$(OWN_LAYOUT_RUN) scripts/clock_slew.tcl > $(OWN)/clock_slew.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  clock slew' $(OWN)/clock_slew.log || status=1; \
 	$(OWN_LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
 	cat $(OWN_PNR)/reports/6_final_clock_insertion.txt || status=1; \
 	exit $$status
@@ -341,7 +384,7 @@ ECO_JSON     = python3 -c 'import json; design = json.load(open("$(ECO_DESIGN)")
 ECO_RTL     := $(shell $(call ECO_JSON," ".join(design["files"])))
 ECO_BENCH   := $(shell $(call ECO_JSON," ".join(design["bench"]["files"])))
 
-.PHONY: eco-sources eco-bench eco-synth eco-netlist eco-route eco-finish eco1
+.PHONY: eco-sources eco-bench eco-synth eco-netlist eco-route eco-finish eco-timing eco1
 
 eco-sources: | $(BUILD)
 	mkdir -p $(ECO_DIR)
@@ -411,7 +454,25 @@ eco-finish: eco-route
 	  --log $(ECO_PNR)/logs/finish.log \
 	  -- $(LAYOUT_RUN) flow/finish.tcl
 
-eco1: eco-finish eco-synth
+# Endpoint slacks of both layouts with the flow's extraction, compared. Both
+# tables are written in the ECO's folder, so release 1.0's stays untouched.
+eco-timing: eco-finish
+	@for layout in release:$(PNR_DIR) eco1:$(ECO_PNR); do \
+	  name=$${layout%%:*}; folder=$${layout#*:}; \
+	  $(STAGE) eco_timing_$$name $(ECO_PNR)/endpoints_$$name.key \
+	    --inputs $$folder/6_final.odb $$folder/6_final_ss.spef $$folder/6_final_tt.spef $$folder/6_final_ff.spef \
+	      scripts/timing_endpoints.tcl flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	    --settings "$(TOOL_VERSIONS)" \
+	    --outputs $(ECO_PNR)/reports/endpoints_$$name.tsv \
+	    --log $(ECO_PNR)/logs/endpoints_$$name.log \
+	    -- env ENDPOINTS_OUT=$(ECO_PNR)/reports/endpoints_$$name.tsv \
+	         $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$$folder,$(LAYOUT_RUN)) scripts/timing_endpoints.tcl || exit 1; \
+	done
+	python3 scripts/eco_timing_compare.py --before $(ECO_PNR)/reports/endpoints_release.tsv \
+	  --after $(ECO_PNR)/reports/endpoints_eco1.tsv > $(ECO_PNR)/reports/eco1_timing.rpt
+	head -n 16 $(ECO_PNR)/reports/eco1_timing.rpt
+
+eco1: eco-finish eco-synth eco-timing
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -19,6 +19,8 @@ The block's GDS holds them as empty cells at their placed positions.
 
 Ports, formats and registers are given in the FERRET-ISER Interface
 Specification. These notes give what the chip must provide around the block.
+Release 1.1 differs from release 1.0 only in the event counters and in the
+views, as section 11 gives.
 
 The outline is fixed at RTL freeze by the FERRET-ISER Specification, section
 6.2. The floorplan script snaps it to the grid, the die's width to the
@@ -431,8 +433,8 @@ view.
 7 Hand-off Views
 ================
 
-``make views`` writes the hand-off views of the final layout into
-``build/pnr/views`` and checks them. None of them is kept in the repository.
+``make views`` writes the hand-off views of release 1.1, from the ECO's final
+layout, into ``build/eco1/pnr/views`` and checks them. None of them is kept in the repository.
 Every timing session loads one corner only, because with several corners
 loaded the timer gives the fast corner the slow corner's clock arrival. The
 views are listed below with the script that writes each one and the check
@@ -441,7 +443,7 @@ that holds it.
 .. table:: Hand-off views
 
    ======== =========================================== ============================== ====================================
-   View     Files in ``build/pnr/views``                Written by                     Checked by
+   View     Files in ``build/eco1/pnr/views``           Written by                     Checked by
    ======== =========================================== ============================== ====================================
    GDS      ``ferret_iser.gds``                         Copy of ``6_final.gds``        Sign-off's drc and lvs, which read
                                                                                        ``6_final.gds``
@@ -450,28 +452,52 @@ that holds it.
    SPEF     ``ferret_iser_ss.spef``, ``_tt``, ``_ff``   ``flow/views_parasitics.tcl``  Compared by hand with sign-off's
                                                                                        parasitics (section 7.2)
    Liberty  ``ferret_iser_ss.lib``, ``_tt``, ``_ff``    ``flow/views_timing.tcl``      ``flow/views_ports.tcl``
+   Liberty  ``ferret_iser_shift_ss.lib``, ``_ff``       ``flow/views_shift.tcl``       ``flow/views_ports.tcl`` and
+            (shift mode)                                                               ``flow/views_shift_check.tcl``
    SDC      ``ferret_iser_func_ss.sdc`` and so on, one  ``flow/views_sdc.tcl``         ``flow/views_sdc_check.tcl`` and
             for each mode and corner                                                   ``flow/views_sdc_compare.tcl``
    ======== =========================================== ============================== ====================================
 
-The checks write ``views_abstract.rpt``, ``views_ports.rpt`` and
-``views_sdc.rpt`` in ``build/pnr/reports``, and ``make views`` fails when
-any of them fails. The SDC check needs the report of a sign-off run on the
-same ``6_final.def`` and constraint files, so ``make signoff`` comes first.
-The figures below come from ``make views`` (run V1) on layout L7 in the
-release build, against sign-off run S9, and every check of that run passed.
+The checks write ``views_abstract.rpt``, ``views_ports.rpt``,
+``views_ports_shift.rpt`` and ``views_sdc.rpt`` in ``build/eco1/pnr/reports``, and
+``make views`` fails when any of them fails. The SDC check needs the report
+of a sign-off run on the same ``6_final.def`` and constraint files, so
+``make signoff`` comes first. The figures below come from ``make views``
+(run V1) on layout L7 in the release build, against sign-off run S9, and
+every check of that run passed. The obstructions of section 7.1 and the
+shift-mode views were added after run V1. Their figures come from a later
+``make views`` on the same layout and sign-off report, which passed and has
+no run record yet.
 
 7.1 Abstract
 ------------
 
 The abstract is OpenROAD's abstract of the final database with two changes.
-Every M8 and M9 strap of VDD and VSS is a pin shape, so that the chip's grid
-can meet the block on either layer. The obstructions that the abstract
-writer puts over those straps are removed, because the block has nothing
-else on M8 and M9. The check compares the abstract with the final database:
-the die size, each pin's direction and placed shapes, signal pins on M4 to
-M7 only, every M8 and M9 strap as a supply pin shape, and no obstruction and
-no signal wiring on M8 or M9. The pin shapes of layout L7 are listed below.
+Every M8 and M9 strap of VDD and VSS is a pin shape. M8 and M9 are obstructed
+over the whole die outside those pin shapes, so that the chip's router finds
+the straps as pins and cannot route anything else over the block on the
+grid layers. The obstructions that the abstract writer puts over the straps
+would hide the pins, so they are replaced by these.
+
+The straps end inside the die. The M9 straps stop 2.151 um inside the north
+and south edges. The M8 straps of VDD stop 2.16 um inside the west edge and
+5.558 um inside the east edge, and those of VSS 4.688 um and 4.758 um. That
+margin is obstructed as well. The chip's grid must therefore meet the
+straps from above, through V9 on their pin shapes, and a strap of the chip
+on M8 or M9 cannot run into the block from its edge.
+
+The check reads the abstract back into the layout tool and compares it with
+the final database: the die size, each pin's direction and placed shapes,
+signal pins on M4 to M7 only, every M8 and M9 strap as a supply pin shape,
+and no signal wiring on M8 or M9. On M8 and M9 it fails when an obstruction
+overlaps a pin shape, when any area of the die is neither pin nor
+obstruction, or when a track of the layout's grid, in either direction, is
+free anywhere over the block. ``make views`` first runs it on two copies of
+the abstract that ``tests/cases/views_abstract/bad_abstracts.tcl`` writes,
+and it must fail on both. One has no obstructions on M8 and M9, which makes
+it equal to release 1.0's abstract, and the other has one obstruction over
+the whole die on each layer, which hides every strap. The pin shapes of
+layout L7 are listed below.
 
 .. table:: Pin shapes of the abstract (layout L7)
 
@@ -488,6 +514,24 @@ no signal wiring on M8 or M9. The pin shapes of layout L7 are listed below.
    Signal pins  M7      72
    ============ ======= ========
 
+The grid layers of the abstract of layout L7 are listed below, as the check
+reports them.
+
+.. table:: Grid layers of the abstract (layout L7)
+
+   ====== ========== ============ ================= =================
+   Layer  Pin shapes Obstructions Free area (um2)   Free tracks
+   ====== ========== ============ ================= =================
+   M8     14         33           0                 0 of 4433
+   M9     32         97           0                 0 of 4433
+   ====== ========== ============ ================= =================
+
+The copy without obstructions failed with 26,024.5 um2 free on M8 and
+21,163.9 um2 on M9, and the covered copy with all 14 and 32 pin shapes under
+an obstruction. In a scratch top with the block placed as a macro, the
+router's DRC check found 8 shorts between the block and one signal wire
+across it on each of M8 and M9, and none with release 1.0's abstract. That
+trial was run by hand and is not part of ``make views``.
 7.2 Parasitics
 --------------
 
@@ -540,7 +584,76 @@ same result, which is listed below.
    ============================ ================================================= =====
 
 The reasons follow the formats of the FERRET-ISER Interface Specification,
-sections 3.4, 5 to 7 and 9. The views hold no shift-mode arcs.
+sections 3.4, 5 to 7 and 9.
+
+The shift-mode views are written at SS and FF from the shift-mode
+constraints without their driving cells. Their session differs from the
+functional one in two ways. With ``test_mode`` at 1 the timer passes no
+clock edge through the kit's clock gates (section 7.4), so the session
+reads the clock-gate copy of the sequential Liberty, as the SDC check does.
+On layout L7 the copy changes only the minimum pulse width at ``core_clk``
+(170.76 ps against 170.24 ps at SS), and every arc of a port is the same. The timer also gives a clock with two source ports one clock pin only,
+and then relates the arcs of the control domain to ``core_clk``, which left
+99 ports up to 75 ps off at SS. The session therefore splits the
+scan clock into ``scan_clk`` on ``core_clk`` and ``scan_clk_ctrl`` on
+``ctrl_clk``, with the same period and waveform, and the chip drives both
+pins with its one scan clock (section 3.2). The port check reads both views
+with the shift-mode SDC and gives the table above, except that each reset
+has setup arcs to both clock pins, because in test mode both resets act on
+both domains directly.
+
+7.3.1 Shift-mode view check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/views_shift_check.tcl`` times each shift-mode view as a black box in
+a wrapper with the block's ports, and then the netlist with its SPEF, both
+under the hand-off shift-mode SDC of the corner. ``flow/views_sdc_compare.tcl``
+compares the worst setup and hold slack of every port. A view fails when it
+is more than 5 ps optimistic or more than 15 ps pessimistic at any port. The
+resets are listed but not compared, because their bound is a
+``set_max_delay`` that ignores clock latency, which a setup arc against a
+clock pin cannot hold. Their figures in the views are 341 ps and 377 ps
+above the netlist's at SS and 192 ps and 210 ps at FF, so the views must not
+be used to time the resets in shift mode. The tester holds them still
+through the shift, and the bound of section 5 applies. The result on layout
+L7 is listed below, with the port of the largest difference.
+
+.. table:: Shift-mode views against the netlist, slack in ps (layout L7)
+
+   ====== ====== ===== ================= ========= ========= ==========
+   Corner Check  Ports Port              Netlist   View      Difference
+   ====== ====== ===== ================= ========= ========= ==========
+   SS     Setup  1181  ``rx_tdata[226]`` 2697.656  2693.117  -4.539
+   SS     Hold   1181  ``wr_tready``     61.102    49.741    -11.361
+   FF     Setup  1181  ``rx_tdata[226]`` 2835.059  2831.808  -3.251
+   FF     Hold   1181  ``rs_tready``     37.195    33.264    -3.931
+   ====== ====== ===== ================= ========= ========= ==========
+
+Only ``wr_tready`` (11.4 ps) and ``rs_tready`` (5.2 ps) at SS are more than
+5 ps pessimistic. The worst slack is listed below against sign-off run S9.
+
+.. table:: Shift-mode worst slack in ps (layout L7)
+
+   ====== ====== ========== ============ ============ ==========
+   Corner Check  Sign-off   Netlist, all Netlist,     View
+                            ports        ports held
+   ====== ====== ========== ============ ============ ==========
+   SS     Setup  1561.623   1561.623     2403.979     2403.896
+   SS     Hold   40.813     61.102       61.102       49.741
+   FF     Setup  2039.231   2039.231     2707.315     2707.363
+   FF     Hold   11.283     18.621       18.621       16.793
+   ====== ====== ========== ============ ============ ==========
+
+Sign-off's worst setup slack in shift mode is the bound of ``ctrl_rst_n`` at
+both corners, which the views do not hold, and its worst hold slack lies
+inside the block. Chip timing of shift mode reads the shift-mode views with
+the scan clock at both clock pins. The resets in shift mode are timed flat,
+from the netlist, the corner's SPEF and the hand-off shift-mode SDC with the
+clock-gate copy of the sequential Liberty (section 7.4). The functional SS
+view was timed the same way once by hand. Every port agreed within 5 ps in
+setup, hold was up to 11.4 ps pessimistic at ``wr_tready``, and the resets
+were 339 ps and 417 ps optimistic, so the same holds for the resets in
+functional mode.
 
 7.4 Constraints
 ---------------
@@ -595,7 +708,7 @@ SE pin of every clock gate at 1, and OpenSTA then passes no rising edge
 through the kit's clock gates, whose GCLK arcs carry a when condition on ENA
 and SE. Shift mode must therefore be read with a copy of the sequential
 Liberty whose clock gate arcs have no such condition, as the check reads it
-(``build/pnr/views_work/liberty``). With the kit's Liberty as shipped, the
+(``views_work/liberty`` beside the views). With the kit's Liberty as shipped, the
 shift-mode SDC of layout L7 gives a hold slack of 51.5 ps at SS against
 sign-off's 40.8 ps (run S9), because the gated registers are left untimed.
 That figure comes from a separate timing session with the kit's Liberty and
@@ -630,9 +743,10 @@ The port-path figures agreed within 0.001 ps. Each check was seen to fail once o
 SDC check failed on a copy of the functional FF file whose -min input delay
 on ``rx_tdata[128]`` was 20 ps lower, with a hold slack of -1.1 ps against
 10.0 ps. The port check failed on a view without the arcs of ``rx_tvalid``
-and on a wrong reason for that port. The abstract check failed on the
-abstract of the earlier views step, which had supply pins on M9 only and
-obstructions on M8 and M9.
+and on a wrong reason for that port. The abstract check runs on its bad
+cases in every ``make views`` (section 7.1). The shift-mode view check
+failed by hand on layout L7, on an SS view written with one scan clock on
+both ports, whose setup and hold slack was up to 75 ps low on 99 ports.
 
 8 Test Mode
 ===========
@@ -729,3 +843,30 @@ The following items were not checked for the block.
   electromigration.
 * Crosstalk, since the block's timing has no signal-integrity analysis.
 * Changes of ``test_mode`` or ``scan_en`` while the clocks run.
+
+11 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with functional ECO 1 (FERRET-ISER Specification,
+section 12). For the chip, the following changed.
+
+* A write to one of the nine event counters (0x100 to 0x120) clears it and
+  is answered OKAY, whatever its data and strobes. Release 1.0 ignored such
+  a write and answered OKAY. Software that wrote to a counter to no effect
+  now clears it. The outcome of every case in which requests meet on one
+  counter is given in the FERRET-ISER Interface Specification, section 9.1.
+* The abstract obstructs M8 and M9 over the whole block outside the supply
+  straps (section 7.1), so the chip's grid meets the straps from above.
+* Shift-mode Liberty views at SS and FF join the functional views
+  (section 7.3).
+
+Nothing changed at the ports, the pins, the outline, the clock tree, the
+supply straps or the port budgets. The ECO adds 62 cells and removes 4 in
+the control registers' area of the north-west, and moves no other cell. The
+release 1.1 views are written from the ECO's layout into
+``build/eco1/pnr/views`` and held to the ECO's sign-off run. The timing
+figures of these notes were taken on layout L7 and hold for the ECO's
+layout within 0.01 ps at the worst setup and hold paths (sign-off run S11
+against S9). No core_clk endpoint among the worst 200 of each path group
+moved by more than 3 ps.
+

@@ -7,13 +7,20 @@
 set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 set top      $::env(VIEW_TOP)
+set mode     $::env(VIEW_MODE)
 set corner   ss
-set corners  {ss tt ff}
 set views    $build/views
 set work     $build/views_work
 
+# Functional views at three corners, shift-mode views at SS and FF
+switch -- $mode {
+    func    { set corners {ss tt ff}; set prefix ${top}_;       set report views_ports.rpt }
+    shift   { set corners {ss ff};    set prefix ${top}_shift_; set report views_ports_shift.rpt }
+    default { error "VIEW_MODE must be func or shift, not '$mode'" }
+}
+
 # ---------------------------------------------------------------------------
-# Ports without arcs in the functional views
+# Ports without arcs in the views
 # ---------------------------------------------------------------------------
 
 # Fields are those of the FERRET-ISER Interface Specification
@@ -21,7 +28,7 @@ set reasons {
     supply   {VDD VSS}
              "Supply pins"
     case     {scan_en test_mode}
-             "Held at 0 by case analysis in functional mode, in which the views are written"
+             "Held constant by case analysis in the mode in which the views are written"
     unread   {axil_araddr[1:0] axil_awaddr[1:0] axil_wstrb[3:0]}
              "The control port takes word addresses and writes whole registers (section 3.4)"
     unread   {rx_tuser[7:6] cs_tdata[15:14] cs_tdata[63:24] tc_tdata[31:26] tc_tdata[63:33]}
@@ -91,14 +98,14 @@ if {![dict size $pins]} {
 }
 
 # ---------------------------------------------------------------------------
-# Netlist with the functional constraints
+# Netlist with the constraints of the views' mode
 # ---------------------------------------------------------------------------
 
 sta::suppress_msg 1212
 source [file dirname [info script]]/views_session.tcl
 read_verilog $views/$top.v
 link_design $top
-read_sdc $views/${top}_func_$corner.sdc
+read_sdc $views/${top}_${mode}_$corner.sdc
 
 proc held {port} {
     expr {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}}
@@ -125,10 +132,10 @@ proc note {view port text} {
 }
 
 foreach view $corners {
-    read_liberty $views/${top}_$view.lib
-    set cell [lindex [get_lib_cells ${top}_$view/$top] 0]
+    read_liberty $views/$prefix$view.lib
+    set cell [lindex [get_lib_cells $prefix$view/$top] 0]
     if {$cell eq ""} {
-        error "${top}_$view.lib holds no cell $top"
+        error "$prefix$view.lib holds no cell $top"
     }
     dict set arcs $view {}
     set ports [$cell liberty_port_iterator]
@@ -176,7 +183,7 @@ proc summary {entries} {
 
 set faults {}
 set lines [list \
-    "Ports of the LEF abstract against the Liberty views [join $corners {, }]" \
+    "Ports of the LEF abstract against the $mode-mode Liberty views [join $corners {, }]" \
     "" \
     [format "%-20s %-8s %-7s %s" port dir result "arcs (same in every view unless listed) or reason"]]
 set counts {}
@@ -184,7 +191,7 @@ dict for {pin direction} $pins {
     set present {}
     foreach view $corners {
         if {![dict exists $arcs $view $pin]} {
-            lappend faults "$pin is not a port of ${top}_$view.lib"
+            lappend faults "$pin is not a port of $prefix$view.lib"
             continue
         }
         dict set present $view [summary [dict get $arcs $view $pin]]
@@ -240,7 +247,7 @@ if {[llength $faults]} {
     lappend lines "PASS"
 }
 file mkdir $build/reports
-set channel [open $build/reports/views_ports.rpt w]
+set channel [open $build/reports/$report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join [lrange $lines end-[expr {[llength $faults] + 3}] end] \n]

@@ -2,9 +2,9 @@
 # views_sdc_compare.tcl -- hand-off SDC slack against sign-off's
 # ===========================================================================
 
-# Run by tclsh. Exits 1 when the hand-off SDC moves a figure by more than
-# the tolerance, or when the sign-off report is of another layout or other
-# constraints.
+# Run by tclsh. Exits 1 when the hand-off SDC or a shift-mode Liberty view
+# moves a figure by more than the tolerance, or when the sign-off report is
+# of another layout or other constraints.
 package require json
 
 set build     $::env(FLOW_BUILD)
@@ -126,6 +126,124 @@ foreach mode $modes {
             lappend lines [format "%-6s %-7s %-14s %10.3f %10.3f %8.3f  %s" $mode [string toupper $corner] \
                 $name [dict get $project $name] [dict get $handoff $name] $difference $result]
         }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Shift-mode Liberty views
+# ---------------------------------------------------------------------------
+
+# Each port's worst slack with the view in a wrapper, against the netlist,
+# both under the hand-off SDC. The view's tables can leave it a little
+# pessimistic at a port, so up to view_pessimism ps of that is listed and
+# only more is a fault. Optimism beyond the tolerance is always a fault.
+set view_pessimism 15.0
+set view_corners {ss ff}
+set port_worst {}
+
+# The resets are bounded by a set_max_delay that ignores clock latency. The
+# view can only hold a setup arc against its clock pin, which counts the
+# insertion delay on the clock side, so their figures are listed but not
+# compared.
+set clock_free_ports {core_rst_n ctrl_rst_n}
+
+lappend lines \
+    "" \
+    "Shift-mode Liberty views in a wrapper against the netlist, per port, in ps." \
+    "The difference is view less netlist; a view may be up to $view_pessimism ps pessimistic." \
+    "" \
+    [format "%-7s %-6s %6s %-22s %10s %10s %8s  %s" corner check ports "worst port" netlist view diff result]
+foreach corner $view_corners {
+    set figures {}
+    foreach line [split [string trim [read_text $work/shift_$corner.ports]] \n] {
+        if {[llength $line] != 5} {
+            error "$work/shift_$corner.ports: cannot read '$line'"
+        }
+        dict set figures [lindex $line 0] [lrange $line 1 end]
+    }
+    foreach check {setup hold} column {0 2} {
+        set compared 0
+        set misses {}
+        set worst ""
+        set netlist_worst ""
+        set compared_worst ""
+        set view_worst ""
+        dict for {port row} $figures {
+            lassign [lrange $row $column [expr {$column + 1}]] netlist view
+            if {$netlist ne "-" && ($netlist_worst eq "" || $netlist < $netlist_worst)} {
+                set netlist_worst $netlist
+            }
+            if {$port in $clock_free_ports} continue
+            if {($netlist eq "-") != ($view eq "-")} {
+                lappend faults "shift $corner $check: $port has slack $netlist in the netlist and $view in the view"
+                continue
+            }
+            if {$netlist eq "-"} continue
+            incr compared
+            if {$compared_worst eq "" || $netlist < $compared_worst} {
+                set compared_worst $netlist
+            }
+            if {$view_worst eq "" || $view < $view_worst} {
+                set view_worst $view
+            }
+            set difference [expr {$view - $netlist}]
+            if {$worst eq "" || abs($difference) > abs([lindex $worst 1])} {
+                set worst [list $port $difference $netlist $view]
+            }
+            if {$difference > $tolerance || -$difference > $view_pessimism} {
+                lappend misses "$port [format %.3f $view] ps in the view, [format %.3f $netlist] ps in the netlist"
+            }
+        }
+        foreach miss [lrange $misses 0 4] {
+            lappend faults "shift $corner $check: $miss"
+        }
+        if {[llength $misses] > 5} {
+            lappend faults "shift $corner $check: [expr {[llength $misses] - 5}] more ports out of bounds"
+        }
+        if {!$compared} {
+            lappend faults "shift $corner $check: no port compared"
+            continue
+        }
+        lassign $worst port difference netlist view
+        set result pass
+        if {$difference > $tolerance || -$difference > $view_pessimism} {
+            set result FAIL
+        } elseif {-$difference > $tolerance} {
+            set result pessimistic
+        }
+        lappend lines [format "%-7s %-6s %6d %-22s %10.3f %10.3f %8.3f  %s" [string toupper $corner] $check \
+            $compared $port $netlist $view $difference $result]
+        dict set port_worst $corner $check [list $netlist_worst $compared_worst $view_worst]
+    }
+    foreach port $clock_free_ports {
+        if {![dict exists $figures $port]} {
+            lappend faults "shift $corner: no figures for $port"
+            continue
+        }
+        lassign [dict get $figures $port] netlist view
+        lappend lines [format "%-7s %-6s %6s %-22s %10s %10s %8s  %s" [string toupper $corner] setup - $port \
+            $netlist $view - "not compared (max delay without clock latency)"]
+    }
+}
+
+lappend lines \
+    "" \
+    "Shift-mode worst slack in ps: sign-off over the whole block, the netlist over" \
+    "all its ports and over the ports that are compared, and the view over the" \
+    "same ports." \
+    "" \
+    [format "%-7s %-6s %10s %10s %10s %10s" corner check sign-off "all ports" compared view]
+foreach corner $view_corners {
+    foreach check {setup hold} {
+        if {![dict exists $port_worst $corner $check]} continue
+        set key ${check}_slack_shift_[string toupper $corner]_ns
+        if {![dict exists $signoff figures $key]} {
+            lappend faults "$report has no figure $key"
+            continue
+        }
+        lassign [dict get $port_worst $corner $check] netlist compared view
+        lappend lines [format "%-7s %-6s %10.3f %10.3f %10.3f %10.3f" [string toupper $corner] $check \
+            [expr {1000.0 * [dict get $signoff figures $key]}] $netlist $compared $view]
     }
 }
 
