@@ -253,7 +253,7 @@ checks: place
 	  -- env PLACED_DB=$(PLACED).odb CHECK_OUT=$(CHECK_DIR) CHECK_SDC=$(SDC_FUNC) \
 	       PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/check_placed.tcl
 	grep '^check ' $(CHECK_DIR)/check_placed.log
-	python3 scripts/check_sources.py signoff/$(TOP).toml $(PNR_DIR)/power_sources.toml
+	python3 scripts/check_sources.py signoff/$(TOP).common.toml $(PNR_DIR)/power_sources.toml
 
 # The placed netlist is proved equal to the RTL in two steps: synthesis
 # against the RTL, guided by synthesis's own stages, then the placed netlist
