@@ -309,7 +309,10 @@ stopped.
 The block has one supply pair, VDD and VSS. Its grid runs from the M1 and M2
 rails through straps on M5, M6 and M7 to the M8 and M9 straps listed below,
 which the chip's grid must meet at the same pitch. The supply pins of the
-block are its M9 straps, which run over the whole height of the core.
+block are its M8 and M9 straps. The M9 straps run over the whole height of
+the core. From release 1.1 the abstract obstructs M8 and M9 outside the
+straps, so the chip's grid meets them from above, through V9 on their pin
+shapes, and not from the block's edge (section 7.1).
 
 .. table:: M8 and M9 straps
 
@@ -462,12 +465,11 @@ The checks write ``views_abstract.rpt``, ``views_ports.rpt``,
 ``views_ports_shift.rpt`` and ``views_sdc.rpt`` in ``build/eco1/pnr/reports``, and
 ``make views`` fails when any of them fails. The SDC check needs the report
 of a sign-off run on the same ``6_final.def`` and constraint files, so
-``make signoff`` comes first. The figures below come from ``make views``
-(run V1) on layout L7 in the release build, against sign-off run S9, and
-every check of that run passed. The obstructions of section 7.1 and the
-shift-mode views were added after run V1. Their figures come from a later
-``make views`` on the same layout and sign-off report, which passed and has
-no run record yet.
+``make signoff`` comes first. Release 1.0's views were checked by run V1 on
+layout L7, against sign-off run S9. Release 1.1's come from run V2 on the
+ECO's layout, against run S13, and every check of that run passed. Figures
+marked L7 below come from V1, or from a ``make views`` on L7 by hand for the
+obstructions and the shift-mode views, which release 1.1 added.
 
 7.1 Abstract
 ------------
@@ -615,33 +617,35 @@ resets are listed but not compared, because their bound is a
 clock pin cannot hold. Their figures in the views are 341 ps and 377 ps
 above the netlist's at SS and 192 ps and 210 ps at FF, so the views must not
 be used to time the resets in shift mode. The tester holds them still
-through the shift, and the bound of section 5 applies. The result on layout
-L7 is listed below, with the port of the largest difference.
+through the shift, and the bound of section 5 applies. The result on the
+ECO's layout (run V2, against sign-off run S13) is listed below, with the
+port of the largest difference. Layout L7 gave the same ports, within 0.4 ps.
 
-.. table:: Shift-mode views against the netlist, slack in ps (layout L7)
+.. table:: Shift-mode views against the netlist, slack in ps (ECO 1, run V2)
 
    ====== ====== ===== ================= ========= ========= ==========
    Corner Check  Ports Port              Netlist   View      Difference
    ====== ====== ===== ================= ========= ========= ==========
-   SS     Setup  1181  ``rx_tdata[226]`` 2697.656  2693.117  -4.539
-   SS     Hold   1181  ``wr_tready``     61.102    49.741    -11.361
-   FF     Setup  1181  ``rx_tdata[226]`` 2835.059  2831.808  -3.251
-   FF     Hold   1181  ``rs_tready``     37.195    33.264    -3.931
+   SS     Setup  1181  ``rx_tdata[226]`` 2698.016  2693.446  -4.570
+   SS     Hold   1181  ``wr_tready``     61.290    49.929    -11.361
+   FF     Setup  1181  ``rx_tdata[226]`` 2835.037  2831.771  -3.266
+   FF     Hold   1181  ``rs_tready``     37.122    33.191    -3.931
    ====== ====== ===== ================= ========= ========= ==========
 
-Only ``wr_tready`` (11.4 ps) and ``rs_tready`` (5.2 ps) at SS are more than
-5 ps pessimistic. The worst slack is listed below against sign-off run S9.
+On layout L7 only ``wr_tready`` (11.4 ps) and ``rs_tready`` (5.2 ps) at SS
+were more than 5 ps pessimistic. The worst slack is listed below against
+the sign-off run.
 
-.. table:: Shift-mode worst slack in ps (layout L7)
+.. table:: Shift-mode worst slack in ps (ECO 1, run V2)
 
    ====== ====== ========== ============ ============ ==========
    Corner Check  Sign-off   Netlist, all Netlist,     View
                             ports        ports held
    ====== ====== ========== ============ ============ ==========
-   SS     Setup  1561.623   1561.623     2403.979     2403.896
-   SS     Hold   40.813     61.102       61.102       49.741
-   FF     Setup  2039.231   2039.231     2707.315     2707.363
-   FF     Hold   11.283     18.621       18.621       16.793
+   SS     Setup  1580.348   1580.348     2403.270     2403.186
+   SS     Hold   40.817     61.290       61.290       49.929
+   FF     Setup  2045.850   2045.850     2706.842     2706.895
+   FF     Hold   11.274     19.728       19.728       17.910
    ====== ====== ========== ============ ============ ==========
 
 Sign-off's worst setup slack in shift mode is the bound of ``ctrl_rst_n`` at

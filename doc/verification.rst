@@ -698,6 +698,14 @@ patched sources outside the build folder and run with the command line of
    Other seven entries           Pass    The ``window`` run clears RESP_SENT while it is 0
    ============================= ======= ==============================================================
 
+A second fault, ``tests/cases/faults/eco1_gate_not_opened.patch``, drops the
+clear from the counter gate's enable (FERRET-ISER Design Review, finding
+F6). With it, ``counter_clear_read``, ``counter_clear_idle``,
+``counter_clear_core_reset`` and ``counter_clear_twice`` fail, and the other
+eight entries pass. In ``counter_clear_idle`` the first mismatch is
+CMD_ACCEPTED reading 16 after the clear of NOTICE_SENT, 0 expected. The
+sign-off command's faults check caught both faults (run S11).
+
 The checks of the cycle after a control reset and of the spacing of two
 clears were also seen to fail once, with cycle 4 and 6 control cycles
 expected in a scratch copy of the testbench.
@@ -714,8 +722,8 @@ expected in a scratch copy of the testbench.
   sweep with a read in the same cycle.
 * Which counters a control reset that meets a clear leaves behind beyond all
   being 0, since the reset clears them all.
-* Clears at netlist level. The gate-level check has not been run on release
-  1.1.
+* Clears at netlist level outside the sign-off command's gate-level check,
+  which passed on the ECO's synthesis and final netlist (run S11).
 * With the kit's Verilog cell models in Verilator (not the sign-off command's
   own models), both flops of the reset synchronizer take the release at the
   same edge, so a clear after a control reset is taken one cycle early and
