@@ -124,5 +124,5 @@ same session-update path), and hold at FF is 0.009 ps lower (+11.274 against
 5 Not Checked Here
 ==================
 
-The project's own checks on the ECO's layout, and the views, belong to the
-release run (record S12).
+The project's own checks on the ECO's layout, and the views, were run in
+the release (record S14: runs O5 and V2).

@@ -133,10 +133,20 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       under the release bars
    V1     2026-12-25 11:54-12:09 As S9                hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S10. Every view checked, SDC
                                                                                                                                       equal to S9 within 0.001 ps
-   E1     2026-12-25 15:02-15:05 Commit 7bc7708 (ECO   ECO finish           +40.1  0      +11.9 0        \- / 0       15,955 59,725    Record E1. 62 cells added, 4
-                                 1 on L7)                                                                                             removed, 116 nets rerouted
-   S11    2026-12-25 15:14-15:38 As E1, ECO            whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record E1. SIGNOFF PASS, figures
+   E1     2026-12-25 15:02-15:05 Commit 7bc7708, ECO  ECO finish           +40.1  0      +11.9 0        \- / 0       15,955 59,725    Record E1. 62 cells added, 4
+                                 1 on L7                                                                                              removed, 116 nets rerouted
+   S11    2026-12-25 15:14-15:38 As E1, ECO           whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record E1. SIGNOFF PASS, figures
                                  configuration                                                                                        recorded
+   S12    2026-12-25 16:30-17:09 Commit e201107, L7   whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S14. Release 1.0 in make
+                                 rebuilt from a fresh                                                                                 signoff, SIGNOFF PASS
+                                 clone
+   S13    2026-12-25 17:09-17:42 As S12, ECO 1 (E1)   whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S14. ECO in make signoff,
+                                 rebuilt                                                                                              SIGNOFF PASS, 31 passed
+   O5     2026-12-25 17:42-18:01 As S13               project checks       \-     \-     \-    \-       \-           \-     \-        Record S14. All pass but clock
+                                                                                                                                      slew (68.6 ps, pending)
+   S14    2026-12-25 17:43-18:18 As S13               release sign-off     +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S14. Release 1.1, SIGNOFF PASS
+                                                                                                                                      under the release bars
+   V2     2026-12-25 17:44-18:01 As S13               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S14. Every view checked
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -201,4 +211,5 @@ Each record below is kept in a file named after its run, such as L3.rst.
    S10    Release 1.0 from a fresh clone             Release at ddeb157
    E1     Counter clear as an ECO on release 1.0     Clear joined at the counter gate's enable;
                                                      patch written from the routed netlist
+   S14    Release 1.1 from a fresh clone             Release at e201107
    ====== ========================================== ================================================
