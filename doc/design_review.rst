@@ -259,9 +259,9 @@ and each fix is now part of the plan.
        taken in the third cycle. The bench's model treated the counters as
        ranges for 12 cycles after a control reset.
      - The write is presented in the first cycle after release, and the
-       interface gives the cycle in which it acts. The core is held idle in
-       that run. The fault that restores the old counter is caught by clears
-       of counters that are not zero.
+       interface gives the cycle in which it acts. Work requests are taken
+       through the control reset in that run, so WR_ISSUED is not zero when
+       the clear acts, and the model holds it exactly from the clear on.
      - counter_clear_after_reset. The ECO's first fault.
    * - F1
      - Serious

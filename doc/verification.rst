@@ -562,22 +562,27 @@ the list of runs in ``eco/design.json``.
 
 The model keeps each counter as a range, as in release 1.0, and beside it the
 events counted since the last control reset and the part of them that clears
-have removed. A clear is applied at the port cycle of its later transfer. An
-event taken at a port after that cycle is counted after the clear, an event
-whose latest possible arrival lies two cycles before it is lost, and any other
-event may fall on either side, which widens the range. A read of the cleared
-counter whose address transfer is in the same cycle as the clear's later
-transfer returns the value before the clear. The model checks that value
-against its range and then holds the counter at the total less the values
-read before each clear, which is exact wherever the total is exact.
+have removed. A clear is applied at the port cycle of its later transfer.
+For the counters of port transfers (WR_ISSUED, RESP_SENT and NOTICE_SENT) the
+model places each transfer as the interface does: one at the edge of that
+transfer or later is counted after the clear, and an earlier one before it.
+A transfer after a clear is counted even inside the margin that follows the
+release of a control reset. For the other counters, an event taken at a port
+after that cycle is counted after the clear, an event whose latest possible
+arrival lies two cycles before it is lost, and any other event may fall on
+either side, which widens the range. A read of the cleared counter whose
+address transfer is in the same cycle as the clear's later transfer returns
+the value before the clear. The model checks that value against its range and
+then holds the counter at the total less the values read before each clear,
+which is exact wherever the total is exact.
 
-The counter is therefore exact after a clear when no event is near it, and
-after every clear with a read in the same cycle. It is a range after a clear
-near an event with no such read (the read one control cycle later in
-``counter_clear_read``), and near a control reset or a core reset as in
-release 1.0. Writes to read-only and unlisted registers are still ignored by
-the model, and the ``window`` run now expects RESP_SENT to read 0 after its
-write.
+The counters of port transfers are therefore exact after every clear, also
+within 12 cycles of a control reset's release. The other counters are exact
+after a clear when no event is near it, and after every clear with a read in
+the same cycle. They are a range after a clear near an event with no such
+read, and near a control reset or a core reset as in release 1.0. Writes to
+read-only and unlisted registers are still ignored by the model, and the
+``window`` run now expects RESP_SENT to read 0 after its write.
 
 7.2 Joined runs
 ---------------
@@ -615,12 +620,17 @@ gives every counter at least one event, on four sessions.
                                  cycle no event is lost and none moves back across the clear, and
                                  with a read one control cycle later the value is at most 2 and is 2
                                  at some offset.
-   ``counter_clear_after_reset`` With the core idle, a clear and a read presented in the first cycle
-                                 after the control domain leaves reset, with ``ctrl_rst_n`` released
-                                 on a ctrl_clk edge and between two. Address and data must be taken
-                                 in cycle 3, the response valid from cycle 5, and the counter 0. Two
-                                 clears met by a control reset 0 and 1 core cycles after the later
-                                 transfer: no response, and every counter 0.
+   ``counter_clear_after_reset`` Work requests taken in nearly every cycle through a control reset
+                                 alone, with ``ctrl_rst_n`` released on a ctrl_clk edge and between
+                                 two. A clear of WR_ISSUED and a read presented in the first cycle
+                                 after the control domain leaves reset. Address and data must be
+                                 taken in cycle 3 and the response valid from cycle 5. The read
+                                 returns at least the work requests taken from the edge that ends
+                                 cycle 1 and at most those from the edge at which the domain leaves
+                                 reset, and WR_ISSUED then holds exactly the work requests from the
+                                 clear's later transfer on. Two clears met by a control reset 0 and
+                                 1 core cycles after the later transfer: no response, and every
+                                 counter 0.
    ``counter_clear_idle``        Writes to unlisted addresses next to the counters and to read-only
                                  registers change no counter. Each of the nine counters is cleared
                                  with no port transfer for 40 cycles before, with varied data,
@@ -669,7 +679,7 @@ simulator command of ``make eco-bench``, build included. Cycles are
    ``errors,late_cp``                              41,559   1.5
    ``pipeline,pipe_window_back_to_back``           76,857   0.9
    ``counter_clear_read``                          6,141    0.4
-   ``counter_clear_after_reset``                   3,939    0.2
+   ``counter_clear_after_reset``                   4,423    0.2
    ``counter_clear_idle``                          2,969    0.3
    ``counter_clear_core_reset``                    6,537    0.5
    ``counter_clear_twice``                         2,383    0.2
@@ -679,6 +689,10 @@ In ``counter_clear_twice`` the two writes are taken 5 control cycles apart.
 In the sweep of ``counter_clear_read`` the work requests are counted before
 the clear up to an offset of -2, one of them at -1 and neither from 0, and
 the read one control cycle later returns 1, 2 and 1 at offsets -1, 0 and 1.
+In ``counter_clear_after_reset`` six work requests are taken from the edge at
+which the control domain leaves reset to the clear's later transfer, after
+both releases of ``ctrl_rst_n``. WR_ISSUED reads 4 at the clear, so the two
+work requests at the first two of those edges are not counted.
 
 The fault ``tests/cases/faults/eco1_counter_not_cleared.patch`` restores the
 release 1.0 counter in the patched RTL. It was applied to a copy of the
@@ -694,7 +708,8 @@ patched sources outside the build folder and run with the command line of
    ``counter_clear_idle``        Fails   CMD_MALFORMED reads 4 after its clear
    ``counter_clear_core_reset``  Fails   CMD_ACCEPTED reads 16 after its clear in a core reset
    ``counter_clear_twice``       Fails   CMD_ACCEPTED reads 16 at the second clear, 0 expected
-   ``counter_clear_after_reset`` Passes  The counter is 0 at its clear, so the clear changes nothing
+   ``counter_clear_after_reset`` Fails   WR_ISSUED reads 426 after its clear that follows a control
+                                         reset, 422 expected
    Other seven entries           Pass    The ``window`` run clears RESP_SENT while it is 0
    ============================= ======= ==============================================================
 
@@ -703,23 +718,38 @@ clear from the counter gate's enable (FERRET-ISER Design Review, finding
 F6). With it, ``counter_clear_read``, ``counter_clear_idle``,
 ``counter_clear_core_reset`` and ``counter_clear_twice`` fail, and the other
 eight entries pass. In ``counter_clear_idle`` the first mismatch is
-CMD_ACCEPTED reading 16 after the clear of NOTICE_SENT, 0 expected. The
-sign-off command's faults check caught both faults (run S11).
+CMD_MALFORMED reading 4 after its clear, 0 expected. Work requests open the
+counter gate in nearly every cycle of ``counter_clear_after_reset``, so that
+run passes with this fault. The sign-off command's faults check caught both
+faults in run S11, with the earlier form of ``counter_clear_after_reset``,
+which held the core idle.
 
 The checks of the cycle after a control reset and of the spacing of two
 clears were also seen to fail once, with cycle 4 and 6 control cycles
-expected in a scratch copy of the testbench.
+expected in a scratch copy of the testbench. In the same way, the bound on
+the value read at the clear after a control reset failed with the work
+requests of the first two edges required (4 read, 5 to 6 expected), and the
+bench's check that the model knows WR_ISSUED exactly after that clear failed
+with the model's earlier clear rule, which kept 387 to 396. The release 1.0
+counter reads 395 there, inside that range.
 
 7.5 Not Checked
 ---------------
 
-* The cycle in which a clear after a control reset acts. The core is held
-  idle there, so the counter is 0 before and after the clear, and only the
-  transfers and the response are timed. The fault of section 7.4 passes that
-  run.
-* A clear in the same cycle as a core event with no read in that cycle: the
-  model keeps the counter as a range there, and exactness comes from the
-  sweep with a read in the same cycle.
+* Whether the work requests taken at the edge at which the control domain
+  leaves reset and at the next edge are counted. They come after the end of
+  the reset as the FERRET-ISER Specification, section 4.4, defines it, but
+  the FERRET-ISER Interface Specification gives the delay from a transfer to
+  its counter only around a clear (section 9.1). The RTL leaves both out
+  (section 7.4), and ``counter_clear_after_reset`` accepts either.
+* A clear after a control reset is checked on WR_ISSUED alone. The other
+  counters are checked against their ranges in that run, since events near
+  the release may or may not be counted.
+* A clear of a counter of events inside the core (CMD_ACCEPTED, CMD_MALFORMED,
+  CMD_WINDOW_DROP, TC_ERROR, TC_DROPPED, CS_DROPPED) in the same cycle as an
+  event, with no read in that cycle: the interface defines only the sums
+  there, so the model keeps the counter as a range, and exactness comes from
+  the clears with a read in the same cycle.
 * Which counters a control reset that meets a clear leaves behind beyond all
   being 0, since the reset clears them all.
 * Clears at netlist level outside the sign-off command's gate-level check,
