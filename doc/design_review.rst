@@ -319,3 +319,80 @@ and each fix is now part of the plan.
      - A second fault drops the clear from the gate's enable. The idle and
        core-reset runs start from a count that is not zero.
      - The ECO's faults.
+
+3 Review of ECO 2
+=================
+
+The plan of ECO 2 (the core_clk net over the clock slew bar, FERRET-ISER
+Specification, section 13) was read against the release 1.1 records, the own
+clock slew check and release 1.0's final DEF, which has the same clock tree
+as release 1.1. Slews in this reading are Elmore estimates from the kit's
+layer RC and the Liberty transition tables. Rows C1 to C5 were folded into
+the plan before it was written down.
+
+.. list-table:: Review findings of ECO 2
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the plan
+     - Covered by
+   * - C1
+     - Serious
+     - Upsizing the driver ``clkbuf_leaf_1_core_clk`` from BUFx16f to BUFx24
+       cuts its output transition by only 11 to 15% at 46 to 92 fF. The
+       wire part of the slew, about 55 ps, stays, so
+       ``clkbuf_3_2_0_core_clk/A`` stays near 66 ps. The cell also abuts
+       logic cells on both sides, so a larger cell moves placed cells.
+     - Upsizing is struck as a fix. The remedy given for the open clock
+       slew item is replaced by the one that the diagnosis finds.
+     - The own clock slew check on ECO 2's layout, and the sign-off check
+       frozen (record E2, run S15).
+   * - C2
+     - Serious
+     - A change of metal alone cannot reach the aim of 55 ps. The net is
+       237 um long (126 um on M6, 105 um on M7) and carries about 55 fF, and
+       the route to the worst pin is within 12 um of its Manhattan length.
+       A wider rule on M6 and M7 estimates at 56 to 59 ps, because the
+       driver's own slew rises with the added capacitance.
+     - Load must leave this driver, by a split or by moving loads to
+       another net. A metal-only change is weighed against this estimate in
+       the record.
+     - The own clock slew check. Record E2, which also gives a trial with
+       twice the width on another clock net.
+   * - C3
+     - Serious
+     - A goal on rerouted nets taken from the plan fails sign-off. In ECO 1
+       the router moved 11 neighbours beyond the 105 planned nets, and wires
+       beside the tree's double-spacing rule on M6 and M7 move more.
+     - The goal is bounded from a trial round, with its reason. The
+       exception list of the frozen check has one reason that covers every
+       name in it.
+     - The goals and frozen check of the ECO 2 configuration (S15).
+   * - C4
+     - Serious
+     - The first diagnosis named the wrong cause. The farthest buffer
+       (``clkbuf_3_3_0_core_clk``) passes. The worst pins hang on an M7
+       trunk at x = 44.4 um that carries six of the eight loads. The net's
+       parent, ``clkbuf_1_0__f_core_clk`` at (97.6, 94.5) um, lies between
+       the two task-bank buffers, so their clock runs 55 um west and then
+       92 um back east. Hung on that parent, the task-bank branches, with
+       six SRAM clock pins, arrive about 35 ps earlier at TT. Hung on a new
+       buffer below ``clknet_leaf_1_core_clk``, they arrive a buffer later.
+     - The detour is recorded and its reason looked for in the tree
+       builder's log. The arrival shift of each choice of parent is
+       estimated at SS and FF before it is tried.
+     - The clock report on ECO 2's layout and the endpoint comparison with
+       release 1.1 (record E2).
+   * - C5
+     - Minor
+     - The skew figure of 34.0 ps in the integration notes came from layout
+       L7. Release 1.1 reads 33.9 ps, so holding that figure would leave
+       0.1 ps for a change that moves half of core_clk's root gates.
+     - An allowance on the skew is derived from the hold margin at FF
+       (+11.3 ps), the port skew (21.6 of 53.3 ps) and the setup slack of
+       the paths between the moved branches and the rest, and the result is
+       held to it.
+     - The clock report, and the sign-off checks slack and clocks (S15).

@@ -1304,3 +1304,129 @@ The testbench of the ECO adds one directed run for each case of the
 FERRET-ISER Interface Specification, section 9.1, that a bench can produce.
 Two faults in the ECO configuration must fail the new runs: one restores the
 release 1.0 counter, and one drops the clear from the counter gate's enable.
+
+13 Clock ECO 2: Task-Bank Branches
+==================================
+
+Release 1.2 changes the core_clk tree of release 1.1 (commit ``e201107``),
+whose net ``clknet_leaf_1_core_clk`` breaks the clock slew bar of 60 ps at
+TT held at every pin of the trees. The RTL, the testbench and the scripts of
+releases 1.0 and 1.1 stay as they are, and the change is an ECO on release
+1.1's routed database. The plan below includes the fixes of its review
+(FERRET-ISER Design Review, section 3).
+
+13.1 Cause
+----------
+
+The tree builder clusters the root gates and the SRAM branches of core_clk
+below two buffers of the root net. One of them, ``clkbuf_1_0__f_core_clk`` at
+(97.6, 94.5) um, drives only ``clkbuf_leaf_1_core_clk`` at (43.0, 92.1) um.
+That buffer drives eight loads spread over about 70 x 85 um: the task-bank
+branches ``clkbuf_3_2_0_core_clk`` and ``clkbuf_3_3_0_core_clk``, which lie
+east on either side of its own parent, three other tree buffers and three
+segmenter clock gates. The clock of the task banks therefore runs 55 um west
+and back east. Below each task-bank buffer two more buffers stand within
+1.5 um of it, which delay those branches to the arrival of the gated
+branches. The tree builder's log gives no reason for the leaf buffer's
+place. The table below gives the net in release 1.1.
+
+.. table:: ``clknet_leaf_1_core_clk`` in release 1.1, TT (record E2)
+
+   ============================================== ========== ========= ============
+   Load                                           Slew (ps)  Sinks     Arrival (ps)
+   ============================================== ========== ========= ============
+   ``clkbuf_3_2_0_core_clk/A`` (task bank 1)      68.6       3 SRAMs   127.2
+   ``gen_segmenter_gate[0]`` (ICGx5)              63.5       445 flops 124.9
+   ``gen_segmenter_gate[1]`` (ICGx4)              62.9       445 flops 124.7
+   ``gen_segmenter_gate[3]`` (ICGx5)              59.4       445 flops 123.0
+   ``clkbuf_3_3_0_core_clk/A`` (task bank 0)      58.9       3 SRAMs   123.0
+   ``clkbuf_leaf_4_core_clk/A``                   56.6       710 flops 121.7
+   ``clkbuf_3_0__f_core_clk/A``                   55.3       930 flops 121.1
+   ``clkbuf_3_1__f_core_clk/A``                   55.0       295 flops 121.1
+   ============================================== ========== ========= ============
+
+The net has 237.9 um of wire (126.5 um on M6, 104.7 um on M7) and 45 to 50 fF
+of load, and its driver's output slew is 41.6 ps. At the worst pin the wire
+adds 27 ps, so taken in quadrature the wire's part is 54.5 ps. A BUFx24 in
+the driver's place would cut only its own part, by 11 to 15%, and the cell
+abuts logic cells on both sides. Load must therefore leave this driver.
+
+13.2 Change
+-----------
+
+Every load of the net that lies nearer the parent's driver than its own is
+moved to a new BUFx16f placed beside ``clkbuf_1_0__f_core_clk`` and fed from
+its net. These are the two task-bank buffers. The new buffer gives the
+task-bank branches the same depth of buffers as before and keeps their long
+wires off the parent's net, whose other load heads 3,270 flops and four
+register files. The choices were weighed as below. Estimates are at TT.
+
+.. table:: Choices for the overloaded net
+
+   ============================================= =============================================================
+   Choice                                        Estimate and outcome
+   ============================================= =============================================================
+   Driver upsized to BUFx24                      Worst pin near 66 ps, and placed cells move
+   Wider rule on M6 and M7 (metal only)          56 to 59 ps, since the driver's slew rises with the added load
+   Task-bank buffers hung on the parent's net    Task banks about 35 ps earlier. The parent's net then also
+                                                 carries the wires to both task banks, so the leaf buffer's
+                                                 input slows and its 3,270 flops arrive later
+   New buffer below ``clknet_leaf_1_core_clk``   One buffer later for the task banks, and the net still runs
+                                                 55 um east to reach it
+   New buffer beside the parent's driver         Task banks earlier by the wire that they no longer share,
+                                                 the leaf buffer's branches within a few ps
+   ============================================= =============================================================
+
+13.3 Allowance
+--------------
+
+The change moves the arrival of whole branches, so an allowance is set on
+each kind of move from release 1.1's sign-off (run S13):
+
+* Hold at FF is +11.3 ps, and 5 ps of it is kept for flat timing at the chip,
+  so no group of flops may move against another by more than 6 ps at FF.
+  That is about 11 ps at SS, where latencies are 1.8 times as long, so
+  core_clk skew at the flops may rise from 33.9 ps to 45 ps at SS and from
+  21.7 ps to 28 ps at FF.
+* The port registers are 21.6 ps apart against 53.3 ps, which leaves more
+  room than the first rule.
+* The paths into the task-bank SRAMs have at least 218 ps of setup at SS and
+  18.4 ps of hold at FF, and the paths out of them 222 ps and 152 ps. Their
+  branches may therefore arrive up to 13 ps later or 140 ps earlier at FF.
+
+Every tree pin should end at 55 ps or less at TT, which keeps a margin under
+the bar of 60 ps.
+
+13.4 Placement, routing and area
+--------------------------------
+
+The new buffer takes the run of fill nearest the parent's driver that holds
+it, and only that fill is taken out. Incremental global routing and detailed
+routing then connect the three nets whose pins changed, and release 1.0's
+finish stage puts fill back and writes the DEF, GDS, netlist, SPEF per corner
+and the picture. Release 1.1 uses 16,089.9 um2 of its 29,690.8 um2 core
+(54.19%), which leaves 2.5 um2 under the bar of 54.2%. The buffer adds
+0.32 um2.
+
+.. table:: ECO 2 stages (``make eco2``, build folder ``build/eco2``)
+
+   =============== ===================================================================
+   Stage           Work
+   =============== ===================================================================
+   eco2_route      Places the new buffer in fill, moves the loads, routes the changed
+                   nets
+   eco2_finish     Release 1.0's finish stage on the routed change
+   eco2_timing     Endpoint slacks against ECO 1's table, and the changed nets at every
+                   corner, one corner a session
+   =============== ===================================================================
+
+13.5 Sign-off
+-------------
+
+ECO 2 has its own sign-off configuration with the same limits, and the
+design, testbench and faults of release 1.1. Its ``[frozen]`` table starts
+from release 1.1's final DEF and holds the ports, pin shapes and order, the
+outline, the placement of every start cell and the clock tree, with the new
+buffer and the two moved buffers under ``except``. Its goals allow one cell
+added and none removed, resized or moved, and bound the rerouted nets from a
+trial round.
