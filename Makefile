@@ -33,9 +33,9 @@ include tools/tools.mk
 STAGE := python3 scripts/stage.py
 
 .PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
-        bench model signoff release record own-checks eco-own-checks ci-eco-bench ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+        bench model signoff release record own-checks eco-own-checks eco2-own-checks ci-eco-bench ci-eco2-bench ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
-all: finish eco1
+all: finish eco1 eco2
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -143,13 +143,13 @@ VIEWS_VERSIONS := $(shell openroad -version 2>&1; sta -version 2>&1)
 VIEWS_OPENROAD  = env $(VIEWS_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_STA       = env $(VIEWS_ENV) sta -no_init -no_splash -threads $(THREADS) -exit
 
-# Release 1.1's views come from ECO 1's layout and its sign-off run
-views: private PNR_DIR = $(ECO_PNR)
-views: private FINAL = $(ECO_FINAL)
-views: private VIEWS = $(ECO_PNR)/views
-views: private VIEWS_WORK = $(ECO_PNR)/views_work
-views: private SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
-views: eco1
+# Release 1.2's views come from ECO 2's layout and its sign-off run
+views: private PNR_DIR = $(ECO2_PNR)
+views: private FINAL = $(ECO2_FINAL)
+views: private VIEWS = $(ECO2_PNR)/views
+views: private VIEWS_WORK = $(ECO2_PNR)/views_work
+views: private SIGNOFF_OUT = $(ECO2_SIGNOFF_OUT)
+views: eco2
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/func_without_drivers.sdc
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
@@ -300,25 +300,31 @@ model:
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Release 1.0 and ECO 1 are both rebuilt and signed off, and the project's
-# own checks run on ECO 1's layout, which is release 1.1
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco1
+# Releases 1.0, 1.1 and 1.2 are rebuilt and signed off one after another,
+# and the project's own checks run on ECO 2's layout, which is release 1.2.
+# The own checks are no sign-off run, so they share the machine with the
+# sign-off of the two older releases; their output follows at the end.
+ECO_SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)_eco1
+ECO2_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco2
 
-signoff: finish eco1
+signoff: finish eco1 eco2
 	status=0; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & own_checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	wait $$own_checks || status=1; \
+	cat $(ECO2_DIR)/own_checks.log; \
 	exit $$status
 
-# The release bars on release 1.1's layout, at the flow's thread count. The
+# The release bars on release 1.2's layout, at the flow's thread count. The
 # release compares its figures with runs/signoff.csv, which a run of its own
 # writes (make record).
-release: eco1
-	signoff run signoff/$(TOP)_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/release
+release: eco2
+	signoff run signoff/$(TOP)_eco2.toml --release -j $(THREADS) --out $(BUILD)/signoff/release
 
-record: eco1
-	signoff run signoff/$(TOP)_eco1.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
+record: eco2
+	signoff run signoff/$(TOP)_eco2.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -329,7 +335,8 @@ record: eco1
 # share, utilization, IR drop at 1.25 times full load and the clock report.
 # Each check is first seen to fail on its bad case; every check runs, and the
 # target fails if any of them failed.
-# Release 1.0's layout by default; eco-own-checks runs them on ECO 1's
+# Release 1.0's layout by default; eco-own-checks and eco2-own-checks run
+# them on the ECOs' layouts
 OWN        ?= $(BUILD)/own_checks
 OWN_PNR    ?= $(PNR_DIR)
 OWN_FINAL  ?= $(FINAL)
@@ -368,6 +375,10 @@ own-checks: finish
 eco-own-checks: eco1
 	$(MAKE) --no-print-directory own-checks OWN=$(ECO_DIR)/own_checks OWN_PNR=$(ECO_PNR) \
 	  OWN_FINAL=$(ECO_FINAL) OWN_DESIGN=$(ECO_DESIGN)
+
+eco2-own-checks: eco2
+	$(MAKE) --no-print-directory own-checks OWN=$(ECO2_DIR)/own_checks OWN_PNR=$(ECO2_PNR) \
+	  OWN_FINAL=$(ECO2_FINAL) OWN_DESIGN=$(ECO_DESIGN)
 
 # ---------------------------------------------------------------------------
 # Functional ECO 1: counters cleared by a write, on release 1.0's database
@@ -475,6 +486,74 @@ eco-timing: eco-finish
 eco1: eco-finish eco-synth eco-timing
 
 # ---------------------------------------------------------------------------
+# Clock ECO 2: far clock branches moved off an overloaded net, on ECO 1's
+# database
+# ---------------------------------------------------------------------------
+
+ECO2_DIR   := $(BUILD)/eco2
+ECO2_PNR   := $(ECO2_DIR)/pnr
+ECO2_FINAL := $(ECO2_PNR)/6_final
+ECO2_FINAL_FILES := $(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).gds $(ECO2_FINAL).png \
+                    $(ECO2_FINAL)_ss.spef $(ECO2_FINAL)_tt.spef $(ECO2_FINAL)_ff.spef
+
+.PHONY: eco2-route eco2-finish eco2-timing eco2
+
+eco2-route: private PNR_DIR := $(ECO2_PNR)
+eco2-route: eco1
+	mkdir -p $(ECO2_PNR)
+	@$(STAGE) eco2_route $(ECO2_PNR)/route.key \
+	  --inputs $(ECO_FINAL).odb flow/eco2_route.tcl $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO2_PNR)/7_2_route.odb $(ECO2_PNR)/5_2_eco.odb \
+	  --log $(ECO2_PNR)/logs/route.log \
+	  -- env ECO_START=$(ECO_FINAL).odb $(LAYOUT_RUN) flow/eco2_route.tcl
+	cat $(ECO2_PNR)/reports/7_eco2_moves.txt
+
+eco2-finish: private PNR_DIR := $(ECO2_PNR)
+eco2-finish: eco2-route
+	@$(STAGE) eco2_finish $(ECO2_PNR)/finish.key \
+	  --inputs $(ECO2_PNR)/5_2_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    scripts/layout_picture.py scripts/unit_placement.tcl \
+	    $(LAYOUT_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO2_FINAL_FILES) \
+	  --log $(ECO2_PNR)/logs/finish.log \
+	  -- $(LAYOUT_RUN) flow/finish.tcl
+
+# Endpoint slacks against ECO 1's table, and the moved net and its parent at
+# every corner, one corner a session
+eco2-timing: eco2-finish
+	@$(STAGE) eco2_timing $(ECO2_PNR)/endpoints_eco2.key \
+	  --inputs $(ECO2_FINAL).odb $(ECO2_FINAL)_ss.spef $(ECO2_FINAL)_tt.spef $(ECO2_FINAL)_ff.spef \
+	    scripts/timing_endpoints.tcl flow/corners.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  --settings "$(TOOL_VERSIONS)" \
+	  --outputs $(ECO2_PNR)/reports/endpoints_eco2.tsv \
+	  --log $(ECO2_PNR)/logs/endpoints_eco2.log \
+	  -- env ENDPOINTS_OUT=$(ECO2_PNR)/reports/endpoints_eco2.tsv \
+	       $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(ECO2_PNR),$(LAYOUT_RUN)) scripts/timing_endpoints.tcl
+	python3 scripts/eco_timing_compare.py --labels "ECO 1" "ECO 2" --before $(ECO_PNR)/reports/endpoints_eco1.tsv \
+	  --after $(ECO2_PNR)/reports/endpoints_eco2.tsv > $(ECO2_PNR)/reports/eco2_timing.rpt
+	head -n 16 $(ECO2_PNR)/reports/eco2_timing.rpt
+	@for entry in eco1:clknet_leaf_1_core_clk eco1:clknet_1_0__f_core_clk eco2:clknet_leaf_1_core_clk \
+	    eco2:clknet_1_0__f_core_clk eco2:clknet_task_banks_core_clk; do \
+	  name=$${entry%%:*}; net=$${entry#*:}; \
+	  folder=$$([ $$name = eco1 ] && echo $(ECO_PNR) || echo $(ECO2_PNR)); \
+	  for corner in ss tt ff; do \
+	    $(STAGE) clock_net_$${name}_$${net}_$$corner $(ECO2_PNR)/clock_net_$${name}_$${net}_$$corner.key \
+	      --inputs $$folder/6_final.odb $$folder/6_final_$$corner.spef scripts/clock_net.tcl \
+	        scripts/layout_reports.tcl flow/corners.tcl $(SDC_FUNC) \
+	      --settings "$(TOOL_VERSIONS) $$corner $$net" \
+	      --outputs $(ECO2_PNR)/reports/clock_net_$${name}_$${net}_$$corner.rpt \
+	      --log $(ECO2_PNR)/logs/clock_net_$${name}_$${net}_$$corner.log \
+	      -- env CLOCK_CORNER=$$corner CLOCK_NET=$$net \
+	         CLOCK_NET_REPORT=$(ECO2_PNR)/reports/clock_net_$${name}_$${net}_$$corner.rpt \
+	         $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$$folder,$(LAYOUT_RUN)) scripts/clock_net.tcl || exit 1; \
+	  done; \
+	done
+
+eco2: eco2-finish eco2-timing
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -484,6 +563,9 @@ ci-bench: | $(BUILD)
 ci-eco-bench: eco-sources
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench
 
+ci-eco2-bench: eco-sources
+	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco2_bench
+
 ci-place: place
 ci-checks: checks
 ci-equiv: equiv
@@ -491,4 +573,4 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 ci: | $(BUILD)
-	bash scripts/ci_steps.sh ci-bench ci-eco-bench synth ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench synth ci-place ci-checks ci-equiv ci-early ci-floorplan-check

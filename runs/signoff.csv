@@ -35,3 +35,21 @@ ferret_iser_eco1,setup_slack_ns,0.04752
 ferret_iser_eco1,synth_cells,47227
 ferret_iser_eco1,timed_endpoints,46052
 ferret_iser_eco1,wire_length_um,515141
+ferret_iser_eco2,bench_cmd_per_kcycle,194.5
+ferret_iser_eco2,bench_load_end_ns,47557
+ferret_iser_eco2,bench_load_start_ns,4917
+ferret_iser_eco2,bench_response_latency_cycles,7
+ferret_iser_eco2,bench_wr_per_kcycle,1000
+ferret_iser_eco2,cell_area_um2,8464.42
+ferret_iser_eco2,core_area_um2,29690.8
+ferret_iser_eco2,die_area_um2,31204.8
+ferret_iser_eco2,excepted_endpoints,4730
+ferret_iser_eco2,exceptions,9
+ferret_iser_eco2,hold_slack_ns,0.008148
+ferret_iser_eco2,max_delays_ns,5.69999
+ferret_iser_eco2,period_ns,1.06666
+ferret_iser_eco2,power_mw,16.1477
+ferret_iser_eco2,setup_slack_ns,0.047529
+ferret_iser_eco2,synth_cells,47227
+ferret_iser_eco2,timed_endpoints,46052
+ferret_iser_eco2,wire_length_um,515197

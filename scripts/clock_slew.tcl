@@ -3,35 +3,25 @@
 # ===========================================================================
 
 set build    $::env(FLOW_BUILD)
-set platform $::env(PLATFORM_DIR)
 source [file dirname [info script]]/layout_reports.tcl
 
 # Sign-off's clock-pin bar, held here at every pin of the trees: the inputs
 # of their buffers and gates, and the clock pins of flops and macros
 set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60.0}]
 
-# TT is the specification's corner for clock slew
-set corner tt
-set lib_dir $platform/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-    foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                      OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                      SEQ_${vt}_TT_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$name
-        lappend libraries $lib_dir/asap7sc7p5t_$name
-    }
-}
-set srams {fakeram_256x64 fakeregfile_64x64}
-foreach sram $srams {
-    read_liberty $lib_dir/$sram.lib
-}
+# TT is the specification's corner for clock slew. SS and FF are reported
+# beside it, so that the slow corner's figure is on record, and not judged.
+source [file dirname [info script]]/../flow/corners.tcl
+set corner  tt
+set corners {tt ss ff}
 
 read_db $build/6_final.odb
 foreach mode {func shift} {
     set_mode $mode
-    define_scene ${mode}_$corner -mode $mode -liberty [concat $libraries $srams]
-    read_spef -corner ${mode}_$corner $build/6_final_$corner.spef
+    foreach scene_corner $corners {
+        define_scene ${mode}_$scene_corner -mode $mode -liberty [concat $libraries($scene_corner) $srams]
+        read_spef -corner ${mode}_$scene_corner $build/6_final_$scene_corner.spef
+    }
 }
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FUNC)
@@ -43,7 +33,8 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 
 set over 0
 set total 0
-foreach scene [list func_$corner shift_$corner] {
+foreach scene [list func_tt shift_tt func_ss shift_ss func_ff shift_ff] {
+    set judged [string match *_$corner $scene]
     set_scene $scene
     foreach clock [lmap c [all_clocks] { get_name $c }] {
         set pins [concat [::clock_report::network_pins $clock] [::clock_report::register_pins $clock]]
@@ -60,6 +51,11 @@ foreach scene [list func_$corner shift_$corner] {
             }
             if {$value > [lindex $worst 0]} { set worst [list $value [get_full_name $pin]] }
             if {$value > $limit} { lappend misses [list $value [get_full_name $pin]] }
+        }
+        if {!$judged} {
+            puts [format "%-9s %-9s %6d pins, worst %5.1f ps at %s, not judged" \
+                      $scene $clock [llength $pins] {*}$worst]
+            continue
         }
         incr total [llength $pins]
         incr over [llength $misses]

@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--labels", nargs=2, default=["release 1.0", "ECO 1"])
     args = parser.parse_args()
 
     before = read(args.before)
@@ -42,7 +43,7 @@ def main():
     if set(before) != set(after):
         sys.exit("eco_timing_compare.py: the two layouts were timed in different scenes")
 
-    print("Worst slack in ps, release 1.0 (before) and ECO 1 (after), flow extraction")
+    print(f"Worst slack in ps, {args.labels[0]} (before) and {args.labels[1]} (after), flow extraction")
     print()
     print(f"{'Scene':9s} {'Check':6s} {'Before':>8s} {'After':>8s} {'Change':>7s}")
     for key in sorted(before):

@@ -58,7 +58,7 @@ def main():
     layout = os.path.dirname(options.def_file)
     clock_build = out("clock_report")
     os.makedirs(clock_build, exist_ok=True)
-    for name in ("6_final.odb", "6_final_ss.spef", "6_final_tt.spef"):
+    for name in ("6_final.odb", "6_final_ss.spef", "6_final_tt.spef", "6_final_ff.spef"):
         link = os.path.join(clock_build, name)
         if os.path.lexists(link):
             os.remove(link)
