@@ -46,9 +46,11 @@ set faults {}
 
 set signoff [json::json2dict [read_text $report]]
 set inputs [dict get $signoff inputs]
-set def_key [lsearch -inline -glob [dict keys $inputs] */6_final.def]
-if {$def_key eq ""} {
-    lappend faults "$report names no 6_final.def among its inputs"
+# An ECO's report also lists its start layout, so the DEF is looked up by
+# its own path
+set def_key $build/6_final.def
+if {![dict exists $inputs $def_key]} {
+    lappend faults "$report names no $def_key among its inputs"
 } elseif {[dict get $inputs $def_key] ne [sha256 $build/6_final.def]} {
     lappend faults "$report is of another layout than $build/6_final.def"
 }
