@@ -348,8 +348,8 @@ the plan before it was written down.
        logic cells on both sides, so a larger cell moves placed cells.
      - Upsizing is struck as a fix. The remedy given for the open clock
        slew item is replaced by the one that the diagnosis finds.
-     - The own clock slew check on ECO 2's layout, and the sign-off check
-       frozen (record E2, run S15).
+     - The own clock slew check on ECO 2's layout and the sign-off check
+       frozen (runs O6 and S16, record E2).
    * - C2
      - Serious
      - A change of metal alone cannot reach the aim of 55 ps. The net is
@@ -370,7 +370,7 @@ the plan before it was written down.
      - The goal is bounded from a trial round, with its reason. The
        exception list of the frozen check has one reason that covers every
        name in it.
-     - The goals and frozen check of the ECO 2 configuration (S15).
+     - The goals and frozen check of the ECO 2 configuration (run S16).
    * - C4
      - Serious
      - The first diagnosis named the wrong cause. The farthest buffer
@@ -395,4 +395,5 @@ the plan before it was written down.
        (+11.3 ps), the port skew (21.6 of 53.3 ps) and the setup slack of
        the paths between the moved branches and the rest, and the result is
        held to it.
-     - The clock report, and the sign-off checks slack and clocks (S15).
+     - The clock report, and the sign-off checks slack and clocks (runs O6
+       and S16).

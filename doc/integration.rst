@@ -139,35 +139,37 @@ over the sinks. The flops and the SRAM clock pins are given apart. The 12
 macros have 14 clock pins, because each register file has a read and a write
 clock.
 
-The figures of layout L7 are listed below, as the clock report of section 9
-gives them with extracted parasitics and one corner loaded in each timing
-session (run O4).
+The figures of release 1.2 (ECO 2's layout) are listed below, as the clock
+report of section 9 gives them with extracted parasitics and one corner
+loaded in each timing session (run O6).
 
-.. table:: Clock insertion delay and skew in ps (layout L7)
+.. table:: Clock insertion delay and skew in ps (release 1.2)
 
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
    Mode   Clock     Port      Sinks     Count  SS      SS      SS      SS      FF      FF      FF      FF
                                                min     mean    max     skew    min     mean    max     skew
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
-   func   core_clk  core_clk  Flops     9526   373.6   393.9   407.6   34.0    202.5   215.5   224.2   21.7
-   func   core_clk  core_clk  SRAM pins 14     387.2   396.5   404.9   17.6    210.9   214.6   218.9   8.0
-   func   ctrl_clk  ctrl_clk  Flops     707    403.7   417.9   419.8   16.1    224.3   230.4   232.9   8.6
-   shift  scan_clk  core_clk  Flops     9526   373.6   393.9   407.6   34.0    202.5   215.5   224.2   21.7
-   shift  scan_clk  core_clk  SRAM pins 14     387.2   396.5   404.9   17.6    210.9   214.6   218.9   8.0
-   shift  scan_clk  ctrl_clk  Flops     707    403.7   417.9   419.8   16.1    224.3   230.4   232.9   8.6
-   shift  scan_clk  both      Flops     10233  373.6   395.6   419.8   46.2    202.5   216.6   232.9   30.4
+   func   core_clk  core_clk  Flops     9526   373.4   392.5   407.5   34.1    202.5   215.7   224.2   21.7
+   func   core_clk  core_clk  SRAM pins 14     348.1   380.4   404.8   56.8    185.4   205.0   218.9   33.5
+   func   ctrl_clk  ctrl_clk  Flops     707    403.9   418.1   419.9   15.9    224.5   230.5   233.0   8.4
+   shift  scan_clk  core_clk  Flops     9526   373.4   392.5   407.5   34.1    202.5   215.7   224.2   21.7
+   shift  scan_clk  core_clk  SRAM pins 14     348.1   380.4   404.8   56.8    185.4   205.0   218.9   33.5
+   shift  scan_clk  ctrl_clk  Flops     707    403.9   418.1   419.9   15.9    224.5   230.5   233.0   8.4
+   shift  scan_clk  both      Flops     10233  373.4   394.2   419.9   46.4    202.5   216.7   233.0   30.5
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
 
 The shift-mode figures equal the functional ones, because test mode changes
 only the enables of the clock gates and not the tree. The mean of ctrl_clk
-lies 24.0 ps after that of core_clk at SS and 14.9 ps after it at FF, within
+lies 25.6 ps after that of core_clk at SS and 14.8 ps after it at FF, within
 the 53 ps that the FERRET-ISER Specification, section 5.3, allows. An offset
 between the two clocks at the ports adds to these figures (section 3.2). The
-SRAM clock pins arrive on average 2.6 ps after the core_clk flops at SS and
-0.9 ps before them at FF. These SRAM figures rest on the macros'
-typical-only views and are estimates. With the derate applied in full, the
-earliest early arrival at a core_clk flop is 344.3 ps at SS and 186.7 ps at
-FF, and the latest late arrival 440.1 ps at SS and 241.9 ps at FF.
+six task-bank SRAMs clock 24 to 39 ps earlier than in release 1.1 (section
+12), so the SRAM clock pins arrive on average 12.1 ps before the core_clk
+flops at SS and 10.7 ps before them at FF, and spread wider. These SRAM
+figures rest on the macros' typical-only views and are estimates. With the
+derate applied in full, the earliest early arrival at a core_clk flop is
+344.4 ps at SS and 186.7 ps at FF, and the latest late arrival 438.5 ps at
+SS and 241.8 ps at FF.
 
 The Liberty views carry the insertion delay in their arcs. They are written
 without a driving cell at the clock ports, so the chip's own clock driver
@@ -874,3 +876,27 @@ layout within 0.01 ps at the worst setup and hold paths (sign-off run S11
 against S9). No core_clk endpoint among the worst 200 of each path group
 moved by more than 3 ps.
 
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with clock ECO 2 (FERRET-ISER Specification,
+section 13), which brings every pin of the clock trees to 60 ps or less at
+TT. For the chip, the following changed.
+
+* The task-bank branches of core_clk hang on a new buffer beside their
+  parent, so the six task-bank SRAMs clock 24 to 39 ps earlier at SS and 20
+  to 27 ps earlier at FF. These are internal paths, with at least 186 ps of
+  setup at SS and 151 ps of hold at FF left on them. The flops' insertion delay and skew are within
+  0.2 ps of release 1.1 (section 3.3).
+* Hold inside the block at FF is +8.1 ps, down from +11.3 ps. The ECO kept
+  at least 5 ps of it for flat timing at the chip, which may read hold a few
+  ps worse than the block alone and was not checked (section 10).
+* core_clk port skew at SS is 20.2 ps against 53.3 ps (21.6 ps in release
+  1.1).
+
+Nothing changed at the ports, the pins, the outline, the supply straps or
+the port budgets. The ECO adds one BUFx16f at (95.4, 93.4) um in place of
+fill, and moves no other cell. The release 1.2 views are written from ECO 2's
+layout into ``build/eco2/pnr/views`` and held to its sign-off run. The
+figures of section 9 are those of layout L7, and ECO 2 changes the layout by
+one cell and 182 rerouted nets.

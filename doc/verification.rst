@@ -722,7 +722,11 @@ CMD_MALFORMED reading 4 after its clear, 0 expected. Work requests open the
 counter gate in nearly every cycle of ``counter_clear_after_reset``, so that
 run passes with this fault. The sign-off command's faults check caught both
 faults in run S11, with the earlier form of ``counter_clear_after_reset``,
-which held the core idle.
+which held the core idle, and again with the present form in runs S16 and
+S18 (releases 1.2 and 1.1). It names only the first run that fails, which is
+``counter_clear_read`` in each, so the failure of
+``counter_clear_after_reset`` on the first fault rests on the simulator runs
+above.
 
 The checks of the cycle after a control reset and of the spacing of two
 clears were also seen to fail once, with cycle 4 and 6 control cycles

@@ -147,6 +147,23 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    S14    2026-12-25 17:43-18:18 As S13               release sign-off     +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S14. Release 1.1, SIGNOFF PASS
                                                                                                                                       under the release bars
    V2     2026-12-25 17:44-18:01 As S13               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S14. Every view checked
+   E2     2026-12-25 21:10-21:12 Commit dc14786, ECO  ECO finish           +40.1  0      +8.8  0        \- / 0       15,955 59,726    Record E2. One buffer added, 2 loads
+                                 2 on E1                                                                                              moved, 182 nets rerouted
+   S15    2026-12-25 21:13-21:33 As E2, ECO 2         whole sign-off       +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record E2. SIGNOFF PASS, figures
+                                 configuration                                                                                        recorded
+   S16    2026-12-25 21:56-22:29 Commit 9fc9017, E2   whole sign-off       +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S19. Release 1.2 in make
+                                 rebuilt from a fresh                                                                                 signoff, SIGNOFF PASS, 31 passed
+                                 clone
+   O6     2026-12-25 22:29-22:49 As S16               project checks       \-     \-     \-    \-       \-           \-     \-        Record S19. All pass, clock slew
+                                                                                                                                      55.8 ps
+   S17    2026-12-25 22:29-23:01 As S16, L7           whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S19. Release 1.0 in make
+                                                                                                                                      signoff, SIGNOFF PASS
+   S18    2026-12-25 23:01-23:36 As S16, E1           whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S19. Release 1.1 in make
+                                                                                                                                      signoff, SIGNOFF PASS
+   V3     2026-12-25 22:37-22:52 As S16               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. Views written; check
+                                                                                                                                      failed on its own fault
+   V4     2026-12-25 22:59-23:00 Commit 71d8374, E2   hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. Every view checked
+   S19    2026-12-25 23:38-00:14 As V4                release sign-off     +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S19. Release 1.2, SIGNOFF PASS
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -212,4 +229,7 @@ Each record below is kept in a file named after its run, such as L3.rst.
    E1     Counter clear as an ECO on release 1.0     Clear joined at the counter gate's enable;
                                                      patch written from the routed netlist
    S14    Release 1.1 from a fresh clone             Release at e201107
+   E2     Core_clk net over its slew bar, ECO 2      Task-bank branches on a new buffer beside
+                                                     their parent's driver
+   S19    Release 1.2 from a fresh clone             Release at 71d8374
    ====== ========================================== ================================================
