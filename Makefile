@@ -133,9 +133,9 @@ finish: eco
 # shift-mode one at SS and FF, and an SDC a mode and corner. The SDC files
 # are read back alone in OpenSTA and held to the last sign-off run, which
 # must be of this layout and these constraints, and the shift-mode views are
-# timed against the netlist under them. The abstract check is first seen to
-# fail on its bad cases. Copies of the project's SDC that earlier runs left
-# there are removed.
+# timed against the netlist under them. The abstract check and the check of
+# the sign-off report's layout are first seen to fail on their bad cases.
+# Copies of the project's SDC that earlier runs left there are removed.
 VIEWS          := $(PNR_DIR)/views
 VIEWS_WORK     := $(PNR_DIR)/views_work
 VIEWS_ENV       = $(LAYOUT_ENV) VIEW_TOP=$(TOP)
@@ -212,9 +212,18 @@ views: eco2
 	done
 	rm -f $(PNR_DIR)/reports/views_sdc.rpt $(PNR_DIR)/reports/views_ports.rpt $(PNR_DIR)/reports/views_ports_shift.rpt \
 	  $(PNR_DIR)/reports/views_abstract.rpt
-	rm -rf $(VIEWS_WORK)/abstract_cases
-	mkdir -p $(VIEWS_WORK)/abstract_cases
+	rm -rf $(VIEWS_WORK)/abstract_cases $(VIEWS_WORK)/report_cases
+	mkdir -p $(VIEWS_WORK)/abstract_cases $(VIEWS_WORK)/report_cases
 	status=0; \
+	python3 tests/cases/views_sdc/bad_reports.py $(SIGNOFF_OUT)/report.json $(FINAL).def $(VIEWS_WORK)/report_cases || status=1; \
+	for case in other_layout no_layout; do \
+	  if env $(VIEWS_ENV) SIGNOFF_REPORT=$(VIEWS_WORK)/report_cases/$$case.json tclsh flow/views_sdc_compare.tcl \
+	       > $(PNR_DIR)/logs/views_sdc_compare_$$case.log 2>&1; then \
+	    echo "views check passed its bad case $$case"; status=1; \
+	  fi; \
+	done; \
+	grep -H -m 1 'is of another layout' $(PNR_DIR)/logs/views_sdc_compare_other_layout.log || status=1; \
+	grep -H -m 1 'names no .*6_final.def' $(PNR_DIR)/logs/views_sdc_compare_no_layout.log || status=1; \
 	env $(VIEWS_ENV) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json tclsh flow/views_sdc_compare.tcl || status=1; \
 	for mode in func shift; do \
 	  env VIEW_MODE=$$mode $(VIEWS_STA) flow/views_ports.tcl > $(PNR_DIR)/logs/views_ports_$$mode.log 2>&1 || status=1; \
