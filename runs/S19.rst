@@ -30,6 +30,7 @@ releases, since neither is a sign-off run.
    ``make views`` at 9fc9017     V3            22:37-22:52   Views written; the SDC check failed
                                                              on its own fault
    ``make views`` at 71d8374     V4            22:59-23:00   Every view written and checked
+   ``make views`` at b6b5b25     V5            00:25-00:26   As V4, with the check's bad cases
    ``make release`` at 71d8374   S19           23:38-00:14   SIGNOFF PASS under the release bars
    ============================= ============= ============= ======================================
 
@@ -137,6 +138,13 @@ V4 then passed, and its reports equal V3's::
     Ports: 1488; unread 101, arcs 1185, constant 198, case 2, supply 2
 
 The abstract check failed on both of its bad copies, as it must.
+
+Commit b6b5b25 makes those two altered reports bad cases of ``make views``,
+which the check must fail before it runs on the real report. Run V5, in the
+same clone at that commit, saw both fail and then passed as V4::
+
+    other_layout.json is of another layout than build/eco2/pnr/6_final.def
+    no_layout.json names no build/eco2/pnr/6_final.def among its inputs
 
 6 Not Checked Here
 ==================

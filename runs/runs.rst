@@ -163,6 +163,8 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    V3     2026-12-25 22:37-22:52 As S16               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. Views written; check
                                                                                                                                       failed on its own fault
    V4     2026-12-25 22:59-23:00 Commit 71d8374, E2   hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. Every view checked
+   V5     2026-12-26 00:25-00:26 Commit b6b5b25, E2   hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. As V4, bad reports
+                                                                                                                                      fail the check
    S19    2026-12-25 23:38-00:14 As V4                release sign-off     +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S19. Release 1.2, SIGNOFF PASS
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 

@@ -34,7 +34,9 @@ S19), and `make views` wrote and checked release 1.2's views (run V4). The
 clone was of commit 9fc9017. Its first `make views` (run V3) failed on a
 fault of the project's own views check, which took the ECO's start layout for
 ECO 2's; commit 71d8374 fixes that script alone and was pulled into the same
-clone for V4. The records are `runs/E2.rst` and `runs/S19.rst`.
+clone for V4. Commit b6b5b25 adds two bad sign-off reports that the check
+must fail in `make views` (run V5). The records are `runs/E2.rst` and
+`runs/S19.rst`.
 
 What it changed and cost: one BUFx16f (0.3 um2, utilization still 54.19%),
 no cell moved or resized, 182 nets rerouted. The worst tree pin at TT is now
