@@ -40,9 +40,11 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FU
 # root gate per unit, are its own options
 CTS_ARGS := -max_skew 30 -max_slew 60 -no_gate_clones
 
-LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
+LAYOUT_ENV = $(strip FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
              SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-             CTS_ARGS='$(CTS_ARGS)'
+             CTS_ARGS='$(CTS_ARGS)' $(if $(CTS_POST_TREE_TCL),CTS_POST_TREE_TCL='$(CTS_POST_TREE_TCL)') \
+             $(if $(ROUTE_POST_REPAIR_TCL),ROUTE_POST_REPAIR_TCL='$(ROUTE_POST_REPAIR_TCL)') \
+             $(if $(HOLD_MARGIN),HOLD_MARGIN=$(HOLD_MARGIN)))
 LAYOUT_RUN = env $(LAYOUT_ENV) laypnr -threads $(THREADS) -exit
 
 # Messages of a read_sdc that names nothing
