@@ -19,9 +19,33 @@ class CannotRun(Exception):
     pass
 
 
+# The design file sets the grade, so a run without one stops rather than
+# taking release 1.0's
 def design():
-    with open(os.path.join(ROOT, os.environ.get("DESIGN_JSON", "design.json"))) as handle:
-        return json.load(handle)
+    name = os.environ.get("DESIGN_JSON")
+    if not name:
+        raise CannotRun("DESIGN_JSON names no design file")
+    try:
+        with open(os.path.join(ROOT, name)) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CannotRun("the design file %s cannot be read: %s" % (name, error))
+
+
+def clock_period_ns(settings, port):
+    periods = [clock.get("period_ns") for clock in settings.get("clocks") or [] if clock.get("port") == port]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise CannotRun("the design file gives no single period for %s" % port)
+    return periods[0]
+
+
+def functional_sdc(settings):
+    names = (settings.get("flow") or {}).get("sdc") or []
+    if len(names) != 1:
+        raise CannotRun("the design file names %d functional SDC files, not one" % len(names))
+    path = os.path.join(ROOT, names[0])
+    require(path)
+    return path
 
 
 def project_files(names):

@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 
-from gate_sim import CannotRun, ROOT, require
+from gate_sim import CannotRun, ROOT, design, functional_sdc, require
 from workload_power import timer_saif
 
 DROP_LIMIT = 0.03
@@ -55,11 +55,12 @@ def main():
     parser.add_argument("--saif", required=True, help="activity of the full workload")
     parser.add_argument("--sources", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--sdc", help="default: the design file's functional SDC")
     parser.add_argument("--source-size", type=float, help="side of a square source in um (default: the strap's width)")
     parser.add_argument("--timeout", type=int, default=3600)
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
+    options.sdc = options.sdc or functional_sdc(design())
     require(options.def_file, options.spef, options.sources, options.sdc)
     saif = os.path.join(options.out, "workload_full.saif")
     timer_saif(options.saif, saif)

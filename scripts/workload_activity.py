@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from gate_sim import CannotRun, cell_models, design, netlist_copy, project_files, require, run, ROOT
+from gate_sim import CannotRun, cell_models, clock_period_ns, design, netlist_copy, project_files, require, run, ROOT
 
 RUNS = ["workload_full", "workload_quarter", "workload_idle"]
 SCOPE = "activity_window.bench.dut"
@@ -46,7 +46,7 @@ def main():
     label = os.path.basename(options.netlist)
 
     settings = design()
-    period = settings["clocks"][0]["period_ns"]
+    period = clock_period_ns(settings, "core_clk")
     design_files = project_files(settings["files"])
     bench_files = project_files(settings["bench"]["files"])
     require(*design_files, *bench_files)

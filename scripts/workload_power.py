@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 
-from gate_sim import CannotRun, ROOT, design, netlist_copy, require
+from gate_sim import CannotRun, ROOT, clock_period_ns, design, functional_sdc, netlist_copy, require
 from workload_activity import saif_duration_ps
 
 IDLE_LIMIT = 0.15
@@ -140,13 +140,15 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--activity", required=True, help="folder with workload_{full,quarter,idle}.saif")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "func.sdc"))
+    parser.add_argument("--sdc", help="default: the design file's functional SDC")
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
+    settings = design()
+    period_ns = clock_period_ns(settings, "core_clk")
+    options.sdc = options.sdc or functional_sdc(settings)
     require(options.spef, options.sdc)
     netlist, _ = netlist_copy(options.netlist, options.out)
-    period_ns = design()["clocks"][0]["period_ns"]
 
     # One timer session a workload, side by side
     runs = {}

@@ -7,7 +7,8 @@ import argparse
 import os
 import sys
 
-from gate_sim import CannotRun, cell_models, design, macro_models, netlist_copy, project_files, require, run, ROOT
+from gate_sim import (CannotRun, cell_models, clock_period_ns, design, macro_models, netlist_copy, project_files,
+                      require, run, ROOT)
 
 
 def main():
@@ -21,10 +22,16 @@ def main():
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
+    # The testbench makes ctrl_clk from core_clk at half its rate
+    settings = design()
+    period = clock_period_ns(settings, "core_clk")
+    if abs(clock_period_ns(settings, "ctrl_clk") - 2 * period) > 1e-4 * period:
+        raise CannotRun("the design file's ctrl_clk is not twice its core_clk period")
+
     # The RTL instantiates kit cells too, so both get the cell models
     if options.rtl:
         label = "RTL"
-        design_files = project_files(design()["files"])
+        design_files = project_files(settings["files"])
         require(*design_files)
     else:
         label = os.path.basename(options.netlist)
@@ -32,7 +39,7 @@ def main():
     files = cell_models(options.out) + macro_models() + design_files
     files.append(os.path.join(ROOT, "scripts", "x_after_reset_tb.sv"))
     log = os.path.join(options.out, "x_after_reset.log")
-    status, lines = run(options.simulator, "x_after_reset_tb", files, [], log, options.timeout)
+    status, lines = run(options.simulator, "x_after_reset_tb", files, ["+period_ns=%s" % period], log, options.timeout)
 
     misses = [line for line in lines if line.startswith(("UNKNOWN ", "XCHECK FAIL:"))]
     summary = [line for line in lines if line.startswith("XCHECK ") and line[7:].split()[0].isdigit()]

@@ -5,9 +5,8 @@
 
 module x_after_reset_tb;
 
-  localparam real PERIOD_NS    = 1.06667;
-  localparam int  RESET_CYCLES = 20;
-  localparam int  WAIT_LIMIT   = 400;
+  localparam int RESET_CYCLES = 20;
+  localparam int WAIT_LIMIT   = 400;
 
   // --------------------------------------------------------------------------
   // Clocks with coincident rising edges, ctrl_clk at half the rate
@@ -15,15 +14,21 @@ module x_after_reset_tb;
 
   logic core_clk;
   logic ctrl_clk;
+  real  period_ns;
 
+  // The period is the design file's, so a run without it stops
   initial begin
     core_clk = 1'b0;
     ctrl_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("XCHECK FAIL: no +period_ns");
+      $finish;
+    end
     forever begin
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       core_clk = 1'b1;
       ctrl_clk = ~ctrl_clk;
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       core_clk = 1'b0;
     end
   end
