@@ -89,7 +89,7 @@ BACK_END_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/corners.tcl flow/held_nets
 
 cts: place
 	@$(STAGE) cts $(PNR_DIR)/cts.key \
-	  --inputs $(PLACED).odb flow/cts.tcl $(BACK_END_COMMON) \
+	  --inputs $(PLACED).odb flow/cts.tcl $(CTS_POST_TREE_TCL) $(BACK_END_COMMON) \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def \
 	  --log $(PNR_DIR)/logs/cts.log \
@@ -97,7 +97,7 @@ cts: place
 
 route: cts
 	@$(STAGE) route $(PNR_DIR)/route.key \
-	  --inputs $(PNR_DIR)/4_cts.odb flow/route.tcl $(BACK_END_COMMON) \
+	  --inputs $(PNR_DIR)/4_cts.odb flow/route.tcl $(ROUTE_POST_REPAIR_TCL) $(BACK_END_COMMON) \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def $(PNR_DIR)/5_route.spef \
 	  --log $(PNR_DIR)/logs/route.log \
@@ -136,6 +136,8 @@ finish: eco
 # timed against the netlist under them. The abstract check and the check of
 # the sign-off report's layout are first seen to fail on their bad cases.
 # Copies of the project's SDC that earlier runs left there are removed.
+# Each grade's views are written in its own layout's folder, from its own
+# functional SDC and sign-off run.
 VIEWS          := $(PNR_DIR)/views
 VIEWS_WORK     := $(PNR_DIR)/views_work
 VIEWS_ENV       = $(LAYOUT_ENV) VIEW_TOP=$(TOP)
@@ -143,13 +145,7 @@ VIEWS_VERSIONS := $(shell openroad -version 2>&1; sta -version 2>&1)
 VIEWS_OPENROAD  = env $(VIEWS_ENV) openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEWS_STA       = env $(VIEWS_ENV) sta -no_init -no_splash -threads $(THREADS) -exit
 
-# Release 1.2's views come from ECO 2's layout and its sign-off run
-views: private PNR_DIR = $(ECO2_PNR)
-views: private FINAL = $(ECO2_FINAL)
-views: private VIEWS = $(ECO2_PNR)/views
-views: private VIEWS_WORK = $(ECO2_PNR)/views_work
-views: private SIGNOFF_OUT = $(ECO2_SIGNOFF_OUT)
-views: eco2
+define VIEWS_ABSTRACT
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/func_without_drivers.sdc
 	cp $(FINAL).v $(VIEWS)/$(TOP).v
@@ -160,6 +156,9 @@ views: eco2
 	  --outputs $(VIEWS)/$(TOP).lef \
 	  --log $(PNR_DIR)/logs/views_abstract.log \
 	  -- $(LAYOUT_RUN) flow/views_abstract.tcl
+endef
+
+define VIEWS_TIMING
 	@$(STAGE) views_parasitics $(PNR_DIR)/views_parasitics.key \
 	  --inputs $(FINAL).def flow/views_parasitics.tcl flow/libraries.tcl \
 	  --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS)" \
@@ -182,15 +181,16 @@ views: eco2
 	    --log $(PNR_DIR)/logs/views_shift_$$corner.log \
 	    -- env VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views_shift.tcl || exit 1; \
 	done
-	@for mode in func shift; do \
+	@for entry in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  for corner in ss tt ff; do \
 	    $(STAGE) views_sdc_$${mode}_$$corner $(PNR_DIR)/views_sdc_$${mode}_$$corner.key \
-	      --inputs $(FINAL).def $(VIEWS)/$(TOP)_$$corner.spef constraints/$$mode.sdc \
+	      --inputs $(FINAL).def $(VIEWS)/$(TOP)_$$corner.spef $$sdc \
 	        flow/views_sdc.tcl flow/views_sdc_write.tcl flow/views_session.tcl \
 	      --settings "$(VIEWS_ENV) $(VIEWS_VERSIONS) $$mode $$corner" \
 	      --outputs $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc $(VIEWS_WORK)/$${mode}_$$corner.project \
 	      --log $(PNR_DIR)/logs/views_sdc_$${mode}_$$corner.log \
-	      -- env VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc \
+	      -- env VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc \
 	           $(VIEWS_OPENROAD) flow/views_sdc.tcl || exit 1; \
 	    $(STAGE) views_sdc_check_$${mode}_$$corner $(PNR_DIR)/views_sdc_check_$${mode}_$$corner.key \
 	      --inputs $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_$$corner.spef \
@@ -241,6 +241,58 @@ views: eco2
 	$(LAYOUT_RUN) flow/views_abstract_check.tcl > $(PNR_DIR)/logs/views_abstract_check.log 2>&1 || status=1; \
 	tail -n 3 $(PNR_DIR)/reports/views_abstract.rpt || status=1; \
 	exit $$status
+endef
+
+.PHONY: eco2-views grade-views
+
+views: eco2-views grade-views
+
+# Release 1.2's views come from ECO 2's layout and its sign-off run
+eco2-views: private PNR_DIR = $(ECO2_PNR)
+eco2-views: private FINAL = $(ECO2_FINAL)
+eco2-views: private VIEWS = $(ECO2_PNR)/views
+eco2-views: private VIEWS_WORK = $(ECO2_PNR)/views_work
+eco2-views: private SIGNOFF_OUT = $(ECO2_SIGNOFF_OUT)
+eco2-views: eco2
+	$(VIEWS_ABSTRACT)
+	$(VIEWS_TIMING)
+
+# The 1 GHz grade, release 1.3, is a drop-in replacement for release 1.2, so
+# its abstract must hold release 1.2's pins, in the same order and with the
+# same shapes, and its outline. That check is first seen to fail on altered
+# copies of release 1.2's abstract, and a miss stops the views before the
+# timing ones.
+grade-views: private SYNTH_DIR = $(GRADE_DIR)/synth
+grade-views: private PNR_DIR = $(GRADE_PNR)
+grade-views: private FINAL = $(GRADE_FINAL)
+grade-views: private VIEWS = $(GRADE_PNR)/views
+grade-views: private VIEWS_WORK = $(GRADE_PNR)/views_work
+grade-views: private SIGNOFF_OUT = $(GRADE_SIGNOFF_OUT)
+grade-views: private SDC_FUNC = $(GRADE_SDC)
+grade-views: private LEF_REFERENCE = $(ECO2_PNR)/views/$(TOP).lef
+grade-views: grade eco2-views
+	$(VIEWS_ABSTRACT)
+	rm -rf $(VIEWS_WORK)/lef_cases $(PNR_DIR)/reports/views_lef.rpt
+	mkdir -p $(VIEWS_WORK)/lef_cases
+	status=0; \
+	tclsh tests/cases/views_lef/bad_lefs.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases || status=1; \
+	for case in moved_pin other_layer missing_pin swapped_pins changed_size moved_origin; do \
+	  if tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases/$$case.lef \
+	       $(VIEWS_WORK)/lef_cases/$$case.rpt > $(PNR_DIR)/logs/views_lef_$$case.log 2>&1; then \
+	    echo "LEF compare passed its bad case $$case"; status=1; \
+	  fi; \
+	done; \
+	grep -H -m 1 'shape 1 is at ' $(VIEWS_WORK)/lef_cases/moved_pin.rpt || status=1; \
+	grep -H -m 1 'shape 1 is on ' $(VIEWS_WORK)/lef_cases/other_layer.rpt || status=1; \
+	grep -H -m 1 'of the reference is missing' $(VIEWS_WORK)/lef_cases/missing_pin.rpt || status=1; \
+	grep -H -m 1 'in another order' $(VIEWS_WORK)/lef_cases/swapped_pins.rpt || status=1; \
+	grep -H -m 1 '^SIZE .* differs' $(VIEWS_WORK)/lef_cases/changed_size.rpt || status=1; \
+	grep -H -m 1 '^ORIGIN .* differs' $(VIEWS_WORK)/lef_cases/moved_origin.rpt || status=1; \
+	tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef $(PNR_DIR)/reports/views_lef.rpt \
+	  > $(PNR_DIR)/logs/views_lef_compare.log 2>&1 || status=1; \
+	sed -n -E '/^(PASS|FAIL)$$/,$$p' $(PNR_DIR)/reports/views_lef.rpt || tail -n 5 $(PNR_DIR)/logs/views_lef_compare.log; \
+	exit $$status
+	$(VIEWS_TIMING)
 
 # ---------------------------------------------------------------------------
 # Checks on the placed block
@@ -262,7 +314,7 @@ checks: place
 	  -- env PLACED_DB=$(PLACED).odb CHECK_OUT=$(CHECK_DIR) CHECK_SDC=$(SDC_FUNC) \
 	       PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/check_placed.tcl
 	grep '^check ' $(CHECK_DIR)/check_placed.log
-	python3 scripts/check_sources.py signoff/$(TOP).common.toml $(PNR_DIR)/power_sources.toml
+	python3 scripts/check_sources.py $(SIGNOFF_COMMON) $(PNR_DIR)/power_sources.toml
 
 # The placed netlist is proved equal to the RTL in two steps: synthesis
 # against the RTL, guided by synthesis's own stages, then the placed netlist
@@ -285,8 +337,12 @@ equiv: place
 	done; \
 	exit $$status
 
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_COMMON ?= signoff/$(TOP).common.toml
+EARLY_OUT      ?= $(BUILD)/signoff/early
+
 early: place
-	signoff run signoff/$(TOP).toml --early $(PLACED).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(EARLY_OUT)
 
 # The check is first seen to fail on its own bad cases
 floorplan-check: place
@@ -309,31 +365,47 @@ model:
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Releases 1.0, 1.1 and 1.2 are rebuilt and signed off one after another,
-# and the project's own checks run on ECO 2's layout, which is release 1.2.
-# The own checks are no sign-off run, so they share the machine with the
-# sign-off of the two older releases; their output follows at the end.
+# Releases 1.0, 1.1 and 1.2 and the 1 GHz grade are rebuilt and signed off
+# one after another, and the project's own checks run on ECO 2's layout,
+# which is release 1.2, and on the grade's, which is release 1.3. The own
+# checks are no sign-off run, so they share the machine with the sign-off
+# runs; their output follows at the end. Sign-off's own thread count does
+# not change its figures, so it runs wider than the flow.
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)_eco1
 ECO2_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco2
+SIGNOFF_JOBS     := 8
 
-signoff: finish eco1 eco2
+signoff: finish eco1 eco2 grade
 	status=0; \
-	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & own_checks=$$!; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	wait $$own_checks || status=1; \
-	cat $(ECO2_DIR)/own_checks.log; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & eco2_checks=$$!; \
+	signoff run signoff/$(TOP)_1ghz.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks > $(GRADE_DIR)/own_checks.log 2>&1 & grade_checks=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	wait $$eco2_checks || status=1; \
+	wait $$grade_checks || status=1; \
+	cat $(ECO2_DIR)/own_checks.log $(GRADE_DIR)/own_checks.log; \
 	exit $$status
 
-# The release bars on release 1.2's layout, at the flow's thread count. The
-# release compares its figures with runs/signoff.csv, which a run of its own
-# writes (make record).
-release: eco2
-	signoff run signoff/$(TOP)_eco2.toml --release -j $(THREADS) --out $(BUILD)/signoff/release
+# The release bars on release 1.2's layout and on the grade's, one after the
+# other. The release compares its figures with runs/signoff.csv, which a run
+# of its own writes (make record).
+release: eco2 grade
+	status=0; \
+	signoff run signoff/$(TOP)_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release || status=1; \
+	signoff run signoff/$(TOP)_1ghz.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_1ghz || status=1; \
+	exit $$status
 
 record: eco2
-	signoff run signoff/$(TOP)_eco2.toml --record -j $(THREADS) --out $(BUILD)/signoff/record
+	signoff run signoff/$(TOP)_eco2.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/record
+
+# The grade's recorded figures come from the checks that give them
+GRADE_RECORDED := bench,size,placement,routing,power,slack,constrained,exceptions
+
+grade-record: grade
+	signoff run signoff/$(TOP)_1ghz.toml --record --only $(GRADE_RECORDED) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/record_1ghz
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -563,6 +635,78 @@ eco2-timing: eco2-finish
 eco2: eco2-finish eco2-timing
 
 # ---------------------------------------------------------------------------
+# The 1 GHz grade: release 1.1's RTL laid out anew at core_clk 1.0 ns
+# ---------------------------------------------------------------------------
+
+# The grade runs release 1.0's flow in a folder of its own, from synthesis
+# at the grade's period, with the grade's constraints and design file. Its
+# tree step also brings each register file's write clock to its read clock.
+GRADE_DIR    := $(BUILD)/grade
+GRADE_PNR    := $(GRADE_DIR)/pnr
+GRADE_FINAL  := $(GRADE_PNR)/6_final
+GRADE_DESIGN := design_1ghz.json
+GRADE_SDC    := constraints/func_1ghz.sdc
+GRADE_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_1ghz
+
+# Hold margin kept to the end of the flow, and the routing stage's area
+# recovery
+GRADE_HOLD_MARGIN       ?= 8
+GRADE_ROUTE_POST_REPAIR ?= flow/area_recovery.tcl
+
+GRADE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_PNR) \
+               CHECK_DIR=$(GRADE_DIR)/checks EQUIV_DIR=$(GRADE_DIR)/equiv SDC_FUNC=$(GRADE_SDC) \
+               RTL_FILES="$(ECO_RTL)" CTS_POST_TREE_TCL="flow/regfile_clocks.tcl flow/clock_split.tcl" \
+               ROUTE_POST_REPAIR_TCL="$(GRADE_ROUTE_POST_REPAIR)" HOLD_MARGIN=$(GRADE_HOLD_MARGIN) \
+               SIGNOFF_CONFIG=signoff/$(TOP)_1ghz.toml SIGNOFF_COMMON=signoff/$(TOP)_1ghz.common.toml EARLY_OUT=$(BUILD)/signoff/early_1ghz \
+               OWN=$(GRADE_DIR)/own_checks OWN_DESIGN=$(GRADE_DESIGN)
+
+.PHONY: grade-record ci-grade-bench grade-synth grade-place grade-checks grade-equiv grade-early grade-floorplan-check grade \
+        grade-whatif grade-own-checks
+
+grade-synth: eco-sources
+	$(GRADE_MAKE) synth
+
+grade-place: eco-sources
+	$(GRADE_MAKE) place
+
+grade-checks: eco-sources
+	$(GRADE_MAKE) checks
+
+grade-equiv: eco-sources
+	$(GRADE_MAKE) equiv
+
+grade-early: eco-sources
+	$(GRADE_MAKE) early
+
+grade-floorplan-check: eco-sources
+	$(GRADE_MAKE) floorplan-check
+
+grade: eco-sources
+	$(GRADE_MAKE) finish
+
+grade-own-checks: grade
+	$(GRADE_MAKE) own-checks
+
+# Release 1.2's final layout timed with the grade's constraints, one corner
+# a session, before any change: the size of the work
+grade-whatif: eco2
+	mkdir -p $(GRADE_DIR)/whatif
+	@for corner in ss tt ff; do \
+	  $(STAGE) whatif_$$corner $(GRADE_DIR)/whatif/$$corner.key \
+	    --inputs $(ECO2_FINAL).odb $(ECO2_FINAL)_$$corner.spef scripts/whatif_timing.tcl flow/corners.tcl \
+	      $(GRADE_SDC) $(SDC_SHIFT) \
+	    --settings "$(TOOL_VERSIONS) $$corner" \
+	    --outputs $(GRADE_DIR)/whatif/$$corner.tsv $(GRADE_DIR)/whatif/$$corner.rpt \
+	    --log $(GRADE_DIR)/whatif/$$corner.log \
+	    -- env WHATIF_CORNER=$$corner WHATIF_OUT=$(GRADE_DIR)/whatif/$$corner \
+	         $(subst SDC_FUNC=$(SDC_FUNC),SDC_FUNC=$(GRADE_SDC),$(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(ECO2_PNR),$(LAYOUT_RUN))) \
+	         scripts/whatif_timing.tcl || exit 1; \
+	done
+	python3 scripts/whatif_table.py $(GRADE_DIR)/whatif/ss.tsv $(GRADE_DIR)/whatif/tt.tsv $(GRADE_DIR)/whatif/ff.tsv \
+	  > $(GRADE_DIR)/whatif/table.txt
+	head -n 14 $(GRADE_DIR)/whatif/table.txt
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -575,6 +719,9 @@ ci-eco-bench: eco-sources
 ci-eco2-bench: eco-sources
 	signoff run signoff/$(TOP)_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco2_bench
 
+ci-grade-bench: eco-sources
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1ghz_bench
+
 ci-place: place
 ci-checks: checks
 ci-equiv: equiv
@@ -582,4 +729,5 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 ci: | $(BUILD)
-	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench synth ci-place ci-checks ci-equiv ci-early ci-floorplan-check
+	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench ci-grade-bench synth ci-place ci-checks ci-equiv \
+	  ci-early ci-floorplan-check grade-place grade-early

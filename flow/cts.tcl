@@ -155,6 +155,13 @@ foreach clock $clocks {
 }
 detailed_placement
 
+# Changes to the built tree that a grade makes before repair
+if {[info exists ::env(CTS_POST_TREE_TCL)]} {
+    foreach script $::env(CTS_POST_TREE_TCL) {
+        source $script
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
@@ -176,15 +183,21 @@ repair_design
 # The delay cells, barred above for the tree, carry most of the hold
 # padding at input ports whose minimum delay counts from the mean arrival.
 # Hold is padded 15 ps past zero because sign-off sees each corner alone,
-# with extracted wires.
+# with extracted wires: 5 ps over the margin that the flow keeps to its end,
+# 10 ps unless a grade names its own.
+set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
+set tree_hold_margin [expr {$hold_margin + 5}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -setup -hold -setup_margin 10 -hold_margin 15
+repair_timing -setup -hold -setup_margin 10 -hold_margin $tree_hold_margin
 
 # Weak delay cells before the SRAM pins break the slew limit at SS: mend
 # them, and pad again what the larger cells took back
 for {set round 0} {$round < 3 && [sta::max_slew_violation_count] > 0} {incr round} {
     repair_design
-    repair_timing -hold -hold_margin 15
+    repair_timing -hold -hold_margin $tree_hold_margin
 }
 repair_held_nets -placement
 detailed_placement

@@ -41,9 +41,13 @@ report_scene_slacks $channel "Before the ECO"
 
 # Margins kept after routing. This extraction reads setup about 10 ps below
 # sign-off's, so 40 ps here keeps what the earlier layouts had at sign-off,
-# with room for the SRAMs' typical-only views.
+# with room for the SRAMs' typical-only views. A grade may name its own
+# hold margin.
 set setup_goal 40
 set hold_goal  10
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_goal $::env(HOLD_MARGIN)
+}
 
 set setup_worst   [worst_slack -max]
 set hold_worst    [worst_slack -min]

@@ -61,11 +61,23 @@ foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
 set channel [open $reports/5_route_global.rpt w]
 report_scene_slacks $channel "Before repair"
 
-# Cells that repair moves or adds get routes of their own at the end
+# Cells that repair moves or adds get routes of their own at the end. Hold
+# keeps the flow's margin, 10 ps unless a grade names its own.
+set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)]} {
+    set hold_margin $::env(HOLD_MARGIN)
+}
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin $hold_margin
 repair_held_nets -global_routing
+
+# Changes after repair that a grade makes
+if {[info exists ::env(ROUTE_POST_REPAIR_TCL)]} {
+    foreach script $::env(ROUTE_POST_REPAIR_TCL) {
+        source $script
+    }
+}
 detailed_placement
 check_placement
 global_route -end_incremental
