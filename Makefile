@@ -413,9 +413,10 @@ grade-record: grade
 
 # Targets that the sign-off command does not measure: scan shift, unknown
 # control outputs after reset, workload power, gating share, idle SRAMs, SLVT
-# share, utilization, IR drop at 1.25 times full load and the clock report.
-# Each check is first seen to fail on its bad case; every check runs, and the
-# target fails if any of them failed.
+# share, utilization, IR drop at 1.25 times full load, tree buffers placed
+# away from their parent, and the clock report. Each check is first seen to
+# fail on its bad case (for the tree buffers, release 1.1's tree, which make
+# eco1 builds); every check runs, and the target fails if any of them failed.
 # Release 1.0's layout by default; eco-own-checks and eco2-own-checks run
 # them on the ECOs' layouts
 OWN        ?= $(BUILD)/own_checks
@@ -449,6 +450,12 @@ own-checks: finish
 	  --layout-run "$(OWN_LAYOUT_RUN)" || status=1; \
 	$(OWN_LAYOUT_RUN) scripts/clock_slew.tcl > $(OWN)/clock_slew.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)  clock slew' $(OWN)/clock_slew.log || status=1; \
+	if $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(ECO_PNR),$(LAYOUT_RUN)) scripts/clock_detour.tcl \
+	     > $(OWN)/clock_detour_release_1_1.log 2>&1; then \
+	  echo "clock detour check passed its bad case, release 1.1's tree"; status=1; fi; \
+	grep -H -m 1 '^FAIL  clock detour' $(OWN)/clock_detour_release_1_1.log || status=1; \
+	$(OWN_LAYOUT_RUN) scripts/clock_detour.tcl > $(OWN)/clock_detour.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)  clock detour' $(OWN)/clock_detour.log || status=1; \
 	$(OWN_LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
 	cat $(OWN_PNR)/reports/6_final_clock_insertion.txt || status=1; \
 	exit $$status
