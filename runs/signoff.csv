@@ -17,6 +17,24 @@ ferret_iser,setup_slack_ns,0.04752
 ferret_iser,synth_cells,47311
 ferret_iser,timed_endpoints,46052
 ferret_iser,wire_length_um,513372
+ferret_iser_1ghz,bench_cmd_per_kcycle,194.5
+ferret_iser_1ghz,bench_load_end_ns,44613
+ferret_iser_1ghz,bench_load_start_ns,4613
+ferret_iser_1ghz,bench_response_latency_cycles,7
+ferret_iser_1ghz,bench_wr_per_kcycle,1000
+ferret_iser_1ghz,cell_area_um2,8420.18
+ferret_iser_1ghz,core_area_um2,29690.8
+ferret_iser_1ghz,die_area_um2,31204.8
+ferret_iser_1ghz,excepted_endpoints,4734
+ferret_iser_1ghz,exceptions,9
+ferret_iser_1ghz,hold_slack_ns,0.008942
+ferret_iser_1ghz,max_delays_ns,5.5
+ferret_iser_1ghz,period_ns,1
+ferret_iser_1ghz,power_mw,17.2431
+ferret_iser_1ghz,setup_slack_ns,0.049401
+ferret_iser_1ghz,synth_cells,48237
+ferret_iser_1ghz,timed_endpoints,46054
+ferret_iser_1ghz,wire_length_um,523029
 ferret_iser_eco1,bench_cmd_per_kcycle,194.5
 ferret_iser_eco1,bench_load_end_ns,47557
 ferret_iser_eco1,bench_load_start_ns,4917
