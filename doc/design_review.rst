@@ -397,3 +397,126 @@ the plan before it was written down.
        held to it.
      - The clock report, and the sign-off checks slack and clocks (runs O6
        and S16).
+
+4 Review of the 1 GHz Grade
+===========================
+
+The plan of the 1 GHz grade (FERRET-ISER Specification, section 14) was
+reviewed before its first layout, against the requirements, the grade's
+draft limits, the records of release 1.2 (L6, E2 and S19), the
+specification's sections on clocks, timing budgets and idle power, the
+sign-off configurations, the constraints and the TT Liberty of the three
+threshold voltages. Rows G1 to G7 were folded
+into the plan before it was written down.
+
+.. list-table:: Review findings of the 1 GHz grade
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the plan
+     - Covered by
+   * - G1
+     - Serious
+     - The session update budget at 1.0 ns left out two items that release
+       1.2's own path spends. The path report times the write clock 65 ps
+       ahead of the read clock, since each has its own gate and leaf
+       buffer, and hold delay cells on the write data took 128 ps on layout
+       L6's worst path. With both, about 480 ps are left for logic that
+       takes about 499 ps in release 1.2, and placement and threshold
+       voltages, the remaining levers, are already partly used.
+     - The budget carries both items. The write clock is brought to the
+       read clock within an offset that the specification sets, and the
+       write data's hold delay moves to the short flop-fed inputs of the
+       write-data mux.
+     - Run W1. Layout A2, whose write gate shares the read gate's leaf net
+       (38.5 ps of pessimism back, 20.5 ps in layout A1) and which has no
+       cell between the write-data mux and the write port. Sign-off setup
+       at SS on A2, +51.3 ps (run S20).
+   * - G2
+     - Serious
+     - A new netlist in the same core fails the utilization check. Release
+       1.2 reads 54.19% against 54% within 0.2 points, which leaves about
+       2 um2 for the cells to grow. A netlist 0.1% larger (8.5 um2) reads
+       54.22%.
+     - The cells are budgeted at 8,348 to 8,467 um2. Timing is closed at
+       its cause and by threshold-voltage swaps, and any upsizing is paid
+       for by downsizing cells with slack. A miss after three attempts
+       stays listed with its figure.
+     - The project's utilization check on the grade's final layout, A8,
+       54.04% (layouts A1 and A4 failed it), and in run O7.
+   * - G3
+     - Serious
+     - With the testbench locked and no locked list of open items,
+       ``signoff/pending`` could hold only rows of tool faults, so a miss of
+       the grade could not be listed.
+     - The locked list of open items has one row, ``*``.
+     - Sign-off check lock with the locked list (runs S20 and S22).
+       ``signoff/pending`` was empty in run S20, so no listed miss has been
+       seen to pass the lock.
+   * - G4
+     - Serious
+     - With release 1.1's design file, the testbench, the sign-off power
+       workload and the project's power and IR checks would run at
+       1,066.7 ps. Full-load power would read about 16.1 mW where the grade
+       draws about 17.1 to 17.4 mW, and no check would notice. The shared settings
+       of the 937.5 MHz grade name its constraints and the 533 ps scan
+       budget, and an included file cannot override them.
+     - The grade has its own design file (1.0 and 2.0 ns), its own
+       constraints by mode and its own shared settings. The project's
+       checks read the grade's design file.
+     - Sign-off power at 1.0 ns on layout A2, 17.23 mW (run S20). The
+       project's power and IR checks on the grade (run O7).
+   * - G5
+     - Serious
+     - The SLVT leakage was taken from ``INVx2`` (10 nW). The SLVT cells
+       that the flow may use leak about 17 to 18 nW at the median, and 23 to
+       41 nW as ``XOR2x1``, ``BUFx4`` and ``BUFx6f``. Near the 32% share,
+       quarter load then reads 39.7 to 40.6% against 40%.
+     - The added leakage is capped at 0.35 mW at TT, read from the power
+       report, and cells with slack are swapped back to RVT after timing
+       is closed.
+     - Leakage on layout A2, 0.004 mW over release 1.2 (run S20), and
+       1.8% SLVT on layout A8. The project's quarter-load, idle power and
+       SLVT share checks on the grade (run O7).
+   * - G6
+     - Minor
+     - A locked count of 100,000 cells with the sign-off command's size
+       ratio of 1.5 allows 150,000 synthesized cells, three times the
+       estimate of about 50,000.
+     - The grade's limits set the size ratio to 1.0, so the ceiling is
+       100,000. Release 1.0's limits keep their form, and its 47,227 cells
+       lie far under either bound.
+     - Sign-off check size, 47,857 of 100,000 cells on layout A2 (run
+       S20), and on the final layout (run S21).
+   * - G7
+     - Minor
+     - A hold margin of 5 ps at FF, kept for flat timing at the chip, reads
+       -1 ps there if flat timing reads hold 6 ps worse than the block
+       alone.
+     - The grade keeps 6 ps.
+     - Sign-off hold at FF, +9.3 ps on layout A2 (run S20), and on the
+       final layout (run S22).
+
+Run W1 later divided the 65 ps of row G1. By the mean of early and late
+arrivals the write clock leads by 4.6 ps. Of the rest, 40.1 ps come back
+as common-path pessimism and 20.1 ps are the derate of the two separate
+branches, which no offset removes (FERRET-ISER Specification, section
+14.2). The hold delay of row G1 is the larger item. Layout A1 then showed a
+loss that the review did not foresee. Its new tree hung the read and write
+gates on different leaf nets, so only 20.5 ps of the derate came back, and
+the grade's tree step now moves the write gate onto the read gate's leaf
+net (records A1 and A2).
+
+The review recomputed the following and found them to hold: the port
+budgets (400, 500 and 1,000 ps, and 2.0 ns in shift mode), the port-register
+skew bars (50 and 100 ps), the reset bounds (1,000 and 2,000 ps), the
+root-gate and input-stage enable estimates, the 6.7% rise of dynamic power,
+the static drop of about 1.15%, the band on die area, and the items that
+count cycles (the phase rule, the minimum reset length and the testbench).
+It did not check the CI time, the time of a ``make signoff`` over
+four configurations, the real slack on the reset bounds, hold on a new
+tree, the clock-domain crossings, whether the frozen pins include the
+supply pins, or the RTL.

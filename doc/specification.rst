@@ -1430,3 +1430,337 @@ outline, the placement of every start cell and the clock tree, with the new
 buffer and the two moved buffers under ``except``. Its goals allow one cell
 added and none removed, resized or moved, and bound the rerouted nets from a
 trial round.
+
+14 Speed Grade at 1 GHz
+=======================
+
+Release 1.3 is a second speed grade of the block. It runs core_clk at
+1.0 ns (1 GHz) and ctrl_clk at 2.0 ns (500 MHz), and replaces release 1.2
+on the chip without change to the chip's floorplan, grid or package. Its
+function and RTL are release 1.1's. The findings of its review are part of
+this section (FERRET-ISER Design Review, section 4).
+
+14.1 Grade
+----------
+
+Everything that the chip sees of release 1.2 stays, except its timing. The
+table below lists what stays and what changes.
+
+.. table:: Release 1.2 and the 1 GHz grade
+
+   ============================== ============================= =============================
+   Item                           Release 1.2                   Release 1.3
+   ============================== ============================= =============================
+   core_clk                       937.5 MHz, 1,066.7 ps         1 GHz, 1,000 ps
+   ctrl_clk                       468.75 MHz, 2,133.3 ps        500 MHz, 2,000 ps
+   Scan shift clock               200 MHz                       200 MHz
+   RTL, reference model and       Release 1.1's                 Release 1.1's
+   testbench
+   Outline                        193.59 x 161.19 um            Same
+   Ports, pin shapes, pin order   Section 6.3                   Same
+   Macro places                   Section 6.4                   Same
+   Power grid and bumps           Section 7                     Same
+   Netlist, placement and clock   Release 1.0's, with ECO 1     New, from synthesis at
+   tree                           and ECO 2                     1.0 ns
+   Timing views                   937.5 MHz                     1 GHz
+   ============================== ============================= =============================
+
+ctrl_clk is still divided by two from core_clk, and their rising edges
+coincide at the ports on every second core_clk edge, so the phase rule of
+section 4.2 holds unchanged. Shift mode keeps its constraints.
+
+The period shrinks by 66.7 ps on every path, which no ECO on a routed
+database can win back, so the grade is laid out anew from synthesis of
+release 1.1's RTL, which it keeps unchanged. The cycle behaviour, the locked
+testbench and the one-cycle session update of section 2.4 are therefore
+those of release 1.1.
+
+The grade builds in ``build/grade`` (``make grade``) with its own
+constraints and design file and release 1.0's scripts, of which the
+floorplan, pin, macro, grid, bump and scan scripts are unchanged. It adds
+two steps to the clock tree (sections 14.3 and 14.5), area recovery at
+routing and its own hold margin (section 14.4). Release 1.0's stages run
+without them.
+
+14.2 Budgets
+------------
+
+The budgets of section 5 are derived again at the grade's period. The port
+budgets keep their fractions, and the skew and reset bounds keep their
+share of the period. The table below gives both grades.
+
+.. table:: Budgets at 937.5 MHz and 1 GHz
+
+   ============================================== ====================== ======================
+   Item                                           937.5 MHz              1 GHz
+   ============================================== ====================== ======================
+   core_clk period, less 32 ps setup uncertainty  1,066.7 ps, 1,034.7 ps 1,000 ps, 968 ps
+   ctrl_clk period                                2,133.3 ps             2,000 ps
+   West streams, 40% of core_clk                  427 ps                 400 ps
+   East streams and scan ports in functional      533 ps                 500 ps
+   mode, 50% of core_clk
+   Control port, 50% of ctrl_clk                  1.07 ns                1.0 ns
+   Every data port in shift mode                  2.0 ns                 2.0 ns
+   Port-register skew, 5% of the port's period    53.3 ps, 106.7 ps      50 ps, 100 ps
+   Reset bounds, one period of the reset's clock  1,066.7 ps, 2,133.3 ps 1,000 ps, 2,000 ps
+   Root-gate enable slack at SS (estimate)        About 380 ps           About 314 ps
+   Input-stage gate enable, west and              487.7 ps, 381.4 ps     448 ps, 348 ps
+   ``cs_tvalid``
+   ============================================== ====================== ======================
+
+Inside the block, the ports leave 568 ps after the west budget, 468 ps
+after the east budget and 968 ps after the control port's budget, with the
+uncertainty taken. The control reset's bound of 2,000 ps still covers the
+``axil_`` outputs that it masks, since they carry 1.0 ns. In shift mode the
+resets keep their bound of 2.5 ns.
+
+The root-gate estimate repeats the table of section 5.4 with the grade's
+period. It leaves 1,000 - 32 + 76 - 420 - 80 = 544 ps for the enable path,
+and about 314 ps after the flop's 130 ps and the route's 100 ps. The
+input-stage estimate repeats section 5.5. It leaves
+1,000 - 400 - 32 - 80 - 40 = 448 ps from the west pins to their gates, and
+1,000 - 500 - 32 - 80 - 40 = 348 ps for ``cs_tvalid``.
+
+Timed with the grade's constraints (run W1), release 1.2's final layout
+fails only setup at SS, at 57 endpoints (WNS -26.6 ps), and synthesis at
+1.0 ns and the layout's repair close all of them in the grade's first
+layout (A1). Thirty-one are
+the session update of section 5.6 and its bypass register. The update is
+budgeted below from the worst path of run W1, register file 0's read data
+to its write data. The grade's column holds the write clock at the offset
+limit of section 14.3 and no hold delay on the path. The write setup reads
+50.0 ps, since the timer derates the macros' delays but not their checks.
+
+.. table:: Session update budget at SS (ps, estimates as in section 3.3)
+
+   ============================================== ================ ============
+   Item                                           Release 1.2 (W1) Grade
+   ============================================== ================ ============
+   Period less setup uncertainty                  968.0            968.0
+   Register file clock-to-output, 218 ps with     -239.8           -239.8
+   10% derate
+   Register file write setup, as timed            -50.0            -50.0
+   Write clock ahead of read clock, mean arrivals -4.6             -10.0
+   Derate on the separate read and write branches -20.1            -20.1
+   Hold delay on the write data                   -133.8           0
+   Left for compare, increment, bypass select     519.7            648.1
+   and wire
+   Used on the worst path                         546.2
+   ============================================== ================ ============
+
+14.3 Session update
+-------------------
+
+Each register file's read and write clocks pass a clock gate and a leaf
+buffer of their own (``u_read_gate`` and ``u_write_gate`` in
+``u_seq_window.u_table``). Timing gives back as clock reconvergence
+pessimism only the derate of the path that the two clocks share. After the
+tree is built and routed globally, ``flow/regfile_clocks.tcl`` moves each
+write gate onto its read gate's leaf net and places it beside the read
+gate, so the two clocks part only at the two gates. In layout A1, built
+without the move, they parted below ``clkbuf_leaf_0_core_clk`` and 20.5 ps
+came back. In layout A2 they share the path to ``clkbuf_leaf_13_core_clk``
+and 38.5 ps come back. The table below gives the worst path at SS with the
+flow's extraction.
+
+.. table:: Session update at SS (ps, estimates as in section 3.3)
+
+   ================================================ ================ ============= =============
+   Item                                             Release 1.2 (W1) Layout A1     Layout A2
+   ================================================ ================ ============= =============
+   Read clock at ``rclk``, late                     429.9            391.9         393.7
+   Write clock at ``wclk``, early                   365.1            339.8         337.8
+   Clock reconvergence pessimism                    40.1             20.5          38.5
+   Delay between the write-data mux and the port    133.8            70.2          0
+   Setup slack                                      -26.6            +40.4         +44.7
+   ================================================ ================ ============= =============
+
+The write clock offset is the read clock's arrival less the write clock's,
+each the mean of its early and late arrival at SS over the register files
+of one write clock net. It must be at most 10 ps. The script measures it
+after the move. As a fallback, it then inserts delay buffers (``BUFx16f``)
+on the write clock net, up to four, while the offset is over the limit, and
+stops the flow if it is still over. Layout A2 needed no buffer: its write
+clock arrives 1.1 and 1.6 ps after the read clock.
+
+The limit is set by the tree's own spread (in release 1.2 the flops of the
+``seq_window`` branch spread over 13.9 ps at SS) and by one delay buffer,
+which adds about 30 ps at SS. A write clock over 10 ps ahead then ends
+between 10 ps ahead and about 20 ps behind. A write clock that trails the
+read clock costs the update nothing, but raises the write port's hold
+requirement by as much.
+
+Release 1.2 met the write port's hold requirement with delay cells between
+the write-data mux and the write port, on the segment that the update path
+shares. The grade's tree step holds the 128 nets into the write data pins,
+so that repair can put no cell there, and the hold delay goes on the paths
+from the flops that feed the mux, the bypass register and the control
+operation's values. A flop's clock-to-output at SS is about 110 ps against
+the register file's 239.8 ps, so up to about 130 ps of delay there still
+brings the data no later than the read data. Paths from the read data need
+none, since the read data leave at least 196.2 ps after the read clock,
+against a hold requirement of 50 ps and 8 ps of uncertainty. In layout A2
+the write data pins keep at least +29.3 ps of hold at FF.
+
+14.4 Area and threshold voltages
+--------------------------------
+
+The grade fills the same core of 29,690.8 um2, and the utilization check
+holds it to 54% within 0.2 points, which is 15,973.6 to 16,092.4 um2 of
+cells, taps and macros. Less the macros (7,490.6 um2) and the taps
+(135.2 um2), that leaves 8,347.8 to 8,466.6 um2 for the cells. Release 1.2
+has 8,464.4 um2 (54.19%).
+
+Two settings keep the grade in that band. The hold margin is 8 ps at
+routing and as the ECO stage's goal, and 13 ps at the tree step, where
+release 1.0 keeps 10 and 15 ps. Sign-off reads hold about 1.3 ps below the
+flow's extraction (layout A2: +10.6 ps in the flow, +9.3 ps in run S20), so
+8 ps leaves about 6.7 ps at sign-off, above the 6 ps of section 14.5. After
+the routing stage's repair and ahead of detailed routing,
+``flow/area_recovery.tcl`` sizes down, and sets back to RVT, the cells
+whose paths keep 10 ps of setup slack. The ECO stage then meets its setup
+goal of 40 ps by threshold-voltage swaps, which keep the footprint.
+
+The final layout, A8, has 8,420.2 um2 of cells (54.04%), 46.4 um2 under the
+top of the band, and the area recovery took 9.4 um2 from it. Layouts A1
+(54.40%) and A4 (54.21%) missed the band.
+
+Flops, clock gates and clock buffers stay RVT. At most 32% of the cells
+may be SLVT (section 8.5), and the added leakage is capped as well,
+because SLVT cells leak far more than the RVT cells that they replace. The table below gives some kinds at TT from the kit's Liberty, as
+the mean of their leakage states.
+
+.. table:: Cell leakage at TT (nW)
+
+   ============ ====== ======
+   Cell         RVT    SLVT
+   ============ ====== ======
+   ``INVx2``    0.1    10.2
+   ``AND2x2``   0.1    14.9
+   ``XOR2x1``   0.2    22.9
+   ``BUFx4``    0.2    23.8
+   ``BUFx6f``   0.4    40.8
+   ============ ====== ======
+
+The kinds that the flow may use leak 17 to 18 nW at the median as SLVT, so
+the 32% share of about 60,000 cells would add about 0.33 to 0.35 mW. At
+1.0 ns the dynamic figures rise by 6.7% and the shares of section 8.4 stay,
+but added leakage raises both, and from run O6's figures quarter load
+reaches 40% of full load at about 0.40 mW. The standard-cell leakage of the
+full-load power report at TT may therefore rise by at most 0.35 mW over the
+0.023 mW of section 8.4, where quarter load reads about 39.7% and idle
+about 13.0% (estimates).
+
+Layout A8 has 1,057 SLVT cells of 59,354 (1.8%) and 3,395 LVT. On layout
+A2, with 2.3% SLVT, the leakage row of sign-off's power report reads
+1.574 mW against 1.570 mW for release 1.2 (runs S20 and S15), so the grade
+adds 0.004 mW against the cap of 0.35 mW.
+
+14.5 Clock tree
+---------------
+
+Every pin of both trees must read at most 60 ps at TT, as in release 1.2.
+No tree buffer may sit away from its parent, as ``clkbuf_leaf_1_core_clk``
+did in release 1.1 (section 13.1). The detour of a buffer's load is the
+Manhattan distance from the buffer to the load less that from the parent's
+driver to the load, both taken between cell centres, and must be at most
+45 um. Release 1.1's task-bank branches have 52.2 and 49.5 um, and release
+1.2 keeps every load within 42.7 um, so the limit fails the fault of
+release 1.1 and passes its fix.
+
+Both rules were broken on earlier layouts. On layout A2 one buffer below
+the ``cs_`` input-stage gate drove eleven leaf buffers over about
+97 x 56 um, whose inputs read up to 69.8 ps, and on layout A7 a load lay
+56.0 um out of the way. After the tree is built and routed globally,
+``flow/clock_split.tcl`` moves such loads to twins of their buffer, fed
+from the buffer's input net. Every load keeps its number of levels, so
+the branch's latency stays where the tree builder balanced it. First, a
+load with a detour over 40 um moves to a twin placed beside the parent's
+driver. The aim keeps 5 um under the limit. The script then reads
+the slew at every tree pin at TT on the global routes. A net whose loads
+read over 55 ps gets a twin beside its buffer, and the loads on the far
+half of the wider spread move to it. The aim of 55 ps leaves room for the
+difference between the estimate and extraction. A clock gate that then
+feeds two buffers goes one size up. In layout A8, three loads move to twins
+beside their parents and three nets are split. Its worst load lies 38.6 um
+out of the way, and its worst pin reads 56.1 ps at TT.
+
+Skew at the flops keeps the share of the period that section 13.3 allowed
+(45 ps at SS and 28 ps at FF at 1,066.7 ps), since a new tree is repaired
+for hold after it is built. At 1.0 ns core_clk skew at the flops may be
+42 ps at SS and 26 ps at FF (release 1.2: 34.1 and 21.7 ps, record E2).
+
+ctrl_clk is balanced to core_clk at the registers as in section 5.3. Hold
+at FF must end at +6 ps or more inside the block, so that flat timing at
+the chip, which can read hold a few ps worse than the block alone, keeps a
+margin.
+
+14.6 Power and IR drop
+----------------------
+
+At 1.0 ns every dynamic figure rises by 6.7% and leakage stays. The table
+below scales release 1.2's figures (run O6, with 1.57 mW of leakage) and the
+SRAM estimate of section 3.4. The static drop is linear in the current.
+
+.. table:: Power and IR drop at TT (estimate)
+
+   ======================================= ================ ============================
+   Figure                                  Release 1.2      Grade
+   ======================================= ================ ============================
+   Full-load power                         16.12 mW         About 17.1 mW, 17.4 mW at
+                                                            the leakage cap
+   An SRAM accessed every cycle            2.52 mW          2.69 mW
+   SRAMs at full load (section 3.4)        7.88 mW          8.41 mW
+   Static drop at 1.25 x full load (VSS)   1.07%            1.13% to 1.16%
+   ======================================= ================ ============================
+
+On layout A2, sign-off reads 17.23 mW at full load and a static drop of
+0.93% (run S20, against 0.90% for release 1.2 in run S15), both resting on
+the SRAMs' estimated power. The workload windows of sign-off and of the
+project's checks follow the testbench at 1.0 ns.
+
+14.7 Sign-off
+-------------
+
+The grade's sign-off configuration, ``ferret_iser_1ghz``, includes the
+grade's locked limits and its own shared settings, since those of the
+937.5 MHz grade name its constraints and cannot be overridden. Its design
+file has the clocks at 1.0 and 2.0 ns and release 1.1's RTL and testbench,
+and its modes read ``constraints/func_1ghz.sdc`` and
+``constraints/shift.sdc``.
+
+The ``[frozen]`` table keeps the ports, pin shapes, pin order and outline
+of release 1.2's final DEF, which shows that the grade is a drop-in
+replacement. The two faults of ECO 1 must still fail the locked testbench.
+The locked list of open items has one row, ``*``, so ``signoff/pending``
+may list any miss of the grade with its figure and cause. The targets of
+section 11 hold for the grade, with the changes below.
+
+.. table:: Targets of the grade that differ from section 11
+
+   ================================ ============================== ==================================
+   Target                           Limit                          Measured by
+   ================================ ============================== ==================================
+   Periods                          1.0 ns and 2.0 ns, setup and   Sign-off check slack, func mode,
+                                    hold met                       SS and FF
+   Port budgets and port-register   Section 14.2                   Sign-off checks sdc, slack and
+   skew                                                            clocks
+   Cell count                       Locked count 100,000, size     Sign-off check size
+                                    ratio 1.0
+   Register file clock offset       Write at most 10 ps ahead of   Tree step, which stops the flow
+                                    read at SS                     above the limit
+   Clock tree detour                Section 14.5                   Project clock detour script
+   Added leakage                    At most 0.35 mW at TT          Project power script, leakage
+                                                                   of run workload_full
+   Hold at FF                       +6 ps or more                  Sign-off check slack, FF
+   ================================ ============================== ==================================
+
+Every project check runs on the grade's final layout at 1.0 ns, as on
+release 1.2's. Release 1.3 is made from a fresh clone, with both grades
+under the release bars and each with its own hand-off views.
+
+14.8 Results
+------------
+
+The measured figures of release 1.3 against these targets, each with the
+run that gave it, are listed in the FERRET-ISER README, section Release 1.3.

@@ -9,7 +9,8 @@
 1 Run Table
 ===========
 
-FERRET-ISER is built flat in ASAP7 at 937.5 MHz. The netlist from
+FERRET-ISER is built flat in ASAP7 at 937.5 MHz, and at 1 GHz in the speed
+grade of release 1.3. The netlist from
 synthesis goes through floorplan, placement, clock tree, routing and
 finishing, and the layout is then checked by the sign-off command. This file
 lists the runs that decided something. A synthesis made only to feed
@@ -18,7 +19,9 @@ a placement run is counted with that run.
 The series are Y for synthesis, R for floorplan and placement, B for the
 clock tree, routing and finishing, L for the whole layout flow, F for the
 testbench and equivalence findings, S for sign-off, O for the project's
-own checks, V for the hand-off views and E for the layout of an ECO. F1-2 and F-EQ-2
+own checks, V for the hand-off views, E for the layout of an ECO, W for a
+final layout timed under other constraints and A for the layouts of the
+1 GHz grade. F1-2 and F-EQ-2
 repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
 committed names the commit whose RTL it matches, or says that it came before
 commit 9707e8d.
@@ -166,6 +169,33 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    V5     2026-12-26 00:25-00:26 Commit b6b5b25, E2   hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S19. As V4, bad reports
                                                                                                                                       fail the check
    S19    2026-12-25 23:38-00:14 As V4                release sign-off     +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S19. Release 1.2, SIGNOFF PASS
+   W1     2026-12-26 03:20-03:21 Release 1.2 (E2),    timing at SS, TT     -26.6  -616.6 +8.8  \-       \-           \-     \-        Record W1. 57 endpoints fail setup
+                                 grade's constraints  and FF                                                                          at SS, 31 of them the session update
+   A1     2026-12-26 03:22-03:28 Release 1.1's RTL    finish               +40.4  0      +15.0 \-       \- / 0       16,015 60,974    Record A1. Utilization 54.40%; read
+                                 at 1.0 ns, scripts                                                                                   and write gates on separate leaves
+                                 before 33561d7
+   A2     2026-12-26 03:30-03:34 As A1, write gate    finish               +44.7  0      +10.6 \-       \- / 0       15,956 59,764    Record A2. Clock pessimism 38.5 ps,
+                                 on the read gate's                                                                                   utilization 54.20%
+                                 leaf net
+   S20    2026-12-26 03:36-03:55 As A2, grade's       whole sign-off       +51.3  0      +9.3  \-       0 / 0        15,956 59,764    Record A2. Fails only record; own
+                                 configuration                                                                                        clock slew check fails (69.8 ps)
+   A3     2026-12-26 03:36-03:42 As A2, tree slew     finish               +31.0  0      \-    \-       \-           15,992 \-        Record A4. Clock slew 63.0 ps,
+                                 bound 50 ps                                                                                          utilization 54.32%; rejected
+   A4     2026-12-26 03:55-03:59 As A2, nets split,   finish               +50.2  0      +9.2  \-       \-           15,961 \-        Record A4. Clock slew 55.4 ps,
+                                 hold margin 8 ps                                                                                     utilization 54.21% fails
+   A5     2026-12-26 04:01-04:14 As A4, area          finish               +46.8  0      \-    \-       \-           16,005 \-        Record A7. Figures of (a); cells
+                                 recovery, two                                                                                        grow to 8,514.4 to 8,548.5 um2
+                                 trials
+   A6     2026-12-26 04:12-04:16 As A4, hold margin   finish               +37.7  0      +7.1  \-       \-           15,948 \-        Record A7. Utilization 54.17%, hold
+                                 7 ps                                                                                                 too close to 6 ps; rejected
+   A7     2026-12-26 04:15-04:18 As A4, area          finish               +40.4  0      +8.5  0        \- / 0       15,945 59,805    Record A7. Utilization 54.16%, clock
+                                 recovery at routing                                                                                  slew 56.8 ps; rebuilt 04:21-04:26,
+                                                                                                                                      same DEF; replaced by A8, fails the
+                                                                                                                                      detour check (56.0 um)
+   A8     2026-12-26 05:16-05:22 As A7, loads out of  finish               +40.0  0      +8.7  0        \- / 0       15,911 59,354    Record A8. Utilization 54.04%, clock
+                                 the way on twins                                                                                     slew 56.1 ps, detour 38.6 um; rebuilt
+                                 beside the parent                                                                                    05:25-05:31, same DEF, committed as
+                                                                                                                                      8aaf6b3
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -175,7 +205,11 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    clock tree, with estimated parasitics and propagated clocks. B6 to B8 and L1
    to L3 give the flow's own figures after detailed routing, with extracted
    parasitics, propagated clocks and both modes. S2 gives sign-off's slack
-   check, on its own extraction. A positive WNS leaves TNS at 0.
+   check, on its own extraction, and so does S20. W1 gives the flow's
+   extraction of release 1.2's layout under the grade's constraints. A1 to
+   A8 give the flow's own figures, at the end of the flow for A1, A2, A4, A7
+   and A8 and after routing for A3 and A6. A5 gives the figures of its trial
+   (a). A positive WNS leaves TNS at 0.
 .. [#h] Hold WNS at FF in ps over both modes, measured as the setup figures of
    the same row.
 .. [#o] Global-route overflow against the real capacity. For R1 to R6 the
@@ -188,11 +222,14 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    Liberty area, of which the macros are 7,338 um2. L1 to L3 give the design
    area of the stage reports, with the macros at their LEF outlines of
    7,491 um2. S2 gives sign-off's cell area (8,435.7 um2) plus its macro area
-   (7,490.6 um2).
+   (7,490.6 um2). A1 to A8 add the macros' 7,490.6 um2 to the cell area
+   of the project's utilization check, and S20 to sign-off's cell area.
 .. [#i] Y1 to Y5 count every cell of the netlist, the 12 macros included. L1 to
    L3 count standard, tie and tap cells and the macros, without fill. S2 gives
    sign-off's own count of placed cells for the layout of L3, which differs
-   from the stage report's 64,898.
+   from the stage report's 64,898. A1, A7 and A8 count the standard and tie
+   cells of the final report, and A2 and S20 give sign-off's count of placed
+   cells.
 .. [#t] A reduced design with the real port list, about 11,000 cells, 2,400
    flops, 5 root gates and 7 ``fakeram_256x64`` macros at 51% utilization. It
    is not part of the project.
@@ -201,6 +238,7 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
 =========
 
 Each record below is kept in a file named after its run, such as L3.rst.
+Run S20 is recorded in A2.rst.
 
 .. table:: Run records
 
@@ -234,4 +272,17 @@ Each record below is kept in a file named after its run, such as L3.rst.
    E2     Core_clk net over its slew bar, ECO 2      Task-bank branches on a new buffer beside
                                                      their parent's driver
    S19    Release 1.2 from a fresh clone             Release at 71d8374
+   W1     Release 1.2 timed at the 1 GHz grade       Session update fixed at its cause; other
+                                                     endpoints left to synthesis at 1.0 ns
+   A1     First layout of the 1 GHz grade            Write gate to share the read gate's leaf;
+                                                     ECO hold goal 8 ps
+   A2     Register file clocks at their cause        Write gate on the read gate's leaf net, write
+                                                     data nets held
+   S20    First whole sign-off of the grade, on A2   Layout passes; clock slew fixed next (A4)
+   A4     Clock nets over the slew bar               Twin buffer beside the driver of a net over
+                                                     55 ps at TT, its gate one size up
+   A7     Cell area over the utilization band        Area recovery at routing, hold margin 8 ps;
+                                                     flow committed as c305c56
+   A8     Tree buffers away from their parent        Loads over 40 um out of the way on a twin
+                                                     beside the parent; own check at 45 um
    ====== ========================================== ================================================
