@@ -446,16 +446,17 @@ into the plan before it was written down.
        for by downsizing cells with slack. A miss after three attempts
        stays listed with its figure.
      - The project's utilization check on the grade's final layout, A8,
-       54.04% (layouts A1 and A4 failed it), and in run O7.
+       54.04% (layouts A1 and A4 failed it), in runs O7 and O9.
    * - G3
      - Serious
      - With the testbench locked and no locked list of open items,
        ``signoff/pending`` could hold only rows of tool faults, so a miss of
        the grade could not be listed.
      - The locked list of open items has one row, ``*``.
-     - Sign-off check lock with the locked list (runs S20 and S22).
-       ``signoff/pending`` was empty in run S20, so no listed miss has been
-       seen to pass the lock.
+     - Sign-off check lock with the locked list (runs S20 and S23). After
+       run S23 the grade's flop skew, over the specification's allowance,
+       was listed in ``signoff/pending`` under a project key, and
+       ``signoff lock`` passed with it.
    * - G4
      - Serious
      - With release 1.1's design file, the testbench, the sign-off power
@@ -467,8 +468,9 @@ into the plan before it was written down.
      - The grade has its own design file (1.0 and 2.0 ns), its own
        constraints by mode and its own shared settings. The project's
        checks read the grade's design file.
-     - Sign-off power at 1.0 ns on layout A2, 17.23 mW (run S20). The
-       project's power and IR checks on the grade (run O7).
+     - Sign-off power at 1.0 ns, 17.23 mW on layout A2 (run S20) and
+       17.24 mW on layout A8 (run S23). The project's power and IR checks on
+       the grade (runs O7 and O9).
    * - G5
      - Serious
      - The SLVT leakage was taken from ``INVx2`` (10 nW). The SLVT cells
@@ -480,7 +482,8 @@ into the plan before it was written down.
        is closed.
      - Leakage on layout A2, 0.004 mW over release 1.2 (run S20), and
        1.8% SLVT on layout A8. The project's quarter-load, idle power and
-       SLVT share checks on the grade (run O7).
+       SLVT share checks on the grade (runs O7 and O9); the leakage row of
+       run S23 is 0.0002 mW over release 1.2's.
    * - G6
      - Minor
      - A locked count of 100,000 cells with the sign-off command's size
@@ -489,16 +492,16 @@ into the plan before it was written down.
      - The grade's limits set the size ratio to 1.0, so the ceiling is
        100,000. Release 1.0's limits keep their form, and its 47,227 cells
        lie far under either bound.
-     - Sign-off check size, 47,857 of 100,000 cells on layout A2 (run
-       S20), and on the final layout (run S21).
+     - Sign-off check size, 47,857 of 100,000 cells on layouts A2 and A8
+       (runs S20 and S23).
    * - G7
      - Minor
      - A hold margin of 5 ps at FF, kept for flat timing at the chip, reads
        -1 ps there if flat timing reads hold 6 ps worse than the block
        alone.
      - The grade keeps 6 ps.
-     - Sign-off hold at FF, +9.3 ps on layout A2 (run S20), and on the
-       final layout (run S22).
+     - Sign-off hold at FF, +9.3 ps on layout A2 (run S20) and +8.9 ps on
+       the final layout, A8 (run S23).
 
 Run W1 later divided the 65 ps of row G1. By the mean of early and late
 arrivals the write clock leads by 4.6 ps. Of the rest, 40.1 ps come back

@@ -900,3 +900,99 @@ fill, and moves no other cell. The release 1.2 views are written from ECO 2's
 layout into ``build/eco2/pnr/views`` and held to its sign-off run. The
 figures of section 9 are those of layout L7, and ECO 2 changes the layout by
 one cell and 182 rerouted nets.
+
+13 Release 1.3, the 1 GHz Grade
+===============================
+
+Release 1.3 is a second speed grade of the block at core_clk 1.0 ns and
+ctrl_clk 2.0 ns (FERRET-ISER Specification, section 14). It is laid out anew
+from release 1.1's RTL and replaces release 1.2 as a drop-in. Its outline,
+port list, pin shapes and pin order, macro places, supply straps and bump
+sites are those of release 1.2. Sign-off holds the ports, pins, pin order
+and outline to release 1.2's final DEF, and the views check holds the LEF's
+pins and outline to release 1.2's LEF. The function, the reset behaviour and
+the interface are release 1.1's.
+
+13.1 What the chip changes
+--------------------------
+
+The chip uses the grade's views (``build/grade/pnr/views``) and changes only
+the clock periods and the port budgets of its SDC, listed below. The clock
+ports, the phase rule of section 3.2, the resets of section 4 and the test
+mode of section 8 are unchanged.
+
+.. table:: SDC settings of the two grades
+
+   ================================== ==================== ====================
+   Setting                            Release 1.2          Release 1.3
+   ================================== ==================== ====================
+   core_clk period                    1,066.665 ps         1,000 ps
+   ctrl_clk period                    2,133.33 ps          2,000 ps
+   West streams, outside the block    427 ps               400 ps
+   East streams and scan, func mode   533 ps               500 ps
+   Control port                       1,070 ps             1,000 ps
+   Every data port, shift mode        2.0 ns               2.0 ns
+   Reset bounds, func mode            1,066.665, 2,133.33  1,000, 2,000 ps
+                                      ps
+   Port-register offset limit         53.3 ps, 106.7 ps    50 ps, 100 ps
+   ================================== ==================== ====================
+
+The drivers and loads of section 5 stay. Power at full load rises to about
+17.2 mW with the SRAM estimate (section 13.3), and the supply straps and
+bumps of section 6 carry it.
+
+13.2 Insertion delay and skew
+-----------------------------
+
+The grade's clock figures are listed below in ps, from the clock report of
+its final layout with extracted parasitics and one corner a session (run
+O7).
+
+.. table:: Clock insertion delay and skew in ps (release 1.3)
+
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+   Mode   Clock     Port      Sinks     Count  SS      SS      SS      SS      FF      FF      FF      FF
+                                               min     mean    max     skew    min     mean    max     skew
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+   func   core_clk  core_clk  Flops     9526   305.4   354.8   379.9   74.5    162.6   192.5   205.6   43.0
+   func   core_clk  core_clk  SRAM pins 14     318.1   348.8   364.4   46.3    166.7   186.1   195.2   28.6
+   func   ctrl_clk  ctrl_clk  Flops     707    374.9   381.8   384.4   9.5     207.7   211.3   213.0   5.4
+   shift  scan_clk  both      Flops     10233  305.4   356.7   384.4   79.0    162.6   193.8   213.0   50.5
+   ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
+
+The insertion delay is about 38 ps shorter than in release 1.2 at SS, and
+the mean of ctrl_clk lies 27.0 ps after that of core_clk at SS and 18.8 ps
+after it at FF, within 50 ps, 5% of the period (FERRET-ISER Specification,
+sections 5.3 and 14.2). Skew at the core_clk flops is 74.5 ps at SS and 43.0 ps at FF, over
+the specification's allowance of 42 ps and 26 ps (section 14.5). It is
+listed as an open item. Timing inside the block is closed with it, and it
+counts for the chip only through flat timing, which was not run (section
+10). With the derate applied in full, the earliest early arrival at a
+core_clk flop is 281.1 ps at SS and 149.8 ps at FF, and the latest late
+arrival 411.7 ps at SS and 222.5 ps at FF.
+
+13.3 Timing, power and IR drop
+------------------------------
+
+The figures below are those of the grade's final layout (layout A8, runs
+S21 and O7). Power and IR drop rest on the SRAMs' typical-only views and
+are estimates.
+
+.. table:: Release 1.3 figures
+
+   ======================================== ==========================
+   Figure                                   Release 1.3
+   ======================================== ==========================
+   Setup slack, func mode, SS               +49.4 ps
+   Hold slack, FF, both modes               +8.9 ps
+   Full-load power at TT, sign-off          17.24 mW, 8.41 mW of it
+                                            SRAMs
+   Standard cells at TT, full, quarter,     8.882, 3.318, 0.883 mW
+   idle
+   Static drop at 1.25 times full load      1.12% (VSS), 1.10% (VDD)
+   Cells, area                              59,354, 8,420.2 um2
+   ======================================== ==========================
+
+Hold inside the block at FF keeps 8.9 ps, of which 6 ps are kept for flat
+timing at the chip, where hold can read a few ps worse than in the block
+alone.

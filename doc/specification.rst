@@ -1762,5 +1762,34 @@ under the release bars and each with its own hand-off views.
 14.8 Results
 ------------
 
-The measured figures of release 1.3 against these targets, each with the
-run that gave it, are listed in the FERRET-ISER README, section Release 1.3.
+Release 1.3 is layout A8, signed off from a fresh clone of commit b424d88
+(runs S23 and S27). The main figures are listed below, and every target
+with the run that gave it is in the README's table for the 1 GHz grade.
+
+.. table:: Release 1.3 against its targets
+
+   ====================================== ====================== =========================
+   Figure                                 Target                 Release 1.3
+   ====================================== ====================== =========================
+   Setup slack, func mode, SS             0 or more              +49.4 ps (run S23)
+   Hold slack, FF                         6 ps or more           +8.9 ps (run S23)
+   Port-register skew, core_clk           50 ps or less          46.6 ps (run S23)
+   Write clock ahead of read clock        10 ps or less          none ahead (run O9)
+   Tree slew at TT                        60 ps or less          56.1 ps (run O9)
+   Tree detour                            45 um or less          38.6 um (run O9)
+   Skew at the core_clk flops, SS and FF  42 ps and 26 ps        74.5 ps and 43.0 ps,
+                                                                 missed (run O9)
+   Cell area, utilization                 54% within 0.2 points  8,420.2 um2, 54.04%
+   Added leakage at TT                    0.35 mW or less        +0.0002 mW (runs S15, S23)
+   SLVT share                             32% or less            1.8%
+   Quarter and idle over full load        40% and 15%            37.4% and 9.9% (run O9)
+   Static drop at 1.25 times full load    3% or less             1.12% (run O9, estimate)
+   ====================================== ====================== =========================
+
+The flop skew is the one miss. The tree step's twin buffers made the
+branches below them up to 40 ps early against the tree as the tree builder
+balanced it, and a trial that balanced each twin's registers back to their
+arrival before the change still left 70.6 ps, since the gated branches also
+differ as the tree builder and repair leave them. Timing closes with it,
+and the port registers stay within their limit. It is listed as an open
+item.

@@ -93,8 +93,8 @@ records. This rebuild was the grade's final layout until A8 replaced it
 =============
 
 * No sign-off figure of A7 is on record (section 6). The grade's record
-  run (S21), the release run (S22) and the project's own checks on the grade
-  (O7) follow on A8.
+  run (S21), its sign-off in the release clone (S23), the release run (S27)
+  and the project's own checks on the grade (O7, O9) are of A8.
 * Hold at FF at sign-off was estimated at about 7.2 ps from A2's offset of
   1.3 ps, and the stopped record run read hold at +8.0 ps. Leakage was measured on
   A2 only (run S20).

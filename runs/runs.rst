@@ -196,6 +196,28 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                  the way on twins                                                                                     slew 56.1 ps, detour 38.6 um; rebuilt
                                  beside the parent                                                                                    05:25-05:31, same DEF, committed as
                                                                                                                                       8aaf6b3
+   S21    2026-12-26 05:31-05:40 As A8, commit        record, grade        +49.4  0      +8.9  \-       \-           15,911 59,354    Record A8. make grade-record: bench,
+                                 8aaf6b3                                                                                              size, placement, routing, power,
+                                                                                                                                      slack, constrained and exceptions;
+                                                                                                                                      figures into runs/signoff.csv
+   O7     2026-12-26 05:31-05:51 As S21               project checks       \-     \-     \-    \-       \-           \-     \-        Record A8. All pass; flop skew 74.5 ps
+                                                                                                                                      at SS, 43.0 ps at FF, over the
+                                                                                                                                      allowance (open)
+   S22    2026-12-26 05:40-06:16 Fresh clone of       whole sign-off       +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S27. make signoff: all four
+                                 b424d88, ECO 2                                                                                       layouts rebuilt, DEF byte for byte;
+                                                                                                                                      release 1.2 SIGNOFF PASS, 31 passed
+   S23    2026-12-26 06:16-06:36 As S22, grade        whole sign-off       +49.4  0      +8.9  \-       0 / 0        15,911 59,354    Record S27. Grade SIGNOFF PASS, 31
+                                                                                                                                      passed; port skew 46.6 ps
+   O8     2026-12-26 06:16-06:38 As S22, ECO 2        project checks       \-     \-     \-    \-       \-           \-     \-        Record S27. All pass, as O6; detour
+                                                                                                                                      check 42.7 um
+   S24    2026-12-26 06:36-06:55 As S22, release 1.0  whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S27. SIGNOFF PASS, 29 passed
+   O9     2026-12-26 06:36-07:01 As S23               project checks       \-     \-     \-    \-       \-           \-     \-        Record S27. All pass, as O7
+   S25    2026-12-26 06:55-07:15 As S22, release 1.1  whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S27. SIGNOFF PASS, 31 passed
+   S26    2026-12-26 07:15-07:35 As S22               release sign-off     +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S27. Release 1.2 under the
+                                                                                                                                      release bars, SIGNOFF PASS
+   S27    2026-12-26 07:35-07:56 As S23               release sign-off     +49.4  0      +8.9  \-       0 / 0        15,911 59,354    Record S27. Release 1.3, SIGNOFF PASS
+   V6     2026-12-26 07:15-07:48 As S22               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S27. Both grades; the grade's
+                                                                                                                                      LEF held to release 1.2's
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -285,4 +307,5 @@ Run S20 is recorded in A2.rst.
                                                      flow committed as c305c56
    A8     Tree buffers away from their parent        Loads over 40 um out of the way on a twin
                                                      beside the parent; own check at 45 um
+   S27    Release 1.3 from a fresh clone             Release at b424d88; flop skew listed open
    ====== ========================================== ================================================

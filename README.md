@@ -6,10 +6,63 @@ RDMA Send payloads, checks them against the command window of each of 64
 sessions, allocates one of 512 task slots, passes the command to the array's
 command processor, splits each started task into RDMA Write or RDMA Read work
 requests of up to 4 KB, and returns the SCSI Response in a Send with
-Invalidate. It is one flat block in ASAP7 at 937.5 MHz, with 59,726 placed
-instances and 12 SRAM macros, on a die of 193.59 x 161.19 um.
+Invalidate. It is one flat block in ASAP7 with 12 SRAM macros on a die of
+193.59 x 161.19 um, in two speed grades with the same outline, pins and
+function: 937.5 MHz (release 1.2, 59,726 placed instances) and 1 GHz
+(release 1.3, 59,354 placed instances).
 
 ![Routed layout of release 1.2, cells coloured by unit](runs/layout.png)
+
+## Release 1.3
+
+Release 1.3 is commit b424d88: the 1 GHz grade of the block, core_clk at
+1.0 ns and ctrl_clk at 2.0 ns, beside the 937.5 MHz grade of release 1.2
+(FERRET-ISER Specification, section 14). It is release 1.1's RTL and
+testbench, synthesized and laid out anew at 1.0 ns in `build/grade`
+(`make grade`) with release 1.0's floorplan, pin, macro, grid, bump and scan
+scripts unchanged. Its sign-off configuration is
+`signoff/ferret_iser_1ghz.toml`, whose `[frozen]` table holds its ports,
+pins, pin order and outline to release 1.2's final DEF, so the grade is a
+drop-in replacement; the chip changes only its SDC's periods and port
+budgets (`doc/integration.rst`, section 13). Releases 1.0 to 1.2 are
+unchanged and rebuild byte for byte.
+
+![Routed layout of release 1.3](runs/layout_1ghz.png)
+
+Release 1.2's routed layout timed at the grade's constraints failed setup
+at 57 endpoints, by up to 26.6 ps, most of them on the session update from
+the register file's read data to its write port (run W1). The grade's tree
+step cures that path at its cause: each register file's write gate hangs on
+its read gate's leaf net, so the two clocks share their path to that leaf,
+and the write-data nets are held, so that the register file's hold delay
+goes on the short inputs of the write-data mux. The path went from -26.6 to
++44.7 ps (runs A1 and A2). The tree step also gives a twin buffer to tree
+nets over the slew bar and to loads out of their buffer's way, and the
+routing stage sizes down cells with slack to stay in the utilization band
+(runs A4, A7 and A8).
+
+From a fresh clone of b424d88 into an empty build folder (4 threads),
+`make signoff` rebuilt all four layouts and gave SIGNOFF PASS for release
+1.2 (run S22), the grade (S23), release 1.0 (S24) and release 1.1 (S25),
+and ran the project's own checks on both grades (O8 on ECO 2's layout, O9
+on the grade's). `make release` gave SIGNOFF PASS under the release bars on
+both grades (S26, S27), and `make views` wrote and checked both grades'
+views (V6). Before the clone, run S21 (`make grade-record`) added the
+grade's figures to `runs/signoff.csv`. The records are `runs/W1.rst`,
+`runs/A1.rst` to `runs/A8.rst` and `runs/S27.rst`.
+
+What the grade cost against release 1.2: cell area 8,420.2 um2 against
+8,464.4 um2 (utilization 54.04%), 1.8% SLVT cells (1,057 of 59,354), the
+sign-off leakage row 1.5702 mW against 1.5700 mW, and 17.24 mW at full load
+against 16.15 mW, 8.41 mW of it the SRAMs' estimate.
+
+Open at this release: skew at the core_clk flops is 74.5 ps at SS and
+43.0 ps at FF, over the specification's allowance of 42 ps and 26 ps
+(section 14.5). The twin buffers of the tree step made the branches below
+them up to 40 ps early, and a trial that balanced the twins alone still
+left 70.6 ps. Timing and port skew pass with it (port skew 46.6 ps against
+50 ps), and it stands in `signoff/pending`. The items that release 1.2 left
+open still stand.
 
 ## Release 1.2
 
@@ -125,7 +178,7 @@ block. The full list is in `doc/integration.rst`, section 10.
 
 ## Targets and results
 
-The table gives release 1.2, ECO 2's layout. Each figure names the commit
+The first table gives release 1.2, ECO 2's layout. Each figure names the commit
 and the run that made it, and the runs are described in `runs/runs.rst`.
 Release 1.1's figures are in `runs/S14.rst` and release 1.0's in
 `runs/S10.rst`. Figures that rest on the macros' typical-only timing and
@@ -161,6 +214,41 @@ power views are estimates.
 | Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | 9fc9017, O6 |
 | Unknown control outputs after reset | none | none | 9fc9017, O6 |
 
+The 1 GHz grade, release 1.3, is held to the same targets at its own
+periods and port budgets (FERRET-ISER Specification, section 14.7). The
+table gives its final layout, A8.
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Setup slack, SS, TT and FF, both modes | >= 0 | +49.4 ps (func, SS) | b424d88, S23 |
+| Hold slack, SS, TT and FF, both modes | >= 0, 6 ps kept for the chip | +8.9 ps (func and shift, FF) | b424d88, S23 |
+| Port-register skew, core_clk | <= 50 ps | 46.6 ps | b424d88, S23 |
+| Clock-pin slew at TT, sign-off | <= 60 ps | 38.0 ps | b424d88, S23 |
+| Slew at every clock-tree pin at TT, own check | <= 60 ps | 56.1 ps, none over | b424d88, O9 |
+| Tree loads out of their buffer's way, own check | <= 45 um | 38.6 um | b424d88, O9 |
+| Skew at the core_clk flops, SS and FF | <= 42 ps, <= 26 ps | 74.5 ps, 43.0 ps, open | b424d88, O9 |
+| Register files' write clock ahead of read clock, SS | <= 10 ps | none ahead, write 0.6 and 0.7 ps after read | b424d88, O9 |
+| Static IR drop at 1.25 times full load, judged target | <= 3% | 1.12% (VSS), 1.10% (VDD), estimate | b424d88, O9 |
+| Static IR drop at full load, sign-off | <= 2.4% | 0.92%, estimate | b424d88, S23 |
+| DRC and LVS | clean | 0 markers, LVS 7 of 7 | b424d88, S23 |
+| Ports, pins, pin order and outline of release 1.2 | unchanged | unchanged | b424d88, S23 |
+| Utilization, cells, taps and macros over the core | 54% within 0.2 points | 54.04% | b424d88, O9 |
+| Added leakage at TT, sign-off's leakage row | <= 0.35 mW | +0.0002 mW | b424d88, S23 |
+| SLVT share of cells | <= 32% | 1.8% | b424d88, O9 |
+| Commands per 1000 cycles | >= 125 | 194.5 | b424d88, S23 (run throughput) |
+| Work requests per 1000 cycles | >= 1000 | 1000 | b424d88, S23 (run throughput) |
+| Completion-to-response latency | <= 9 cycles | 7 | b424d88, S23 (run throughput) |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | b424d88, S23 |
+| Line and branch coverage | >= 90% | 99.3%, 98.1% | b424d88, S23 |
+| Faults of ECO 1 caught by the bench | 2 of 2 | 2 of 2 | b424d88, S23 |
+| Synthesized cells | <= 100,000 | 48,237 | b424d88, S23 |
+| Idle over full-load standard-cell power | <= 15% | 9.9% | b424d88, O9 |
+| Quarter over full-load standard-cell power | <= 40% | 37.4% | b424d88, O9 |
+| Flops behind a functional clock gate | >= 95% | 99.8% | b424d88, O9 |
+| SRAMs enabled or clocked in an idle cycle | none | none of 12 | b424d88, O9 |
+| Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | b424d88, O9 |
+| Unknown control outputs after reset | none | none | b424d88, O9 |
+
 The IR maps at 1.25 times full load are `runs/ir_map_VSS.png` and
 `runs/ir_map_VDD.png`, with the bumps of both rails and the worst point
 marked (run O6).
@@ -181,6 +269,19 @@ figures are estimates.
 | Standard cells | 8.217 | 3.064 (37.3%, limit 40%) | 0.780 (9.5%, limit 15%) |
 | SRAMs (estimate) | 7.906 | 3.140 | 1.547 |
 
+The 1 GHz grade's workload power at TT on its final netlist, in mW, from
+run O9 at commit b424d88 (the same figures as run O7 on the working build).
+
+| Figure | Full load | Quarter load | Idle |
+|---|---|---|---|
+| Activity window | 40,000 cycles (40,000 ns) | 44,000 cycles (44,000 ns) | 44,028 cycles (44,028 ns) |
+| Clock network (clock gates included) | 4.383 | 1.975 | 0.671 |
+| Registers | 2.661 | 0.864 | 0.169 |
+| Combinational logic | 1.815 | 0.455 | 0.018 |
+| Standard-cell leakage | 0.023 | 0.024 | 0.025 |
+| Standard cells | 8.882 | 3.318 (37.4%, limit 40%) | 0.883 (9.9%, limit 15%) |
+| SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
+
 ## Clock tree
 
 Insertion delay from the clock port and skew at the sinks, in ps, from the
@@ -196,6 +297,17 @@ clock 24 to 39 ps earlier than in release 1.1, which widens the SRAM row.
 | ctrl_clk | 707 flops | 403.9 / 418.1 / 419.9 | 15.9 | 224.5 / 230.5 / 233.0 | 8.4 |
 | Both, shift mode | 10,233 flops | 373.4 / 394.2 / 419.9 | 46.4 | 202.5 / 216.7 / 233.0 | 30.5 |
 
+The 1 GHz grade's figures on its final layout (run O9). Its flop skew is
+over the allowance of 42 ps at SS and 26 ps at FF and stands in
+`signoff/pending`.
+
+| Clock | Sinks | SS min / mean / max | SS skew | FF min / mean / max | FF skew |
+|---|---|---|---|---|---|
+| core_clk | 9,526 flops | 305.4 / 354.8 / 379.9 | 74.5 | 162.6 / 192.5 / 205.6 | 43.0 |
+| core_clk | 14 SRAM clock pins | 318.1 / 348.8 / 364.4 | 46.3 | 166.7 / 186.1 / 195.2 | 28.6 |
+| ctrl_clk | 707 flops | 374.9 / 381.8 / 384.4 | 9.5 | 207.7 / 211.3 / 213.0 | 5.4 |
+| Both, shift mode | 10,233 flops | 305.4 / 356.7 / 384.4 | 79.0 | 162.6 / 193.8 / 213.0 | 50.5 |
+
 ## Build and test
 
 The test command is
@@ -204,20 +316,24 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on release 1.0 and its lock, design and bench checks on both ECO
-configurations, synthesis, the layout through detailed placement with its
-checks, the equivalence proofs, the early sign-off on the placed design and
-the floorplan check. `.ci/run` installs what it needs and calls it.
+configurations and on the 1 GHz grade, synthesis, the layout through
+detailed placement with its checks, the equivalence proofs, the early
+sign-off on the placed design, the floorplan check, and the grade's
+synthesis and placement with the early sign-off on them. `.ci/run`
+installs what it needs and calls it (about 11 minutes).
 
 `make` builds release 1.0's routed block to `build/pnr/6_final.*` (GDS,
 DEF, netlist, SPEF per corner, picture) through floorplan, placement, clock
 tree, routing, the timing ECO stage and finish, then ECO 1 on it to
 `build/eco1/pnr/6_final.*` (release 1.1), and ECO 2 on that to
-`build/eco2/pnr/6_final.*` (release 1.2). `make signoff` signs off the
-three configurations one after another on 4 cores, and runs the project's
-own checks on ECO 2's layout beside the two older sign-offs. `make release`
-runs the release bars on the ECO 2 configuration, `make record` renews its
-figures in `runs/signoff.csv`, and `make views` writes release 1.2's
-hand-off views in `build/eco2/pnr/views`
+`build/eco2/pnr/6_final.*` (release 1.2). `make grade` builds the 1 GHz
+grade (release 1.3) to `build/grade/pnr/6_final.*`, and `make grade-whatif`
+times release 1.2 at the grade's constraints. `make signoff` signs off the
+four configurations one after another, and runs the project's own checks
+on ECO 2's layout and on the grade's beside them. `make release` runs the
+release bars on both grades, `make record` and `make grade-record` renew
+their figures in `runs/signoff.csv`, and `make views` writes both grades'
+hand-off views in `build/eco2/pnr/views` and `build/grade/pnr/views`
 (LEF, Liberty at SS, TT and FF and in shift mode at SS and FF, SDC per mode
 and corner, SPEF, netlist, GDS) with their checks, after `make signoff`.
 `make eco-bench` runs the ECO's testbench on the patched RTL, and
