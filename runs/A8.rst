@@ -153,22 +153,47 @@ specification's allowance of 42 ps and 26 ps. The twins made the branches
 below them up to 40 ps early (70.4 ps at the tree step, where layout A2
 read 32.3 ps). The item is listed in ``signoff/pending``.
 
-6 Not Checked
+6 Trials on the Skew
+====================
+
+Three trials were run on A8's tree step in a folder of their own after the
+release clone had started, to bring the branches back to where the tree
+builder had balanced them. None was released, and their script is not in
+the repository.
+
+.. table:: Skew trials, core_clk flops at SS (ps)
+
+   ====== ====================================================== ========== ==========
+   Trial  Change to A8's tree step                               Tree step  Final
+   ====== ====================================================== ========== ==========
+   A8     As released                                            70.4       74.5
+   A9     Slew aim 62 ps, and a new buffer at the centre of the  98.6       \-
+          far half (one level more) in place of a twin
+   A10    Slew aim 62 ps, twins as A8, and a gated branch more   70.3       \-
+          than 15 ps early gets delay buffers at its gate
+   A11    Slew aim 62 ps, twins as A8, and the registers below   65.8       70.6
+          each twin and its buffer brought back within 12 ps of
+          their arrival before the change (up to 4 buffers)
+   ====== ====================================================== ========== ==========
+
+A11 brought every twin's registers within -9.7 to +3.9 ps of their earlier
+arrival (16 registers below the twin beside ``clkbuf_0_core_clk`` had come
+74.1 ps early and took three buffers), yet the spread stayed, because the
+gated branches also differ as the tree builder and repair leave them (the
+``tc_stage`` branch ends 36 ps after the register mean at the tree step).
+The skew therefore needs the gated branches balanced as a whole, which was
+not done. The item stays in ``signoff/pending``.
+
+7 Not Checked
 =============
 
-* No sign-off check had run on A8 when this record was written. Hold at FF
-  at sign-off is not known. Sign-off read hold 0.5 ps below the flow on A7
-  (+8.0 against +8.5 ps, in the stopped record run) and 1.3 ps below on A2
-  (run S20).
-* Of the project's own checks, only the utilization, clock slew and clock
-  detour results are on record for A8. The others follow on this layout.
-* Core_clk skew at the flops was not read on A8.
+* Hold at FF on A8 was first read only with the flow's extraction; run S23
+  gives +8.9 ps at sign-off.
 * Four nets stay over the slew aim of 55 ps on the estimate, since the
   split makes one pass. On extraction every pin is under the bar at TT. No
   bar applies at SS and FF, and those slews were not judged.
 * Read from the script, the tree step moves loads only from a ``BUFx16f``
   and leaves a buffer all of whose loads lie out of the way. The check
   covers every tree buffer that has a parent, so such a buffer would fail
-  the check rather than be moved. The detour is measured between cell centres, not along the
-  routed wire.
-* Hold at FF on A8 was read only with the flow's extraction.
+  the check rather than be moved. The detour is measured between cell
+  centres, not along the routed wire.

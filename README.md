@@ -41,7 +41,8 @@ nets over the slew bar and to loads out of their buffer's way, and the
 routing stage sizes down cells with slack to stay in the utilization band
 (runs A4, A7 and A8).
 
-From a fresh clone of b424d88 into an empty build folder (4 threads),
+From a fresh clone of b424d88 into an empty build folder (the flow at 4
+threads, sign-off at 8 jobs),
 `make signoff` rebuilt all four layouts and gave SIGNOFF PASS for release
 1.2 (run S22), the grade (S23), release 1.0 (S24) and release 1.1 (S25),
 and ran the project's own checks on both grades (O8 on ECO 2's layout, O9
