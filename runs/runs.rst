@@ -218,6 +218,12 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    S27    2026-12-26 07:35-07:56 As S23               release sign-off     +49.4  0      +8.9  \-       0 / 0        15,911 59,354    Record S27. Release 1.3, SIGNOFF PASS
    V6     2026-12-26 07:15-07:48 As S22               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S27. Both grades; the grade's
                                                                                                                                       LEF held to release 1.2's
+   A9     2026-12-26 05:46-05:52 As A8, far buffer    tree step            \-     \-     \-    \-       \-           \-     \-        Record A8. Flop spread 98.6 ps at the
+                                 for slew                                                                                             tree step; not released
+   A10    2026-12-26 05:53-05:59 As A8, gated         finish               \-     \-     \-    \-       \-           \-     \-        Record A8. Flop spread 70.3 ps at the
+                                 branches delayed                                                                                     tree step; not released
+   A11    2026-12-26 06:04-06:10 As A8, twins         finish               +31.3  0      +10.8 \-       \-           \-     \-        Record A8. Flop spread 65.8 ps at the
+                                 balanced                                                                                             tree step, 70.6 ps final; not released
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -230,7 +236,7 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    check, on its own extraction, and so does S20. W1 gives the flow's
    extraction of release 1.2's layout under the grade's constraints. A1 to
    A8 give the flow's own figures, at the end of the flow for A1, A2, A4, A7
-   and A8 and after routing for A3 and A6. A5 gives the figures of its trial
+   and A8 and after routing for A3, A6 and A11. A5 gives the figures of its trial
    (a). A positive WNS leaves TNS at 0.
 .. [#h] Hold WNS at FF in ps over both modes, measured as the setup figures of
    the same row.
