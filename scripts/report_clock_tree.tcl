@@ -4,7 +4,7 @@
 
 set build    $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
-set reports  $build/reports
+set reports  [expr {[info exists ::env(CLOCK_REPORTS)] ? $::env(CLOCK_REPORTS) : "$build/reports"}]
 file mkdir $reports
 source [file dirname [info script]]/layout_reports.tcl
 
@@ -37,7 +37,8 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
     file delete -force $reports/6_final_clock.rpt $table_file.txt $table_file.rst
     foreach corner $corners {
-        file delete -force $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows
+        file delete -force $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows \
+            $reports/6_final_clock_$corner.regfile
     }
     foreach corner $corners {
         set ::env(CLOCK_CORNER) $corner
@@ -132,13 +133,144 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts $fragment "   $border"
     close $fragment
 
-    foreach corner $corners {
-        file delete $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows
+    # Register file arrivals at SS
+    set register_files {}
+    if {"ss" in $corners} {
+        set channel [open $reports/6_final_clock_ss.regfile]
+        set register_files [split [string trim [read $channel]] "\n"]
+        close $channel
     }
+
+    foreach corner $corners {
+        file delete $reports/6_final_clock_$corner.rpt $reports/6_final_clock_$corner.rows \
+            $reports/6_final_clock_$corner.regfile
+    }
+
+    # Corner lists
+    proc is_ps {text} {
+        regexp {^([0-9]+\.?[0-9]*|\.[0-9]+)$} $text
+    }
+
+    # A setting such as "ss 42 ff 26" as a dict of ps by corner, or "" when it
+    # does not read that way
+    proc corner_values {text} {
+        if {[catch {llength $text} count] || $count == 0 || $count % 2} { return "" }
+        set values {}
+        foreach {corner value} $text {
+            set corner [string tolower $corner]
+            if {![is_ps $value] || [dict exists $values $corner]} { return "" }
+            dict set values $corner [expr {double($value)}]
+        }
+        return $values
+    }
+
+    set judgements {}
+    set core_flops {func core_clk core_clk flops}
+
+    # Flop skew
+    # The allowance is the specification's core_clk flop skew allowance for
+    # the layout being checked, which the Makefile passes in for each layout.
+    if {![info exists ::env(CLOCK_SKEW_ALLOWANCE)]} {
+        lappend judgements "FAIL  clock skew: no allowance given (CLOCK_SKEW_ALLOWANCE is not set)"
+    } elseif {[set allowance [corner_values $::env(CLOCK_SKEW_ALLOWANCE)]] eq ""} {
+        lappend judgements "FAIL  clock skew: allowance \"$::env(CLOCK_SKEW_ALLOWANCE)\" is not a list of corners and ps"
+    } elseif {![dict exists $allowance ss] || ![dict exists $allowance ff]} {
+        lappend judgements "FAIL  clock skew: allowance \"$::env(CLOCK_SKEW_ALLOWANCE)\" must name SS and FF"
+    } else {
+        set parts {}
+        set over {}
+        set missing {}
+        dict for {corner limit} $allowance {
+            if {$corner ni $corners} {
+                lappend missing [string toupper $corner]
+                continue
+            }
+            set skew [lindex [dict get $figures $core_flops $corner] 4]
+            lappend parts [format "%.1f ps at %s (allowance %.1f)" $skew [string toupper $corner] $limit]
+            if {$skew > $limit} { lappend over [string toupper $corner] }
+        }
+        if {[llength $missing]} {
+            lappend judgements "FAIL  clock skew: [join $missing {, }] not reported (corners $corners)"
+        } elseif {[llength $over]} {
+            lappend judgements "FAIL  clock skew: core_clk flops [join $parts {, }], over at [join $over {, }]"
+        } else {
+            lappend judgements "PASS  clock skew: core_clk flops [join $parts {, }]"
+        }
+    }
+
+    # Flop mean arrival
+    if {![info exists ::env(CLOCK_MEAN_REFERENCE)]} {
+        lappend judgements "SKIP  clock mean: no reference given (CLOCK_MEAN_REFERENCE is not set)"
+    } else {
+        set tolerance [expr {[info exists ::env(CLOCK_MEAN_TOLERANCE)] ? $::env(CLOCK_MEAN_TOLERANCE) : 10}]
+        if {![is_ps $tolerance]} {
+            lappend judgements "FAIL  clock mean: tolerance \"$tolerance\" is not a figure in ps"
+        } elseif {[set reference [corner_values $::env(CLOCK_MEAN_REFERENCE)]] eq ""} {
+            lappend judgements "FAIL  clock mean: reference \"$::env(CLOCK_MEAN_REFERENCE)\" is not a list of corners and ps"
+        } else {
+            set parts {}
+            set off {}
+            set missing {}
+            dict for {corner target} $reference {
+                if {$corner ni $corners} {
+                    lappend missing [string toupper $corner]
+                    continue
+                }
+                set mean [lindex [dict get $figures $core_flops $corner] 2]
+                lappend parts [format "%.1f ps at %s (reference %.1f)" $mean [string toupper $corner] $target]
+                if {abs($mean - $target) > $tolerance} { lappend off [string toupper $corner] }
+            }
+            set tail [format "tolerance %.1f ps" $tolerance]
+            if {[llength $missing]} {
+                lappend judgements "FAIL  clock mean: [join $missing {, }] not reported (corners $corners)"
+            } elseif {[llength $off]} {
+                lappend judgements "FAIL  clock mean: core_clk flops [join $parts {, }], $tail, off at [join $off {, }]"
+            } else {
+                lappend judgements "PASS  clock mean: core_clk flops [join $parts {, }], $tail"
+            }
+        }
+    }
+
+    # Register file write clock lead at SS
+    # A write clock ahead of its read clock comes straight off the session
+    # update's setup budget, so the lead (rclk - wclk) is held to 10 ps.
+    set lead_limit 10.0
+    set worst ""
+    set faults {}
+    foreach line $register_files {
+        if {[catch {llength $line} count] || $count != 3} {
+            lappend faults "unparsed line \"$line\""
+            continue
+        }
+        lassign $line cell write read
+        if {![string is double -strict $write] || ![string is double -strict $read]} {
+            lappend faults "no core_clk arrival at $cell"
+            continue
+        }
+        set lead [expr {$read - $write}]
+        if {$worst eq "" || $lead > [lindex $worst 0]} { set worst [list $lead $cell] }
+    }
+    if {"ss" ni $corners} {
+        lappend judgements "FAIL  register file clocks: SS not reported (corners $corners)"
+    } elseif {[llength $faults]} {
+        lappend judgements "FAIL  register file clocks: [join $faults {, }]"
+    } elseif {$worst eq ""} {
+        lappend judgements "FAIL  register file clocks: no fakeregfile_64x64 cell found"
+    } else {
+        lassign $worst lead cell
+        set verdict [expr {$lead > $lead_limit ? "FAIL" : "PASS"}]
+        lappend judgements [format "%s  register file clocks: %d register files, worst write clock lead %.1f ps at SS (%s), limit %.1f ps" \
+                                $verdict [llength $register_files] $lead $cell $lead_limit]
+    }
+
     set channel [open $table_file.txt]
     puts -nonewline [read $channel]
     close $channel
-    exit 0
+    puts ""
+    foreach line $judgements {
+        puts $line
+    }
+    exit [expr {[llength [lsearch -all $judgements FAIL*]] ? 1 : 0}]
 }
 
 # ---------------------------------------------------------------------------
@@ -304,6 +436,30 @@ foreach mode {func shift} {
 set channel [open $reports/6_final_clock_$corner.rows w]
 foreach row $rows {
     puts $channel $row
+}
+close $channel
+
+# ---------------------------------------------------------------------------
+# Register file clocks
+# ---------------------------------------------------------------------------
+
+# Midway core_clk arrival at the write and read clock of each register file,
+# or "-" where the pin has none, for the parent to judge
+set channel [open $reports/6_final_clock_$corner.regfile w]
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ne "fakeregfile_64x64"} continue
+    set line [list [get_full_name $cell]]
+    foreach name {wclk rclk} {
+        set middle -
+        foreach pin [get_pins -quiet -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ne $name} continue
+            if {![catch {rise_arrival $pin core_clk func_$corner} pair]} {
+                set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+            }
+        }
+        lappend line $middle
+    }
+    puts $channel $line
 }
 close $channel
 
