@@ -40,6 +40,12 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FU
 # root gate per unit, are its own options
 CTS_ARGS := -max_skew 30 -max_slew 60 -no_gate_clones
 
+# Clock ECO 3's repairs leave every placed cell where it stands, and its hold
+# repair pads only the ends that miss the margin. Both are the router's own
+# options.
+ECO_HOLD_ARGS     := -hold_missed_only -skip_cell_moves
+ECO_RECOVERY_ARGS := -skip_cell_moves
+
 LAYOUT_ENV = $(strip FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
              SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
              CTS_ARGS='$(CTS_ARGS)' $(if $(CTS_POST_TREE_TCL),CTS_POST_TREE_TCL='$(CTS_POST_TREE_TCL)') \
