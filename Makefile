@@ -35,7 +35,7 @@ STAGE := python3 scripts/stage.py
 .PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
         bench model signoff release record own-checks eco-own-checks eco2-own-checks ci-eco-bench ci-eco2-bench ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
-all: finish eco1 eco2
+all: finish eco1 eco2 grade eco3
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -243,9 +243,32 @@ define VIEWS_TIMING
 	exit $$status
 endef
 
-.PHONY: eco2-views grade-views
+define VIEWS_LEF_CHECK
+	rm -rf $(VIEWS_WORK)/lef_cases $(PNR_DIR)/reports/views_lef.rpt
+	mkdir -p $(VIEWS_WORK)/lef_cases
+	status=0; \
+	tclsh tests/cases/views_lef/bad_lefs.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases || status=1; \
+	for case in moved_pin other_layer missing_pin swapped_pins changed_size moved_origin; do \
+	  if tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases/$$case.lef \
+	       $(VIEWS_WORK)/lef_cases/$$case.rpt > $(PNR_DIR)/logs/views_lef_$$case.log 2>&1; then \
+	    echo "LEF compare passed its bad case $$case"; status=1; \
+	  fi; \
+	done; \
+	grep -H -m 1 'shape 1 is at ' $(VIEWS_WORK)/lef_cases/moved_pin.rpt || status=1; \
+	grep -H -m 1 'shape 1 is on ' $(VIEWS_WORK)/lef_cases/other_layer.rpt || status=1; \
+	grep -H -m 1 'of the reference is missing' $(VIEWS_WORK)/lef_cases/missing_pin.rpt || status=1; \
+	grep -H -m 1 'in another order' $(VIEWS_WORK)/lef_cases/swapped_pins.rpt || status=1; \
+	grep -H -m 1 '^SIZE .* differs' $(VIEWS_WORK)/lef_cases/changed_size.rpt || status=1; \
+	grep -H -m 1 '^ORIGIN .* differs' $(VIEWS_WORK)/lef_cases/moved_origin.rpt || status=1; \
+	tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef $(PNR_DIR)/reports/views_lef.rpt \
+	  > $(PNR_DIR)/logs/views_lef_compare.log 2>&1 || status=1; \
+	sed -n -E '/^(PASS|FAIL)$$/,$$p' $(PNR_DIR)/reports/views_lef.rpt || tail -n 5 $(PNR_DIR)/logs/views_lef_compare.log; \
+	exit $$status
+endef
 
-views: eco2-views grade-views
+.PHONY: eco2-views grade-views grade-abstract eco3-views
+
+views: eco2-views eco3-views
 
 # Release 1.2's views come from ECO 2's layout and its sign-off run
 eco2-views: private PNR_DIR = $(ECO2_PNR)
@@ -272,26 +295,28 @@ grade-views: private SDC_FUNC = $(GRADE_SDC)
 grade-views: private LEF_REFERENCE = $(ECO2_PNR)/views/$(TOP).lef
 grade-views: grade eco2-views
 	$(VIEWS_ABSTRACT)
-	rm -rf $(VIEWS_WORK)/lef_cases $(PNR_DIR)/reports/views_lef.rpt
-	mkdir -p $(VIEWS_WORK)/lef_cases
-	status=0; \
-	tclsh tests/cases/views_lef/bad_lefs.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases || status=1; \
-	for case in moved_pin other_layer missing_pin swapped_pins changed_size moved_origin; do \
-	  if tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases/$$case.lef \
-	       $(VIEWS_WORK)/lef_cases/$$case.rpt > $(PNR_DIR)/logs/views_lef_$$case.log 2>&1; then \
-	    echo "LEF compare passed its bad case $$case"; status=1; \
-	  fi; \
-	done; \
-	grep -H -m 1 'shape 1 is at ' $(VIEWS_WORK)/lef_cases/moved_pin.rpt || status=1; \
-	grep -H -m 1 'shape 1 is on ' $(VIEWS_WORK)/lef_cases/other_layer.rpt || status=1; \
-	grep -H -m 1 'of the reference is missing' $(VIEWS_WORK)/lef_cases/missing_pin.rpt || status=1; \
-	grep -H -m 1 'in another order' $(VIEWS_WORK)/lef_cases/swapped_pins.rpt || status=1; \
-	grep -H -m 1 '^SIZE .* differs' $(VIEWS_WORK)/lef_cases/changed_size.rpt || status=1; \
-	grep -H -m 1 '^ORIGIN .* differs' $(VIEWS_WORK)/lef_cases/moved_origin.rpt || status=1; \
-	tclsh flow/views_lef_compare.tcl $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef $(PNR_DIR)/reports/views_lef.rpt \
-	  > $(PNR_DIR)/logs/views_lef_compare.log 2>&1 || status=1; \
-	sed -n -E '/^(PASS|FAIL)$$/,$$p' $(PNR_DIR)/reports/views_lef.rpt || tail -n 5 $(PNR_DIR)/logs/views_lef_compare.log; \
-	exit $$status
+	$(VIEWS_LEF_CHECK)
+	$(VIEWS_TIMING)
+
+# Release 1.3's abstract alone, the reference of release 1.4's
+grade-abstract: private PNR_DIR = $(GRADE_PNR)
+grade-abstract: private FINAL = $(GRADE_FINAL)
+grade-abstract: private VIEWS = $(GRADE_PNR)/views
+grade-abstract: grade
+	$(VIEWS_ABSTRACT)
+
+# Release 1.4, ECO 3 on the grade, keeps release 1.3's abstract: the same
+# pins, order, shapes and outline
+eco3-views: private PNR_DIR = $(ECO3_PNR)
+eco3-views: private FINAL = $(ECO3_FINAL)
+eco3-views: private VIEWS = $(ECO3_PNR)/views
+eco3-views: private VIEWS_WORK = $(ECO3_PNR)/views_work
+eco3-views: private SIGNOFF_OUT = $(ECO3_SIGNOFF_OUT)
+eco3-views: private SDC_FUNC = $(GRADE_SDC)
+eco3-views: private LEF_REFERENCE = $(GRADE_PNR)/views/$(TOP).lef
+eco3-views: eco3 grade-abstract
+	$(VIEWS_ABSTRACT)
+	$(VIEWS_LEF_CHECK)
 	$(VIEWS_TIMING)
 
 # ---------------------------------------------------------------------------
@@ -365,36 +390,47 @@ model:
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Releases 1.0, 1.1 and 1.2 and the 1 GHz grade are rebuilt and signed off
-# one after another, and the project's own checks run on ECO 2's layout,
-# which is release 1.2, and on the grade's, which is release 1.3. The own
-# checks are no sign-off run, so they share the machine with the sign-off
-# runs; their output follows at the end. Sign-off's own thread count does
-# not change its figures, so it runs wider than the flow.
+# Releases 1.0 to 1.4 are rebuilt and signed off two configurations at a
+# time, and the project's own checks run on release 1.2's layout and on
+# ECO 3's, which is release 1.4. The own checks are no sign-off run, so they
+# share the machine with the sign-off runs; their output follows at the end.
+# Sign-off's own thread count does not change its figures.
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)_eco1
 ECO2_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco2
 SIGNOFF_JOBS     := 8
+SIGNOFF_PAIR_JOBS := 6
 
-signoff: finish eco1 eco2 grade
+signoff: finish eco1 eco2 grade eco3
 	status=0; \
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP)_1ghz_eco3.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO3_SIGNOFF_OUT) \
+	  > $(ECO3_DIR)/signoff.log 2>&1 & eco3_run=$$!; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO2_SIGNOFF_OUT) \
+	  > $(ECO2_DIR)/signoff.log 2>&1 & eco2_run=$$!; \
+	wait $$eco3_run || status=1; \
+	wait $$eco2_run || status=1; \
+	tail -n 1 $(ECO3_DIR)/signoff.log $(ECO2_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 & eco3_checks=$$!; \
 	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & eco2_checks=$$!; \
-	signoff run signoff/$(TOP)_1ghz.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks > $(GRADE_DIR)/own_checks.log 2>&1 & grade_checks=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP)_1ghz.toml -j $(SIGNOFF_PAIR_JOBS) --out $(GRADE_SIGNOFF_OUT) \
+	  > $(GRADE_DIR)/signoff.log 2>&1 & grade_run=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_PAIR_JOBS) --out $(SIGNOFF_OUT) \
+	  > $(PNR_DIR)/signoff.log 2>&1 & release_run=$$!; \
+	wait $$grade_run || status=1; \
+	wait $$release_run || status=1; \
+	tail -n 1 $(GRADE_DIR)/signoff.log $(PNR_DIR)/signoff.log; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	wait $$eco3_checks || status=1; \
 	wait $$eco2_checks || status=1; \
-	wait $$grade_checks || status=1; \
-	cat $(ECO2_DIR)/own_checks.log $(GRADE_DIR)/own_checks.log; \
+	cat $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log; \
 	exit $$status
 
-# The release bars on release 1.2's layout and on the grade's, one after the
+# The release bars on release 1.2's layout and on ECO 3's, one after the
 # other. The release compares its figures with runs/signoff.csv, which a run
-# of its own writes (make record).
-release: eco2 grade
+# of its own writes (make record, make eco3-record).
+release: eco2 eco3
 	status=0; \
 	signoff run signoff/$(TOP)_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release || status=1; \
-	signoff run signoff/$(TOP)_1ghz.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_1ghz || status=1; \
+	signoff run signoff/$(TOP)_1ghz_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_1ghz_eco3 || status=1; \
 	exit $$status
 
 record: eco2
@@ -406,6 +442,10 @@ GRADE_RECORDED := bench,size,placement,routing,power,slack,constrained,exception
 grade-record: grade
 	signoff run signoff/$(TOP)_1ghz.toml --record --only $(GRADE_RECORDED) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/record_1ghz
+
+eco3-record: eco3
+	signoff run signoff/$(TOP)_1ghz_eco3.toml --record --only $(GRADE_RECORDED) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/record_1ghz_eco3
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -423,6 +463,12 @@ OWN        ?= $(BUILD)/own_checks
 OWN_PNR    ?= $(PNR_DIR)
 OWN_FINAL  ?= $(FINAL)
 OWN_DESIGN ?= design.json
+
+# Flop skew allowance of the layout at SS and FF, and for an ECO the mean
+# arrival of its start (specification, sections 13.3, 14.5 and 15)
+OWN_SKEW_ALLOWANCE ?= ss 45 ff 28
+OWN_MEAN_REFERENCE ?=
+OWN_SKEW_BAD_CASE  ?=
 OWN_LAYOUT_RUN = $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(OWN_PNR),$(LAYOUT_RUN))
 
 own-checks: finish
@@ -456,8 +502,23 @@ own-checks: finish
 	grep -H -m 1 '^FAIL  clock detour' $(OWN)/clock_detour_release_1_1.log || status=1; \
 	$(OWN_LAYOUT_RUN) scripts/clock_detour.tcl > $(OWN)/clock_detour.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)  clock detour' $(OWN)/clock_detour.log || status=1; \
-	$(OWN_LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
+	if env CLOCK_REPORTS=$(OWN)/clock_late_read CLOCK_CORNERS=ss CLOCK_SKEW_ALLOWANCE="$(OWN_SKEW_ALLOWANCE)" \
+	     $(subst SDC_FUNC=$(SDC_FUNC),SDC_FUNC=tests/cases/clock_skew/func_late_read_clock.sdc,$(OWN_LAYOUT_RUN)) \
+	     scripts/report_clock_tree.tcl > $(OWN)/clock_late_read.log 2>&1; then \
+	  echo "clock report passed its bad case, read clocks 600 ps late"; status=1; fi; \
+	grep -H -m 1 '^FAIL  register file clocks' $(OWN)/clock_late_read.log || status=1; \
+	if [ -n "$(OWN_SKEW_BAD_CASE)" ]; then \
+	  if env CLOCK_REPORTS=$(OWN)/clock_skew_bad_case CLOCK_SKEW_ALLOWANCE="$(OWN_SKEW_ALLOWANCE)" \
+	       $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(OWN_SKEW_BAD_CASE),$(LAYOUT_RUN)) scripts/report_clock_tree.tcl \
+	       > $(OWN)/clock_skew_bad_case.log 2>&1; then \
+	    echo "clock skew check passed its bad case, $(OWN_SKEW_BAD_CASE)"; status=1; fi; \
+	  grep -H -m 1 '^FAIL  clock skew' $(OWN)/clock_skew_bad_case.log || status=1; \
+	fi; \
+	env CLOCK_SKEW_ALLOWANCE="$(OWN_SKEW_ALLOWANCE)" $(if $(OWN_MEAN_REFERENCE),CLOCK_MEAN_REFERENCE="$(OWN_MEAN_REFERENCE)") \
+	  $(OWN_LAYOUT_RUN) scripts/report_clock_tree.tcl > $(OWN)/clock_tree.log 2>&1 || status=1; \
 	cat $(OWN_PNR)/reports/6_final_clock_insertion.txt || status=1; \
+	grep -E '^(PASS|FAIL|SKIP)  (clock skew|clock mean|register file clocks)' $(OWN)/clock_tree.log || status=1; \
+	grep -q '^PASS  clock skew' $(OWN)/clock_tree.log || status=1; \
 	exit $$status
 
 eco-own-checks: eco1
@@ -665,9 +726,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$
                RTL_FILES="$(ECO_RTL)" CTS_POST_TREE_TCL="flow/regfile_clocks.tcl flow/clock_split.tcl" \
                ROUTE_POST_REPAIR_TCL="$(GRADE_ROUTE_POST_REPAIR)" HOLD_MARGIN=$(GRADE_HOLD_MARGIN) \
                SIGNOFF_CONFIG=signoff/$(TOP)_1ghz.toml SIGNOFF_COMMON=signoff/$(TOP)_1ghz.common.toml EARLY_OUT=$(BUILD)/signoff/early_1ghz \
-               OWN=$(GRADE_DIR)/own_checks OWN_DESIGN=$(GRADE_DESIGN)
+               OWN=$(GRADE_DIR)/own_checks OWN_DESIGN=$(GRADE_DESIGN) OWN_SKEW_ALLOWANCE="ss 42 ff 26"
 
-.PHONY: grade-record ci-grade-bench grade-synth grade-place grade-checks grade-equiv grade-early grade-floorplan-check grade \
+.PHONY: eco3-record grade-record ci-grade-bench grade-synth grade-place grade-checks grade-equiv grade-early grade-floorplan-check grade \
         grade-whatif grade-own-checks
 
 grade-synth: eco-sources
@@ -714,6 +775,70 @@ grade-whatif: eco2
 	head -n 14 $(GRADE_DIR)/whatif/table.txt
 
 # ---------------------------------------------------------------------------
+# Clock ECO 3: early clock branches delayed, on the grade's database
+# ---------------------------------------------------------------------------
+
+# The delays are chosen and placed on release 1.3's final layout with its
+# own extraction, then the delayed clock nets are routed, the data paths
+# repaired, and the grade's finish stage fills, extracts and streams
+ECO3_DIR   := $(BUILD)/eco3
+ECO3_PNR   := $(ECO3_DIR)/pnr
+ECO3_FINAL := $(ECO3_PNR)/6_final
+ECO3_FINAL_FILES := $(ECO3_FINAL).odb $(ECO3_FINAL).def $(ECO3_FINAL).v $(ECO3_FINAL).gds $(ECO3_FINAL).png \
+                    $(ECO3_FINAL)_ss.spef $(ECO3_FINAL)_tt.spef $(ECO3_FINAL)_ff.spef
+ECO3_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_1ghz_eco3
+
+# Mean arrival of the core_clk flops on release 1.3 at SS and FF, which the
+# ECO must keep within 10 ps
+ECO3_MEAN_REFERENCE := ss 354.8 ff 192.5
+
+.PHONY: eco3-clock eco3-route eco3-finish eco3 eco3-own-checks ci-eco3-bench
+
+eco3-clock: private PNR_DIR := $(ECO3_PNR)
+eco3-clock: private SDC_FUNC := $(GRADE_SDC)
+eco3-clock: grade
+	mkdir -p $(ECO3_PNR)
+	@$(STAGE) eco3_clock $(ECO3_PNR)/clock.key \
+	  --inputs $(GRADE_FINAL).odb $(GRADE_FINAL)_ss.spef $(GRADE_FINAL)_tt.spef $(GRADE_FINAL)_ff.spef \
+	    flow/eco3_clock.tcl $(GRADE_SDC) $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO3_PNR)/7_1_clock.odb \
+	  --log $(ECO3_PNR)/logs/clock.log \
+	  -- env ECO_START=$(GRADE_FINAL).odb $(LAYOUT_RUN) flow/eco3_clock.tcl
+	cat $(ECO3_PNR)/reports/7_eco3.rpt
+
+eco3-route: private PNR_DIR := $(ECO3_PNR)
+eco3-route: private SDC_FUNC := $(GRADE_SDC)
+eco3-route: eco3-clock
+	@$(STAGE) eco3_route $(ECO3_PNR)/route.key \
+	  --inputs $(ECO3_PNR)/7_1_clock.odb flow/eco3_route.tcl $(GRADE_SDC) $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(ECO_HOLD_ARGS) $(ECO_RECOVERY_ARGS) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO3_PNR)/7_2_clock_route.odb $(ECO3_PNR)/7_3_route.odb $(ECO3_PNR)/5_2_eco.odb \
+	  --log $(ECO3_PNR)/logs/route.log \
+	  -- env ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_RECOVERY_ARGS='$(ECO_RECOVERY_ARGS)' $(LAYOUT_RUN) flow/eco3_route.tcl
+	cat $(ECO3_PNR)/reports/7_eco3_route.rpt
+
+eco3-finish: private PNR_DIR := $(ECO3_PNR)
+eco3-finish: private SDC_FUNC := $(GRADE_SDC)
+eco3-finish: eco3-route
+	@$(STAGE) eco3_finish $(ECO3_PNR)/finish.key \
+	  --inputs $(ECO3_PNR)/5_2_eco.odb flow/finish.tcl scripts/merge_gds.py scripts/layout_picture.tcl \
+	    scripts/layout_picture.py scripts/unit_placement.tcl \
+	    $(LAYOUT_COMMON) $(GRADE_SDC) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(ECO3_FINAL_FILES) \
+	  --log $(ECO3_PNR)/logs/finish.log \
+	  -- $(LAYOUT_RUN) flow/finish.tcl
+
+eco3: eco3-finish
+
+# The grade's own checks on the ECO's layout, with the mean arrival held to
+# release 1.3's, and the skew check first seen to fail on release 1.3
+eco3-own-checks: eco3 grade
+	$(GRADE_MAKE) own-checks OWN=$(ECO3_DIR)/own_checks OWN_PNR=$(ECO3_PNR) OWN_FINAL=$(ECO3_FINAL) \
+	  OWN_SKEW_ALLOWANCE="ss 42 ff 26" OWN_MEAN_REFERENCE="$(ECO3_MEAN_REFERENCE)" OWN_SKEW_BAD_CASE=$(GRADE_PNR)
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -729,6 +854,9 @@ ci-eco2-bench: eco-sources
 ci-grade-bench: eco-sources
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1ghz_bench
 
+ci-eco3-bench: eco-sources
+	signoff run signoff/$(TOP)_1ghz_eco3.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1ghz_eco3_bench
+
 ci-place: place
 ci-checks: checks
 ci-equiv: equiv
@@ -736,5 +864,5 @@ ci-early: early
 ci-floorplan-check: floorplan-check
 
 ci: | $(BUILD)
-	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench ci-grade-bench synth ci-place ci-checks ci-equiv \
+	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench ci-grade-bench ci-eco3-bench synth ci-place ci-checks ci-equiv \
 	  ci-early ci-floorplan-check grade-place grade-early
