@@ -145,8 +145,8 @@ committed as ``8aaf6b3``. This rebuild is the grade's final layout.
 
 A8's sign-off figures are those of the grade's record run (S21), its
 sign-off in the release clone (S23, SIGNOFF PASS, 31 passed) and the
-release run (S27): setup +49.4 ps at SS, hold +8.9 ps at FF, port skew
-46.6 ps against 50 ps, 17.24 mW at full load. The project's own checks
+release run (S27): setup +49.4 ps at SS, hold +8.9 ps at FF, core_clk
+port-register skew 44.7 ps at SS in functional mode against 50 ps, 17.24 mW at full load. The project's own checks
 (O7 on the working build, O9 in the clone) pass, but its clock report gives
 74.5 ps of skew at the core_clk flops at SS and 43.0 ps at FF, over the
 specification's allowance of 42 ps and 26 ps. The twins made the branches

@@ -85,8 +85,11 @@ The worst slack of each check in both modes at SS, TT and FF, from S22
    ================ ======== ========
 
 The grade keeps 1.9 ps more setup at SS than release 1.2 with 66.7 ps less
-period. Its core_clk port skew is 46.6 ps against a limit of 50 ps (release
-1.2: 24.4 ps), its clock skew figure 79.7 ps (47.4 ps), its worst clock pin
+period. Its core_clk port-register skew in functional mode at SS is
+44.7 ps against a limit of 50 ps (release 1.2: 20.2 ps). Sign-off's port
+skew figure of 46.6 ps (release 1.2: 24.4 ps), which this record first gave
+as the core_clk figure, is the shift mode's scan_clk figure against 250 ps.
+Its clock skew figure is 79.7 ps (47.4 ps), its worst clock pin
 slew 38.0 ps at TT, its static drop at full load 0.92% (0.90%) and its
 signal wire 523.0 mm (515.2 mm).
 

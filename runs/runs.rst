@@ -207,7 +207,7 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                  b424d88, ECO 2                                                                                       layouts rebuilt, DEF byte for byte;
                                                                                                                                       release 1.2 SIGNOFF PASS, 31 passed
    S23    2026-12-26 06:16-06:36 As S22, grade        whole sign-off       +49.4  0      +8.9  \-       0 / 0        15,911 59,354    Record S27. Grade SIGNOFF PASS, 31
-                                                                                                                                      passed; port skew 46.6 ps
+                                                                                                                                      passed; port skew 44.7 ps
    O8     2026-12-26 06:16-06:38 As S22, ECO 2        project checks       \-     \-     \-    \-       \-           \-     \-        Record S27. All pass, as O6; detour
                                                                                                                                       check 42.7 um
    S24    2026-12-26 06:36-06:55 As S22, release 1.0  whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S27. SIGNOFF PASS, 29 passed

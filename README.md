@@ -61,8 +61,8 @@ Open at this release: skew at the core_clk flops is 74.5 ps at SS and
 43.0 ps at FF, over the specification's allowance of 42 ps and 26 ps
 (section 14.5). The twin buffers of the tree step made the branches below
 them up to 40 ps early, and a trial that balanced the twins alone still
-left 70.6 ps. Timing and port skew pass with it (port skew 46.6 ps against
-50 ps), and it stands in `signoff/pending`. The items that release 1.2 left
+left 70.6 ps. Timing and port skew pass with it (core_clk port-register
+skew 44.7 ps at SS in functional mode against 50 ps), and it stands in `signoff/pending`. The items that release 1.2 left
 open still stand.
 
 ## Release 1.2
