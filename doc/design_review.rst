@@ -523,3 +523,87 @@ It did not check the CI time, the time of a ``make signoff`` over
 four configurations, the real slack on the reset bounds, hold on a new
 tree, the clock-domain crossings, whether the frozen pins include the
 supply pins, or the RTL.
+
+5 Review of Clock ECO 3
+=======================
+
+The plan of clock ECO 3 (FERRET-ISER Specification, section 15) was read
+against the requirements, the grade's records (A8 and S27), ECO 2's record
+(E2), the specification's sections on clocking, ECO 2 and the grade, the
+tree step, the kit's RVT Liberty tables and the sign-off command's help on
+the frozen check. Figures at FF and the repair capacity are estimates from
+those records and tables. Rows K1 to K5 were folded into the plan before it
+was written down.
+
+.. list-table:: Review findings of clock ECO 3
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix in the plan
+     - Covered by
+   * - K1
+     - Serious
+     - Lifting every group to the latest one (379.9 ps at SS) moves the
+       earliest flops by 74.5 ps, or 17.6 to 40.3 ps at FF, against 2.9 ps
+       of hold above the 6 ps kept. Layouts A1 and A7 padded about 1,650
+       endpoints for 90 to 97 um2, while 46.4 um2 are left in the
+       utilization band.
+     - Groups are lifted only to the start of a window about 38 ps wide. A
+       trial with no data repair counts the hold endpoints and their cells
+       first. Hold cells are paid for by smaller cells where setup has
+       slack, and the goals bound the cells added and resized.
+     - Trial T1 of record E3 (65 endpoints under 8 ps at FF, 67 cells);
+       hold at FF and the utilization check on the ECO's layout (runs S29
+       and O11).
+   * - K2
+     - Serious
+     - A path from a lifted group into a group lifted less loses the lift
+       in setup. At the grade's +49.4 ps, a lift of 74.5 ps leaves
+       -25.1 ps, and the routing stage's area recovery had already spent
+       the slack of paths with more than 10 ps.
+     - Each lift is held to the worst setup slack of the paths that the
+       group launches out of its branch, less 10 ps. Setup is repaired by
+       threshold-voltage swaps, which keep the footprint.
+     - Sign-off setup at SS on the ECO (run S29); the launch slack column
+       of record E3's delay table.
+   * - K3
+     - Moderate
+     - The port budgets count from the mean arrival of all core_clk flops,
+       not from each interface's port registers. Lifting every group to
+       the latest moves that mean by up to 25 ps at SS, and early port
+       registers must rise for the port-skew aim of 35 ps.
+     - The mean of all core_clk flops stays within 10 ps of release 1.3's
+       at SS and FF. Port registers move like any other group, and the
+       integration notes give their new arrivals.
+     - The clock report's mean arrival check (run O11); sign-off's port
+       budgets and port skew on the ECO (run S29).
+   * - K4
+     - Moderate
+     - A plan that kept a twin only where the slew bar needs it would
+       remove ``clkbuf_twin_0``, which serves a load out of its buffer's
+       way. That deletes a start cell, which the frozen placement fails,
+       and puts a load 56.0 um out of the way against 45 um.
+     - Every twin stays, and its branch is delayed at the twin's input.
+     - The frozen check and the clock detour check on the ECO (runs S29
+       and O11).
+   * - K5
+     - Minor
+     - Balancing at SS alone gains about 18 ps at FF, which leaves FF skew
+       near 25.4 ps against 26 ps. A tree buffer's SS-to-FF delay ratio
+       varies from 1.72 to 2.04 over the tree's slews, so FF can end over.
+     - The FF window is judged as well, and a group early at FF is moved
+       even where SS alone leaves it out.
+     - The clock report at FF on the ECO (run O11).
+
+The review found the following to hold: removing fill and adding buffers
+pass the ``logic`` and ``placement`` keeps (ECO 2 removed 11 fill cells
+with no change of placement); the idle and quarter-load ratios leave room
+for about 65 always-on ``BUFx16f``; ctrl_clk's mean lies 27 ps after
+core_clk's at SS and comes to about 2 ps after the lift; the register
+files' clock offset holds if a delay goes above their shared leaf net; an
+inserted ``BUFx2`` gives about 40 ps at SS for 0.073 um2. It did not check
+the count of endpoints that need repair, which the first trial gives,
+routing congestion around the new cells, or the CI time.

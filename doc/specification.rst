@@ -1773,7 +1773,7 @@ with the run that gave it is in the README's table for the 1 GHz grade.
    ====================================== ====================== =========================
    Setup slack, func mode, SS             0 or more              +49.4 ps (run S23)
    Hold slack, FF                         6 ps or more           +8.9 ps (run S23)
-   Port-register skew, core_clk           50 ps or less          46.6 ps (run S23)
+   Port-register skew, core_clk           50 ps or less          44.7 ps (run S23)
    Write clock ahead of read clock        10 ps or less          none ahead (run O9)
    Tree slew at TT                        60 ps or less          56.1 ps (run O9)
    Tree detour                            45 um or less          38.6 um (run O9)
@@ -1792,4 +1792,176 @@ balanced it, and a trial that balanced each twin's registers back to their
 arrival before the change still left 70.6 ps, since the gated branches also
 differ as the tree builder and repair leave them. Timing closes with it,
 and the port registers stay within their limit. It is listed as an open
-item.
+item of release 1.3, and release 1.4 closes it (section 15).
+
+15 Clock ECO 3 on the 1 GHz Grade
+=================================
+
+Release 1.4 is release 1.3 with its core_clk tree balanced at the flops. The
+change is a clock ECO on release 1.3's routed database, ``make eco3`` in the
+build folder ``build/eco3``, as ECO 2 was on release 1.1. Release 1.3 stays
+as it is and is still rebuilt exactly. Ports, pins, outline, logic and the
+place of every cell of release 1.3 stay, so the chip takes release 1.4 with
+new timing views only.
+
+15.1 Fault
+----------
+
+Release 1.3 ends with 74.5 ps of skew at the core_clk flops at SS and
+43.0 ps at FF, against the allowance of 42 ps and 26 ps of section 14.5.
+Its core_clk port-register skew in functional mode is 44.7 ps at SS against
+50 ps (release 1.2: 20.2 ps). Two causes add up. The tree step moves loads
+to twin buffers (section 14.5), and the branches below a twin arrive up to
+40 ps early, since the twin drives a lighter net. The gated branches also
+end apart as the tree builder and the timing repair leave them. Record A8
+gives both.
+
+15.2 Groups and window
+----------------------
+
+The registers on one leaf net are a group. Release 1.3 has 9,526 core_clk
+flops on 1,215 leaf nets. Each group's arrival is timed at SS and FF on the
+layout's extracted parasitics, midway between early and late arrival, as in
+the clock report of section 14.5.
+
+The window at each corner ends at the latest group's arrival, 379.9 ps at
+SS and 205.6 ps at FF. It is 38 ps wide at SS and 24 ps at FF, 4 ps and
+2 ps under the allowance, which leaves room for the routed wires of the new
+cells. The window thus starts at 341.9 ps at SS and 181.6 ps at FF. A group
+that starts before the window at either corner is early. Release 1.3 has
+189 early groups with 1,538 flops. Lifting every group to the latest one
+would cost up to 74.5 ps of setup on paths out of the earliest groups, and
+hold repair far beyond the area that the utilization band leaves.
+
+The mean arrival of all core_clk flops, from which the port budgets count
+(section 14.2), is 354.8 ps at SS and 192.5 ps at FF. It must stay within
+10 ps of these figures.
+
+.. table:: Allowances of release 1.4
+
+   ================================================= ======================= ==================
+   Figure                                            Release 1.3             Release 1.4
+   ================================================= ======================= ==================
+   core_clk skew at the flops, SS and FF             74.5 ps, 43.0 ps        42 ps, 26 ps
+   Mean arrival of the core_clk flops, SS and FF     354.8 ps, 192.5 ps      Within 10 ps
+   Port-register skew, core_clk, func mode, SS       44.7 ps (limit 50 ps)   Aim 35 ps
+   Write clock ahead of read clock, SS               None ahead              10 ps
+   Setup at SS, hold at FF                           +49.4 ps, +8.9 ps       0, +6 ps
+   Tree pin slew at TT, tree detour                  56.1 ps, 38.6 um        60 ps, 45 um
+   Utilization                                       54.04%                  54% within 0.2
+   Idle and quarter over full-load power             9.9%, 37.4%             15%, 40%
+   ================================================= ======================= ==================
+
+15.3 Delays
+-----------
+
+The tree is searched from the root buffer down. A tree cell heads an early
+branch when at least half of the flops below it are in early groups and all
+its groups fit in the window at both corners after one common lift. The
+search stops there. Elsewhere it goes a level down, and an early group hung
+directly on a cell that heads no early branch gets a delay of its own,
+which drives only that group's flops.
+
+An early branch gets one delay cell where it leaves the shared tree, at the
+input of its twin, gate or branch buffer. Where a root gate heads the whole
+branch, the cell goes on the gate's output, so that it stops in idle
+cycles. Loaded tree buffers are not sized down, since a smaller buffer
+breaks the slew bar at its output. Every twin of release 1.3 stays, since
+it serves the slew bar or a load out of its buffer's way, and a twin's
+branch is delayed at the twin's input. The register files' read and write
+gates share one leaf net and have no flops, so a delay for either can only
+go above that net.
+
+The delay cells are RVT buffers, as the rest of the tree, from ``BUFx2`` to
+``BUFx24``. One such cell lifts a branch by 14 to 38 ps at SS, and by 0.52
+to 0.66 of that at FF. Each branch takes the cell with the smallest lift
+that brings its earliest group to the window's start at both corners, keeps
+its latest group inside the window, and stays under the branch's launch cap.
+Where no cell reaches the start, a second cell goes ahead of the slowest
+cell that fits. Where neither fits, the branch is replaced by the branches
+and groups below it.
+
+The launch cap is the worst setup slack at SS of the paths that the
+branch's flops launch into flops outside the branch, less 10 ps. Flops
+outside are lifted less or not at all, so every lift is taken from those
+paths. A branch that cannot be lifted enough is reported with its worst
+path.
+
+15.4 Routing and repair
+-----------------------
+
+The delay cells are placed in the nearest stretch of fill that holds them,
+and only the fill under each is taken out. The nets at their pins are routed
+again, and every other net keeps its wires. Hold is then repaired at 10 ps
+on the ends that miss it, and setup at SS by threshold-voltage swaps of the
+same footprint. The grade's flow keeps 8 ps, but after the delays the
+flow's extraction read hold at the input ports 2 ps above sign-off, which
+left +6.1 ps at FF (record E3), so the ECO keeps 2 ps more. The area of the hold cells is
+paid for by smaller cells where setup keeps 10 ps, each in its own place.
+Fill gives way to the hold cells, and release 1.0's finish stage fills every
+gap again. No cell of release 1.3 moves.
+
+.. table:: ECO 3 stages (``make eco3``, build folder ``build/eco3``)
+
+   =============== ===================================================================
+   Stage           Work
+   =============== ===================================================================
+   eco3_clock      Groups, window and branches on release 1.3's extraction; delay
+                   cells chosen, placed in fill and timed with no data repair
+   eco3_route      Delayed clock nets routed, extracted and timed; hold and setup
+                   repaired; touched nets routed again
+   eco3_finish     Release 1.0's finish stage on the routed change
+   =============== ===================================================================
+
+15.5 Sign-off
+-------------
+
+ECO 3 has its own sign-off configuration, ``ferret_iser_1ghz_eco3``, with the
+grade's locked limits, its shared settings and design file, release 1.1's
+testbench and the two faults of ECO 1. Its ``[frozen]`` table starts from
+release 1.3's final DEF and keeps the ports, pin shapes, pin order, outline,
+logic and the placement of every start cell. Its goals bound the cells
+added, removed, resized and moved, and the nets rerouted, from the first
+trial.
+
+Every project check of section 14 runs on the ECO's layout. The clock
+report judges the skew at the core_clk flops at SS and FF against the
+allowance of the layout, the write clock's lead at SS, and for the ECO the
+mean arrival against release 1.3's. The allowance is 45 ps and 28 ps for
+releases 1.0 to 1.2 (section 13.3) and 42 ps and 26 ps for releases 1.3
+and 1.4. The report fails release 1.3's layout, and ``make eco3-own-checks``
+first runs it there as its bad case.
+
+15.6 Results
+------------
+
+Release 1.4 is layout E3. Its figures against the allowances of section
+15.2 and the targets of section 14.7 are listed below. Every target with the
+run that gave it is in the README's table for the 1 GHz grade.
+
+.. table:: Release 1.4 against its targets
+
+   ====================================== ====================== =========================
+   Figure                                 Target                 Release 1.4
+   ====================================== ====================== =========================
+   Skew at the core_clk flops, SS and FF  42 ps and 26 ps        38.9 ps and 22.0 ps
+                                                                 (run O11)
+   Mean arrival, SS and FF                Within 10 ps of        358.2 ps and 194.3 ps
+                                          354.8 ps and 192.5 ps  (run O11)
+   Port-register skew, core_clk           Aim 35 ps, limit 50 ps 18.4 ps (run S29)
+   Write clock ahead of read clock        10 ps or less          none ahead (run O11)
+   Setup slack, func mode, SS             0 or more              +23.9 ps (run S29)
+   Hold slack, FF                         6 ps or more           +8.2 ps (run S29)
+   Tree slew at TT                        60 ps or less          56.1 ps (run O11)
+   Tree detour                            45 um or less          37.6 um (run O11)
+   Cell area, utilization                 54% within 0.2 points  8,437.7 um2, 54.10%
+   Quarter and idle over full load        40% and 15%            37.5% and 10.1% (run O11)
+   Static drop at 1.25 times full load    3% or less             1.13% (run O11, estimate)
+   Cells added, resized, moved            Goals 200, 10, 0       181, 0, 0 (run S29)
+   ====================================== ====================== =========================
+
+Setup at SS fell by 25.5 ps, since the flops of the lifted branches launch
+into flops lifted less. The worst path runs from the ``tc_`` input stage,
+whose flops rose by about 28 ps at SS, into the response builder. Every
+branch kept at least 10 ps of launch slack on the flow's extraction, and
+sign-off reads 23.9 ps.

@@ -20,8 +20,8 @@ The series are Y for synthesis, R for floorplan and placement, B for the
 clock tree, routing and finishing, L for the whole layout flow, F for the
 testbench and equivalence findings, S for sign-off, O for the project's
 own checks, V for the hand-off views, E for the layout of an ECO, W for a
-final layout timed under other constraints and A for the layouts of the
-1 GHz grade. F1-2 and F-EQ-2
+final layout timed under other constraints, A for the layouts of the
+1 GHz grade and T for the trials of clock ECO 3. F1-2 and F-EQ-2
 repeat F1 and F-EQ after the fix. A run on RTL that had not yet been
 committed names the commit whose RTL it matches, or says that it came before
 commit 9707e8d.
@@ -224,6 +224,28 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                  branches delayed                                                                                     tree step; not released
    A11    2026-12-26 06:04-06:10 As A8, twins         finish               +31.3  0      +10.8 \-       \-           \-     \-        Record A8. Flop spread 65.8 ps at the
                                  balanced                                                                                             tree step, 70.6 ps final; not released
+   T1     2026-12-26 12:10-12:12 Release 1.3, ECO 3   clock ECO delays     +29.0  0      +2.0  \-       \-           \-     \-        Record E3. Flop spread 60.9 ps in the
+                                 first stage                                                                                          stage's session; two branches not
+                                                                                                                                      lifted
+   T2     2026-12-26 12:15-12:17 As T1, second cell   clock ECO delays     +24.7  0      +2.0  \-       \-           \-     \-        Record E3. 51.5 ps; lifts read lower
+                                 or branches below                                                                                    once the cells were placed
+   T3     2026-12-26 12:21-12:24 As T2, cells placed  finish               +12.1  0      +8.1  \-       \- / 0       15,925 59,475    Record E3. Routed flop skew 38.9 ps
+                                 after the choices,                                                                                   at SS, 22.0 ps at FF; 71 hold cells
+                                 hold margin 8 ps
+   S28    2026-12-26 12:33-12:54 As T3, rebuilt by    whole sign-off       +23.9  0      +6.1  \-       0 / 0        15,925 59,475    Record E3. All pass but record; hold
+                                 make eco3                                                                                            +6.1 ps at FF on cs_tdata[8]
+   O10    2026-12-26 12:35-12:59 As S28               project checks       \-     \-     \-    \-       \-           \-     \-        Record E3. All pass; the layout was
+                                                                                                                                      rebuilt during the run (E3), so O11
+                                                                                                                                      repeats it
+   E3     2026-12-26 12:55-12:57 As T3, hold margin   finish               +12.1  0      +10.2 \-       \- / 0       15,928 59,535    Record E3. Release 1.4's layout; 131
+                                 10 ps                                                                                                hold cells
+   S29    2026-12-26 12:57-13:21 E3, commit 2e73c65   whole sign-off       +23.9  0      +8.2  \-       0 / 0        15,928 59,535    Record E3. SIGNOFF PASS, 31 passed
+   S30    2026-12-26 12:57-13:12 As S29               record sign-off      +23.9  0      +8.2  \-       \-           15,928 59,535    Bench, size, placement, routing,
+                                                                                                                                      power, slack, constrained and
+                                                                                                                                      exceptions; figures into
+                                                                                                                                      runs/signoff.csv
+   O11    2026-12-26 13:23-13:48 As S29               project checks       \-     \-     \-    \-       \-           \-     \-        Record E3. All pass; flop skew 38.9 ps
+                                                                                                                                      at SS, 22.0 ps at FF
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -314,4 +336,6 @@ Run S20 is recorded in A2.rst.
    A8     Tree buffers away from their parent        Loads over 40 um out of the way on a twin
                                                      beside the parent; own check at 45 um
    S27    Release 1.3 from a fresh clone             Release at b424d88; flop skew listed open
+   E3     Core_clk flop skew, clock ECO 3            Early branches delayed into a window; hold
+                                                     repaired at 10 ps on missed ends only
    ====== ========================================== ================================================

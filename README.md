@@ -9,9 +9,53 @@ requests of up to 4 KB, and returns the SCSI Response in a Send with
 Invalidate. It is one flat block in ASAP7 with 12 SRAM macros on a die of
 193.59 x 161.19 um, in two speed grades with the same outline, pins and
 function: 937.5 MHz (release 1.2, 59,726 placed instances) and 1 GHz
-(release 1.3, 59,354 placed instances).
+(release 1.3, 59,354 placed instances, and release 1.4, its clock ECO,
+59,535).
 
 ![Routed layout of release 1.2, cells coloured by unit](runs/layout.png)
+
+## Release 1.4
+
+Release 1.4 is release 1.3, the 1 GHz grade, with clock ECO 3, which brings
+the skew at the core_clk flops within the specification's allowance of
+42 ps at SS and 26 ps at FF (FERRET-ISER Specification, section 15). It is
+a scripted stage chain on release 1.3's routed database in `build/eco3`
+(`make eco3`). Release 1.3 stays as it was and still rebuilds exactly.
+The ECO adds cells only: its sign-off configuration,
+`signoff/ferret_iser_1ghz_eco3.toml`, holds ports, pins, pin order,
+outline, logic and the place of every cell to release 1.3's final DEF, so
+the chip takes release 1.4 with new timing views only (`doc/integration.rst`,
+section 14).
+
+![Routed layout of release 1.4](runs/layout_1ghz_eco3.png)
+
+The ECO groups the 9,526 core_clk flops by leaf net, times each group at SS
+and FF on release 1.3's extraction, and sets a window that ends at the
+latest group and is 38 ps wide at SS and 24 ps at FF. Each early branch gets
+one RVT delay buffer where it leaves the shared tree (below its root gate
+where one heads it, else at the input of its twin, gate or branch buffer),
+the smallest that brings it into the window, with its lift capped by the
+setup slack of the paths that it launches. Every twin of release 1.3 stays.
+The delayed clock nets are then routed again, hold is repaired at 10 ps on
+the ends that miss it, and release 1.0's finish stage closes the layout
+(record `runs/E3.rst`).
+
+What the ECO cost against release 1.3: 181 cells (50 delay buffers, 131 hold
+buffers) and 17.5 um2 (cell area 8,437.7 um2, utilization 54.10%), setup at
+SS +23.9 ps against +49.4 ps, and clock power at TT of 4.483, 2.022 and
+0.693 mW at full load, quarter load and idle against 4.383, 1.975 and
+0.671 mW (idle 10.1% and quarter load 37.5% of full load). Skew at the
+core_clk flops went from 74.5 to 38.9 ps at SS and from 43.0 to 22.0 ps at
+FF, and the core_clk port-register skew from 44.7 to 18.4 ps. The mean
+arrival of the core_clk flops moved by 3.4 ps at SS and 1.8 ps at FF.
+
+Closed at this release: the core_clk flop skew of release 1.3, and
+`signoff/pending` is empty. Still open from earlier releases: flat timing
+at the chip was not run, so the 6 ps of hold kept for it is an assumption;
+the SRAM figures rest on typical-only views; equivalence is proved with
+scan held off; the hand-off SDC is valid for one corner each; shift-mode
+views cannot time the resets; the M8 and M9 straps are reachable only from
+above; ECO 1's patch generator depends on the netlist's structure.
 
 ## Release 1.3
 
@@ -283,6 +327,20 @@ run O9 at commit b424d88 (the same figures as run O7 on the working build).
 | Standard cells | 8.882 | 3.318 (37.4%, limit 40%) | 0.883 (9.9%, limit 15%) |
 | SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
 
+Release 1.4's workload power at TT on its final netlist, in mW, from run
+O11 on the working build. The 50 clock delay buffers add 0.100 mW to the
+clock network at full load, 0.047 mW at quarter load and 0.022 mW in idle.
+
+| Figure | Full load | Quarter load | Idle |
+|---|---|---|---|
+| Activity window | 40,000 cycles (40,000 ns) | 44,000 cycles (44,000 ns) | 44,028 cycles (44,028 ns) |
+| Clock network (clock gates included) | 4.483 | 2.022 | 0.693 |
+| Registers | 2.661 | 0.864 | 0.169 |
+| Combinational logic | 1.817 | 0.456 | 0.018 |
+| Standard-cell leakage | 0.023 | 0.024 | 0.025 |
+| Standard cells | 8.984 | 3.365 (37.5%, limit 40%) | 0.905 (10.1%, limit 15%) |
+| SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
+
 ## Clock tree
 
 Insertion delay from the clock port and skew at the sinks, in ps, from the
@@ -299,8 +357,8 @@ clock 24 to 39 ps earlier than in release 1.1, which widens the SRAM row.
 | Both, shift mode | 10,233 flops | 373.4 / 394.2 / 419.9 | 46.4 | 202.5 / 216.7 / 233.0 | 30.5 |
 
 The 1 GHz grade's figures on its final layout (run O9). Its flop skew is
-over the allowance of 42 ps at SS and 26 ps at FF and stands in
-`signoff/pending`.
+over the allowance of 42 ps at SS and 26 ps at FF, which release 1.4
+closes.
 
 | Clock | Sinks | SS min / mean / max | SS skew | FF min / mean / max | FF skew |
 |---|---|---|---|---|---|
@@ -308,6 +366,16 @@ over the allowance of 42 ps at SS and 26 ps at FF and stands in
 | core_clk | 14 SRAM clock pins | 318.1 / 348.8 / 364.4 | 46.3 | 166.7 / 186.1 / 195.2 | 28.6 |
 | ctrl_clk | 707 flops | 374.9 / 381.8 / 384.4 | 9.5 | 207.7 / 211.3 / 213.0 | 5.4 |
 | Both, shift mode | 10,233 flops | 305.4 / 356.7 / 384.4 | 79.0 | 162.6 / 193.8 / 213.0 | 50.5 |
+
+Release 1.4, clock ECO 3 on the 1 GHz grade, on its final layout (run
+O11). Its flop skew is within the allowance.
+
+| Clock | Sinks | SS min / mean / max | SS skew | FF min / mean / max | FF skew |
+|---|---|---|---|---|---|
+| core_clk | 9,526 flops | 339.9 / 358.2 / 378.8 | 38.9 | 182.9 / 194.3 / 204.9 | 22.0 |
+| core_clk | 14 SRAM clock pins | 348.6 / 361.2 / 376.0 | 27.3 | 183.6 / 192.5 / 199.6 | 16.1 |
+| ctrl_clk | 707 flops | 374.8 / 381.8 / 384.4 | 9.5 | 207.7 / 211.3 / 213.0 | 5.4 |
+| Both, shift mode | 10,233 flops | 339.9 / 359.9 / 384.4 | 44.5 | 182.9 / 195.5 / 213.0 | 30.1 |
 
 ## Build and test
 
@@ -317,26 +385,32 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on release 1.0 and its lock, design and bench checks on both ECO
-configurations and on the 1 GHz grade, synthesis, the layout through
-detailed placement with its checks, the equivalence proofs, the early
-sign-off on the placed design, the floorplan check, and the grade's
-synthesis and placement with the early sign-off on them. `.ci/run`
-installs what it needs and calls it (about 11 minutes).
+configurations, on the 1 GHz grade and on clock ECO 3, synthesis, the
+layout through detailed placement with its checks, the equivalence proofs,
+the early sign-off on the placed design, the floorplan check, and the
+grade's synthesis and placement with the early sign-off on them. `.ci/run`
+installs what it needs and calls it (13 steps, about 13 minutes).
 
 `make` builds release 1.0's routed block to `build/pnr/6_final.*` (GDS,
 DEF, netlist, SPEF per corner, picture) through floorplan, placement, clock
 tree, routing, the timing ECO stage and finish, then ECO 1 on it to
 `build/eco1/pnr/6_final.*` (release 1.1), and ECO 2 on that to
 `build/eco2/pnr/6_final.*` (release 1.2). `make grade` builds the 1 GHz
-grade (release 1.3) to `build/grade/pnr/6_final.*`, and `make grade-whatif`
+grade (release 1.3) to `build/grade/pnr/6_final.*`, `make eco3` clock ECO 3
+on it to `build/eco3/pnr/6_final.*` (release 1.4), and `make grade-whatif`
 times release 1.2 at the grade's constraints. `make signoff` signs off the
-four configurations one after another, and runs the project's own checks
-on ECO 2's layout and on the grade's beside them. `make release` runs the
-release bars on both grades, `make record` and `make grade-record` renew
-their figures in `runs/signoff.csv`, and `make views` writes both grades'
-hand-off views in `build/eco2/pnr/views` and `build/grade/pnr/views`
-(LEF, Liberty at SS, TT and FF and in shift mode at SS and FF, SDC per mode
-and corner, SPEF, netlist, GDS) with their checks, after `make signoff`.
+five configurations, two at a time, and runs the project's own checks on
+ECO 2's layout and on ECO 3's beside them, with the clock skew check first
+failing on release 1.3's layout as its bad case. `make release` runs the
+release bars on releases 1.2 and 1.4, `make record`, `make grade-record`
+and `make eco3-record` renew their figures in `runs/signoff.csv`, and
+`make views` writes the hand-off views of releases 1.2 and 1.4 in
+`build/eco2/pnr/views` and `build/eco3/pnr/views` (LEF, Liberty at SS, TT
+and FF and in shift mode at SS and FF, SDC per mode and corner, SPEF,
+netlist, GDS) with their checks, after `make signoff`. Release 1.4's LEF is
+held to release 1.3's. `make own-checks` runs the own checks on release
+1.0's layout, and fails there by design: its tree is release 1.1's, which
+is the bad case of the clock detour check.
 `make eco-bench` runs the ECO's testbench on the patched RTL, and
 `make model` the two Murphi models, outside CI. A stage is rebuilt only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
