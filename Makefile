@@ -299,6 +299,8 @@ grade-views: grade eco2-views
 	$(VIEWS_TIMING)
 
 # Release 1.3's abstract alone, the reference of release 1.4's
+grade-abstract: private SYNTH_DIR = $(GRADE_DIR)/synth
+grade-abstract: private SDC_FUNC = $(GRADE_SDC)
 grade-abstract: private PNR_DIR = $(GRADE_PNR)
 grade-abstract: private FINAL = $(GRADE_FINAL)
 grade-abstract: private VIEWS = $(GRADE_PNR)/views
@@ -307,6 +309,7 @@ grade-abstract: grade
 
 # Release 1.4, ECO 3 on the grade, keeps release 1.3's abstract: the same
 # pins, order, shapes and outline
+eco3-views: private SYNTH_DIR = $(GRADE_DIR)/synth
 eco3-views: private PNR_DIR = $(ECO3_PNR)
 eco3-views: private FINAL = $(ECO3_FINAL)
 eco3-views: private VIEWS = $(ECO3_PNR)/views
