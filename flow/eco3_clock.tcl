@@ -449,28 +449,31 @@ while {[llength $work]} {
     set before [list [lindex $early_pin 1] [midway [lindex $probes 0] func_ff] \
                     [lindex $late_pin 1] [midway [lindex $probes 1] func_ff]]
 
-    # One cell, else a second ahead of the slowest single cell that stays in
-    # the window
+    # One cell, else two: for each first cell that stays in the window, from
+    # the smallest lift up, the second cell with the smallest lift that then
+    # reaches the start
     lassign [insert_delay [delay_site $kind $name] $index] inst place
     set cells [list $inst]
     set choice [best_delay $inst $name $probes $before $need_ss $need_ff $room_ss $room_ff $cap]
     if {![llength $choice]} {
-        set first {}
+        set firsts {}
         foreach master $delay_cells {
             replace_cell [get_cells $inst] [get_lib_cells */$master]
             lassign [lift $probes $before] early_ss early_ff late_ss late_ff
             if {$late_ss > $room_ss || $late_ff > $room_ff || $early_ss > $cap} continue
-            if {![llength $first] || $early_ss > [lindex $first 1]} { set first [list $master $early_ss] }
+            lappend firsts [list $master $early_ss]
         }
-        if {[llength $first] && [lindex $first 1] < $need_ss} {
+        foreach first [lsort -real -index 1 $firsts] {
             replace_cell [get_cells $inst] [get_lib_cells */[lindex $first 0]]
             set input [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
             lassign [insert_delay [list pins [list $input]] ${index}_1] second -
-            lappend cells $second
             set choice [best_delay $second $name $probes $before $need_ss $need_ff $room_ss $room_ff $cap]
             if {[llength $choice]} {
+                lappend cells $second
                 set choice [list "[lindex $first 0] [lindex $choice 0]" {*}[lrange $choice 1 end]]
+                break
             }
+            remove_buffers [list $second]
         }
     }
 
@@ -544,7 +547,8 @@ foreach entry $short {
 
 # Endpoints under the margins with the delays alone, on the start's
 # extraction. The routing stage counts them again on its own.
-set hold_margin  8.0
+# The routing stage's margins
+set hold_margin  10.0
 set setup_margin 10.0
 proc endpoints_under {delay scene margin} {
     set count 0

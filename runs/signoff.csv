@@ -40,7 +40,7 @@ ferret_iser_1ghz_eco3,bench_load_end_ns,44613
 ferret_iser_1ghz_eco3,bench_load_start_ns,4613
 ferret_iser_1ghz_eco3,bench_response_latency_cycles,7
 ferret_iser_1ghz_eco3,bench_wr_per_kcycle,1000
-ferret_iser_1ghz_eco3,cell_area_um2,8437.74
+ferret_iser_1ghz_eco3,cell_area_um2,8437.84
 ferret_iser_1ghz_eco3,core_area_um2,29690.8
 ferret_iser_1ghz_eco3,die_area_um2,31204.8
 ferret_iser_1ghz_eco3,excepted_endpoints,4734
@@ -48,11 +48,11 @@ ferret_iser_1ghz_eco3,exceptions,9
 ferret_iser_1ghz_eco3,hold_slack_ns,0.008165
 ferret_iser_1ghz_eco3,max_delays_ns,5.5
 ferret_iser_1ghz_eco3,period_ns,1
-ferret_iser_1ghz_eco3,power_mw,17.3445
+ferret_iser_1ghz_eco3,power_mw,17.3498
 ferret_iser_1ghz_eco3,setup_slack_ns,0.023869
 ferret_iser_1ghz_eco3,synth_cells,48237
 ferret_iser_1ghz_eco3,timed_endpoints,46054
-ferret_iser_1ghz_eco3,wire_length_um,523250
+ferret_iser_1ghz_eco3,wire_length_um,523244
 ferret_iser_eco1,bench_cmd_per_kcycle,194.5
 ferret_iser_eco1,bench_load_end_ns,47557
 ferret_iser_eco1,bench_load_start_ns,4917

@@ -24,8 +24,8 @@ reason = "release 1.3 is a drop-in replacement for release 1.2, so ports, pin sh
 # Targets of the ECO
 # ---------------------------------------------------------------------------
 
-# Trial T3 inserted 50 delay cells, and its repair at a hold margin of 10 ps
-# 131 hold cells; the bound leaves about a tenth more
+# The first stage inserts 50 delay cells, and the hold repair at 10 ps adds
+# 134 cells (record E3); the bound leaves about a tenth more
 [[goal]]
 figure = "cells_added"
 max    = 200
@@ -38,13 +38,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Trial T3 needed no threshold-voltage swap; the bound allows a few
+# The ECO needed no threshold-voltage swap; the bound allows a few
 [[goal]]
 figure = "cells_resized"
 max    = 10
 
 # The delay cells' 88 clock nets and the hold cells' nets, with the signal
-# wires that the router moved beside them: 363 in run S29, and the bound
+# wires that the router moved beside them: 369 in run S31, and the bound
 # leaves about a tenth more
 [[goal]]
 figure = "nets_rerouted"
