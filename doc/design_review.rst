@@ -555,9 +555,9 @@ was written down.
        trial with no data repair counts the hold endpoints and their cells
        first. Hold cells are paid for by smaller cells where setup has
        slack, and the goals bound the cells added and resized.
-     - Trial T1 of record E3 (65 endpoints under 8 ps at FF, 67 cells);
-       hold at FF and the utilization check on the ECO's layout (runs S29
-       and O11).
+     - Record E3: 130 endpoints under 10 ps at FF with the delays alone,
+       134 hold cells; hold at FF and the utilization check on the ECO's
+       layout (runs S31 and O12).
    * - K2
      - Serious
      - A path from a lifted group into a group lifted less loses the lift
@@ -567,7 +567,7 @@ was written down.
      - Each lift is held to the worst setup slack of the paths that the
        group launches out of its branch, less 10 ps. Setup is repaired by
        threshold-voltage swaps, which keep the footprint.
-     - Sign-off setup at SS on the ECO (run S29); the launch slack column
+     - Sign-off setup at SS on the ECO (run S31); the launch slack column
        of record E3's delay table.
    * - K3
      - Moderate
@@ -578,8 +578,8 @@ was written down.
      - The mean of all core_clk flops stays within 10 ps of release 1.3's
        at SS and FF. Port registers move like any other group, and the
        integration notes give their new arrivals.
-     - The clock report's mean arrival check (run O11); sign-off's port
-       budgets and port skew on the ECO (run S29).
+     - The clock report's mean arrival check (run O12); sign-off's port
+       budgets and port skew on the ECO (run S31).
    * - K4
      - Moderate
      - A plan that kept a twin only where the slew bar needs it would
@@ -587,8 +587,8 @@ was written down.
        way. That deletes a start cell, which the frozen placement fails,
        and puts a load 56.0 um out of the way against 45 um.
      - Every twin stays, and its branch is delayed at the twin's input.
-     - The frozen check and the clock detour check on the ECO (runs S29
-       and O11).
+     - The frozen check and the clock detour check on the ECO (runs S31
+       and O12).
    * - K5
      - Minor
      - Balancing at SS alone gains about 18 ps at FF, which leaves FF skew
@@ -596,7 +596,7 @@ was written down.
        varies from 1.72 to 2.04 over the tree's slews, so FF can end over.
      - The FF window is judged as well, and a group early at FF is moved
        even where SS alone leaves it out.
-     - The clock report at FF on the ECO (run O11).
+     - The clock report at FF on the ECO (run O12).
 
 The review found the following to hold: removing fill and adding buffers
 pass the ``logic`` and ``placement`` keeps (ECO 2 removed 11 fill cells

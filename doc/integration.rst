@@ -1006,7 +1006,7 @@ core_clk flops within the allowance (FERRET-ISER Specification, section
 its ports, pins, pin order, outline, logic and the place of every cell to
 release 1.3's final DEF, and the views check holds its LEF's pins, shapes,
 order and outline to release 1.3's LEF. The ECO only adds 50 clock delay
-buffers and 131 hold buffers.
+buffers and 134 hold buffers.
 
 14.1 What the chip changes
 --------------------------
@@ -1016,14 +1016,14 @@ views, the netlist, the SPEF and the GDS are new, and the LEF is release
 1.3's. The SDC settings are those of release 1.3 (section 13.1), and the
 clock ports, phase rule, resets and test mode are unchanged. The port
 budgets count from the mean arrival of all core_clk flops, which moved from
-354.8 to 358.2 ps at SS and from 192.5 to 194.3 ps at FF.
+354.8 to 358.4 ps at SS and from 192.5 to 194.5 ps at FF.
 
 14.2 Insertion delay and skew
 -----------------------------
 
 The clock figures of release 1.4 are listed below in ps, from the clock
 report of its final layout with extracted parasitics and one corner a
-session (run O11).
+session (run O12).
 
 .. table:: Clock insertion delay and skew in ps (release 1.4)
 
@@ -1031,13 +1031,13 @@ session (run O11).
    Mode   Clock     Port      Sinks     Count  SS      SS      SS      SS      FF      FF      FF      FF
                                                min     mean    max     skew    min     mean    max     skew
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
-   func   core_clk  core_clk  Flops     9526   339.9   358.2   378.8   38.9    182.9   194.3   204.9   22.0
-   func   core_clk  core_clk  SRAM pins 14     348.6   361.2   376.0   27.3    183.6   192.5   199.6   16.1
+   func   core_clk  core_clk  Flops     9526   339.9   358.4   378.8   38.9    182.9   194.5   204.9   22.0
+   func   core_clk  core_clk  SRAM pins 14     348.6   361.3   376.0   27.3    183.6   192.5   199.6   16.1
    func   ctrl_clk  ctrl_clk  Flops     707    374.8   381.8   384.4   9.5     207.7   211.3   213.0   5.4
-   shift  scan_clk  both      Flops     10233  339.9   359.9   384.4   44.5    182.9   195.5   213.0   30.1
+   shift  scan_clk  both      Flops     10233  339.9   360.0   384.4   44.5    182.9   195.6   213.0   30.1
    ====== ========= ========= ========= ====== ======= ======= ======= ======= ======= ======= ======= =======
 
-The mean of ctrl_clk lies 23.6 ps after that of core_clk at SS and 17.0 ps
+The mean of ctrl_clk lies 23.4 ps after that of core_clk at SS and 16.8 ps
 after it at FF, within 50 ps (specification, sections 5.3 and 14.2). With
 the derate applied in full, the earliest early arrival at a core_clk flop
 is 310.0 ps at SS and 167.7 ps at FF, and the latest late arrival 410.3 ps
@@ -1048,28 +1048,28 @@ at SS and 221.8 ps at FF.
 
 The port registers of each interface arrive as below in functional mode, in
 ps, from the same report. Every interface lies within 20 ps of the core_clk
-mean at SS, and sign-off's port-register skew for core_clk is 18.4 ps at SS
-against 50 ps (run S29).
+mean at SS, and sign-off's port-register skew for core_clk is 18.2 ps at SS
+against 50 ps (run S31).
 
 .. table:: Port-register arrivals by interface in ps (release 1.4)
 
    ========= ====== ========================= =========================
    Interface Count  SS min, mean, max         FF min, mean, max
    ========= ====== ========================= =========================
-   ``rx_``   299    339.9, 346.3, 360.6       188.3, 193.3, 201.4
+   ``rx_``   299    339.9, 346.3, 360.5       188.3, 193.3, 201.4
    ``wr_``   211    341.1, 345.0, 360.3       182.9, 186.5, 197.8
    ``tc_``   22     354.9, 358.4, 360.4       189.5, 192.4, 198.6
    ``rs_``   185    341.3, 349.1, 363.2       187.4, 191.8, 199.9
-   ``cq_``   246    340.5, 347.0, 370.3       184.9, 187.7, 199.5
-   ``cs_``   92     343.8, 348.8, 359.8       183.0, 190.1, 198.6
+   ``cq_``   246    342.4, 348.5, 362.9       186.2, 188.9, 200.9
+   ``cs_``   92     343.8, 349.5, 359.8       183.0, 191.3, 198.6
    ``axil_`` 95     375.1, 379.2, 381.0       207.6, 209.1, 211.3
    ========= ====== ========================= =========================
 
 14.4 Timing, power and IR drop
 ------------------------------
 
-The figures below are those of release 1.4's final layout (runs S29 and
-O11). Power and IR drop rest on the SRAMs' typical-only views and are
+The figures below are those of release 1.4's final layout (runs S31 and
+O12). Power and IR drop rest on the SRAMs' typical-only views and are
 estimates.
 
 .. table:: Release 1.4 figures
@@ -1079,13 +1079,13 @@ estimates.
    ======================================== ========================== ==========================
    Setup slack, func mode, SS               +49.4 ps                   +23.9 ps
    Hold slack, FF, both modes               +8.9 ps                    +8.2 ps
-   Full-load power at TT, sign-off          17.24 mW                   17.34 mW
-   Standard cells at TT, full, quarter,     8.882, 3.318, 0.883 mW     8.984, 3.365, 0.905 mW
+   Full-load power at TT, sign-off          17.24 mW                   17.35 mW
+   Standard cells at TT, full, quarter,     8.882, 3.318, 0.883 mW     8.990, 3.367, 0.905 mW
    idle
-   Clock network at TT, full, quarter,      4.383, 1.975, 0.671 mW     4.483, 2.022, 0.693 mW
+   Clock network at TT, full, quarter,      4.383, 1.975, 0.671 mW     4.488, 2.024, 0.693 mW
    idle
-   Static drop at 1.25 times full load      1.12% (VSS), 1.10% (VDD)   1.13% (VSS), 1.11% (VDD)
-   Cells, area                              59,354, 8,420.2 um2        59,535, 8,437.7 um2
+   Static drop at 1.25 times full load      1.12% (VSS), 1.10% (VDD)   1.14% (VSS), 1.14% (VDD)
+   Cells, area                              59,354, 8,420.2 um2        59,538, 8,437.8 um2
    ======================================== ========================== ==========================
 
 Hold inside the block at FF keeps 8.2 ps, of which 6 ps are kept for flat

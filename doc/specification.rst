@@ -1873,13 +1873,14 @@ gates share one leaf net and have no flops, so a delay for either can only
 go above that net.
 
 The delay cells are RVT buffers, as the rest of the tree, from ``BUFx2`` to
-``BUFx24``. One such cell lifts a branch by 14 to 38 ps at SS, and by 0.52
-to 0.66 of that at FF. Each branch takes the cell with the smallest lift
-that brings its earliest group to the window's start at both corners, keeps
-its latest group inside the window, and stays under the branch's launch cap.
-Where no cell reaches the start, a second cell goes ahead of the slowest
-cell that fits. Where neither fits, the branch is replaced by the branches
-and groups below it.
+``BUFx24``. One such cell lifts a branch by 14 to 35 ps at SS, and by
+about 0.5 to 0.6 of that at FF. Each branch takes the cell with the
+smallest lift that brings its earliest group to the window's start at both
+corners, keeps its latest group inside the window, and stays under the
+branch's launch cap. Where no single cell reaches the start, the branch
+takes two: each first cell that fits is tried from the smallest lift up,
+and the first pair that reaches the start is kept. Where no pair fits
+either, the branch is replaced by the branches and groups below it.
 
 The launch cap is the worst setup slack at SS of the paths that the
 branch's flops launch into flops outside the branch, less 10 ps. Flops
@@ -1945,19 +1946,19 @@ run that gave it is in the README's table for the 1 GHz grade.
    Figure                                 Target                 Release 1.4
    ====================================== ====================== =========================
    Skew at the core_clk flops, SS and FF  42 ps and 26 ps        38.9 ps and 22.0 ps
-                                                                 (run O11)
-   Mean arrival, SS and FF                Within 10 ps of        358.2 ps and 194.3 ps
-                                          354.8 ps and 192.5 ps  (run O11)
-   Port-register skew, core_clk           Aim 35 ps, limit 50 ps 18.4 ps (run S29)
-   Write clock ahead of read clock        10 ps or less          none ahead (run O11)
-   Setup slack, func mode, SS             0 or more              +23.9 ps (run S29)
-   Hold slack, FF                         6 ps or more           +8.2 ps (run S29)
-   Tree slew at TT                        60 ps or less          56.1 ps (run O11)
-   Tree detour                            45 um or less          37.6 um (run O11)
-   Cell area, utilization                 54% within 0.2 points  8,437.7 um2, 54.10%
-   Quarter and idle over full load        40% and 15%            37.5% and 10.1% (run O11)
-   Static drop at 1.25 times full load    3% or less             1.13% (run O11, estimate)
-   Cells added, resized, moved            Goals 200, 10, 0       181, 0, 0 (run S29)
+                                                                 (run O12)
+   Mean arrival, SS and FF                Within 10 ps of        358.4 ps and 194.5 ps
+                                          354.8 ps and 192.5 ps  (run O12)
+   Port-register skew, core_clk           Aim 35 ps, limit 50 ps 18.2 ps (run S31)
+   Write clock ahead of read clock        10 ps or less          none ahead (run O12)
+   Setup slack, func mode, SS             0 or more              +23.9 ps (run S31)
+   Hold slack, FF                         6 ps or more           +8.2 ps (run S31)
+   Tree slew at TT                        60 ps or less          56.1 ps (run O12)
+   Tree detour                            45 um or less          37.6 um (run O12)
+   Cell area, utilization                 54% within 0.2 points  8,437.8 um2, 54.10%
+   Quarter and idle over full load        40% and 15%            37.5% and 10.1% (run O12)
+   Static drop at 1.25 times full load    3% or less             1.14% (run O12, estimate)
+   Cells added, resized, moved            Goals 200, 10, 0       184, 0, 0 (run S31)
    ====================================== ====================== =========================
 
 Setup at SS fell by 25.5 ps, since the flops of the lifted branches launch

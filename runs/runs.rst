@@ -237,15 +237,24 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
    O10    2026-12-26 12:35-12:59 As S28               project checks       \-     \-     \-    \-       \-           \-     \-        Record E3. All pass; the layout was
                                                                                                                                       rebuilt during the run (E3), so O11
                                                                                                                                       repeats it
-   E3     2026-12-26 12:55-12:57 As T3, hold margin   finish               +12.1  0      +10.2 \-       \- / 0       15,928 59,535    Record E3. Release 1.4's layout; 131
-                                 10 ps                                                                                                hold cells
-   S29    2026-12-26 12:57-13:21 E3, commit 2e73c65   whole sign-off       +23.9  0      +8.2  \-       0 / 0        15,928 59,535    Record E3. SIGNOFF PASS, 31 passed
+   T4     2026-12-26 12:55-12:57 As T3, hold margin   finish               +12.1  0      +10.2 \-       \- / 0       15,928 59,535    Record E3. 131 hold cells; twin_1's
+                                 10 ps                                                                                                branch lifted 17 ps past the start
+   S29    2026-12-26 12:57-13:21 T4, commit 2e73c65   whole sign-off       +23.9  0      +8.2  \-       0 / 0        15,928 59,535    Record E3. SIGNOFF PASS, 31 passed
    S30    2026-12-26 12:57-13:12 As S29               record sign-off      +23.9  0      +8.2  \-       \-           15,928 59,535    Bench, size, placement, routing,
                                                                                                                                       power, slack, constrained and
                                                                                                                                       exceptions; figures into
                                                                                                                                       runs/signoff.csv
    O11    2026-12-26 13:23-13:48 As S29               project checks       \-     \-     \-    \-       \-           \-     \-        Record E3. All pass; flop skew 38.9 ps
                                                                                                                                       at SS, 22.0 ps at FF
+   E3     2026-12-26 13:52-13:56 As T4, two cells     finish               +12.1  0      +10.1 \-       \- / 0       15,928 59,538    Record E3. Release 1.4's layout; 50
+                                 from the smallest                                                                                    delay and 134 hold cells
+                                 first lift up
+   S31    2026-12-26 13:58-14:20 E3, commit 72da363   whole sign-off       +23.9  0      +8.2  \-       0 / 0        15,928 59,538    Record E3. SIGNOFF PASS, 31 passed
+   S32    2026-12-26 13:58-14:12 As S31               record sign-off      +23.9  0      +8.2  \-       \-           15,928 59,538    Figures of E3 into runs/signoff.csv
+   O12    2026-12-26 14:17-14:39 As S31               project checks       \-     \-     \-    \-       \-           \-     \-        Record E3. All pass; flop skew 38.9 ps
+                                                                                                                                      at SS, 22.0 ps at FF
+   V7     2026-12-26 14:21-14:39 As S31               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record E3. Release 1.4's views; LEF
+                                                                                                                                      equal to release 1.3's
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,

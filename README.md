@@ -10,7 +10,7 @@ Invalidate. It is one flat block in ASAP7 with 12 SRAM macros on a die of
 193.59 x 161.19 um, in two speed grades with the same outline, pins and
 function: 937.5 MHz (release 1.2, 59,726 placed instances) and 1 GHz
 (release 1.3, 59,354 placed instances, and release 1.4, its clock ECO,
-59,535).
+59,538).
 
 ![Routed layout of release 1.2, cells coloured by unit](runs/layout.png)
 
@@ -40,14 +40,14 @@ The delayed clock nets are then routed again, hold is repaired at 10 ps on
 the ends that miss it, and release 1.0's finish stage closes the layout
 (record `runs/E3.rst`).
 
-What the ECO cost against release 1.3: 181 cells (50 delay buffers, 131 hold
-buffers) and 17.5 um2 (cell area 8,437.7 um2, utilization 54.10%), setup at
-SS +23.9 ps against +49.4 ps, and clock power at TT of 4.483, 2.022 and
+What the ECO cost against release 1.3: 184 cells (50 delay buffers, 134 hold
+buffers) and 17.6 um2 (cell area 8,437.8 um2, utilization 54.10%), setup at
+SS +23.9 ps against +49.4 ps, and clock power at TT of 4.488, 2.024 and
 0.693 mW at full load, quarter load and idle against 4.383, 1.975 and
 0.671 mW (idle 10.1% and quarter load 37.5% of full load). Skew at the
 core_clk flops went from 74.5 to 38.9 ps at SS and from 43.0 to 22.0 ps at
-FF, and the core_clk port-register skew from 44.7 to 18.4 ps. The mean
-arrival of the core_clk flops moved by 3.4 ps at SS and 1.8 ps at FF.
+FF, and the core_clk port-register skew from 44.7 to 18.2 ps. The mean
+arrival of the core_clk flops moved by 3.6 ps at SS and 2.0 ps at FF.
 
 Closed at this release: the core_clk flop skew of release 1.3, and
 `signoff/pending` is empty. Still open from earlier releases: flat timing
@@ -328,17 +328,17 @@ run O9 at commit b424d88 (the same figures as run O7 on the working build).
 | SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
 
 Release 1.4's workload power at TT on its final netlist, in mW, from run
-O11 on the working build. The 50 clock delay buffers add 0.100 mW to the
-clock network at full load, 0.047 mW at quarter load and 0.022 mW in idle.
+O12 on the working build. The 50 clock delay buffers add 0.105 mW to the
+clock network at full load, 0.049 mW at quarter load and 0.022 mW in idle.
 
 | Figure | Full load | Quarter load | Idle |
 |---|---|---|---|
 | Activity window | 40,000 cycles (40,000 ns) | 44,000 cycles (44,000 ns) | 44,028 cycles (44,028 ns) |
-| Clock network (clock gates included) | 4.483 | 2.022 | 0.693 |
+| Clock network (clock gates included) | 4.488 | 2.024 | 0.693 |
 | Registers | 2.661 | 0.864 | 0.169 |
 | Combinational logic | 1.817 | 0.456 | 0.018 |
 | Standard-cell leakage | 0.023 | 0.024 | 0.025 |
-| Standard cells | 8.984 | 3.365 (37.5%, limit 40%) | 0.905 (10.1%, limit 15%) |
+| Standard cells | 8.990 | 3.367 (37.5%, limit 40%) | 0.905 (10.1%, limit 15%) |
 | SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
 
 ## Clock tree
@@ -368,14 +368,14 @@ closes.
 | Both, shift mode | 10,233 flops | 305.4 / 356.7 / 384.4 | 79.0 | 162.6 / 193.8 / 213.0 | 50.5 |
 
 Release 1.4, clock ECO 3 on the 1 GHz grade, on its final layout (run
-O11). Its flop skew is within the allowance.
+O12). Its flop skew is within the allowance.
 
 | Clock | Sinks | SS min / mean / max | SS skew | FF min / mean / max | FF skew |
 |---|---|---|---|---|---|
-| core_clk | 9,526 flops | 339.9 / 358.2 / 378.8 | 38.9 | 182.9 / 194.3 / 204.9 | 22.0 |
-| core_clk | 14 SRAM clock pins | 348.6 / 361.2 / 376.0 | 27.3 | 183.6 / 192.5 / 199.6 | 16.1 |
+| core_clk | 9,526 flops | 339.9 / 358.4 / 378.8 | 38.9 | 182.9 / 194.5 / 204.9 | 22.0 |
+| core_clk | 14 SRAM clock pins | 348.6 / 361.3 / 376.0 | 27.3 | 183.6 / 192.5 / 199.6 | 16.1 |
 | ctrl_clk | 707 flops | 374.8 / 381.8 / 384.4 | 9.5 | 207.7 / 211.3 / 213.0 | 5.4 |
-| Both, shift mode | 10,233 flops | 339.9 / 359.9 / 384.4 | 44.5 | 182.9 / 195.5 / 213.0 | 30.1 |
+| Both, shift mode | 10,233 flops | 339.9 / 360.0 / 384.4 | 44.5 | 182.9 / 195.6 / 213.0 | 30.1 |
 
 ## Build and test
 
