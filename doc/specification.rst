@@ -1936,8 +1936,10 @@ first runs it there as its bad case.
 15.6 Results
 ------------
 
-Release 1.4 is layout E3. Its figures against the allowances of section
-15.2 and the targets of section 14.7 are listed below. Every target with the
+Release 1.4 is layout E3, signed off in the working build (runs S31 and
+O12) and again from a fresh clone of commit 72da363 with the same figures
+(runs S33, O13 and S39). Its figures against the allowances of section 15.2
+and the targets of section 14.7 are listed below. Every target with the
 run that gave it is in the README's table for the 1 GHz grade.
 
 .. table:: Release 1.4 against its targets

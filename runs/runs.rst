@@ -255,6 +255,22 @@ The runs are listed below, with times in UTC, slacks in ps and areas in um2.
                                                                                                                                       at SS, 22.0 ps at FF
    V7     2026-12-26 14:21-14:39 As S31               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record E3. Release 1.4's views; LEF
                                                                                                                                       equal to release 1.3's
+   S33    2026-12-26 14:50-15:11 Fresh clone of       whole sign-off       +23.9  0      +8.2  \-       0 / 0        15,928 59,538    Record S39. make signoff: five layouts
+                                 72da363, ECO 3                                                                                       rebuilt, DEF byte for byte; release
+                                                                                                                                      1.4 SIGNOFF PASS, 31 passed
+   S34    2026-12-26 14:50-15:12 As S33, ECO 2        whole sign-off       +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S39. SIGNOFF PASS, 31 passed
+   S35    2026-12-26 15:12-15:39 As S33, grade        whole sign-off       +49.4  0      +8.9  \-       0 / 0        15,911 59,354    Record S39. SIGNOFF PASS, 31 passed
+   S36    2026-12-26 15:12-15:37 As S33, release 1.0  whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,949 59,667    Record S39. SIGNOFF PASS, 29 passed
+   O13    2026-12-26 15:12-15:39 As S33               project checks       \-     \-     \-    \-       \-           \-     \-        Record S39. All pass, as O12; skew
+                                                                                                                                      check fails release 1.3 (bad case)
+   O14    2026-12-26 15:12-15:39 As S34               project checks       \-     \-     \-    \-       \-           \-     \-        Record S39. All pass, as O6; skew 34.1
+                                                                                                                                      ps at SS against 45 ps
+   S37    2026-12-26 15:39-15:59 As S33, release 1.1  whole sign-off       +47.5  0      +11.3 \-       0 / 0        15,955 59,725    Record S39. SIGNOFF PASS, 31 passed
+   S38    2026-12-26 16:00-16:21 As S34               release sign-off     +47.5  0      +8.1  \-       0 / 0        15,955 59,726    Record S39. Release 1.2 under the
+                                                                                                                                      release bars, SIGNOFF PASS
+   S39    2026-12-26 16:21-16:43 As S33               release sign-off     +23.9  0      +8.2  \-       0 / 0        15,928 59,538    Record S39. Release 1.4, SIGNOFF PASS
+   V8     2026-12-26 15:42-16:14 As S33               hand-off views       \-     \-     \-    \-       \-           \-     \-        Record S39. Releases 1.2 and 1.4; 1.4's
+                                                                                                                                      LEF held to release 1.3's
    ====== ====================== ==================== ==================== ====== ====== ===== ======== ============ ====== ========= ======================================
 
 .. [#w] Setup WNS and TNS at SS in ps. Y1 to Y4 give synthesis's own estimate,
@@ -347,4 +363,5 @@ Run S20 is recorded in A2.rst.
    S27    Release 1.3 from a fresh clone             Release at b424d88; flop skew listed open
    E3     Core_clk flop skew, clock ECO 3            Early branches delayed into a window; hold
                                                      repaired at 10 ps on missed ends only
+   S39    Release 1.4 from a fresh clone             Release at 72da363; flop skew closed
    ====== ========================================== ================================================

@@ -16,9 +16,10 @@ function: 937.5 MHz (release 1.2, 59,726 placed instances) and 1 GHz
 
 ## Release 1.4
 
-Release 1.4 is release 1.3, the 1 GHz grade, with clock ECO 3, which brings
-the skew at the core_clk flops within the specification's allowance of
-42 ps at SS and 26 ps at FF (FERRET-ISER Specification, section 15). It is
+Release 1.4 is commit 72da363: release 1.3, the 1 GHz grade, with clock
+ECO 3, which brings the skew at the core_clk flops within the
+specification's allowance of 42 ps at SS and 26 ps at FF (FERRET-ISER
+Specification, section 15). It is
 a scripted stage chain on release 1.3's routed database in `build/eco3`
 (`make eco3`). Release 1.3 stays as it was and still rebuilds exactly.
 The ECO adds cells only: its sign-off configuration,
@@ -39,6 +40,18 @@ setup slack of the paths that it launches. Every twin of release 1.3 stays.
 The delayed clock nets are then routed again, hold is repaired at 10 ps on
 the ends that miss it, and release 1.0's finish stage closes the layout
 (record `runs/E3.rst`).
+
+From a fresh clone of 72da363 into an empty build folder (the flow at 4
+threads, sign-off two configurations at a time), `make signoff` rebuilt the
+five layouts, each DEF byte for byte that of the working build, and gave
+SIGNOFF PASS for release 1.4 (run S33), release 1.2 (S34), release 1.3
+(S35), release 1.0 (S36) and release 1.1 (S37), with the project's own
+checks passing on releases 1.4 and 1.2 (O13, O14) and the skew check
+failing on release 1.3 as its bad case. `make release` gave SIGNOFF PASS
+under the release bars on releases 1.2 and 1.4 (S38, S39), and `make views`
+wrote and checked their views (V8), with release 1.4's LEF equal to release
+1.3's. Before the clone, run S32 (`make eco3-record`) recorded the ECO's
+figures. The records are `runs/E3.rst` and `runs/S39.rst`.
 
 What the ECO cost against release 1.3: 184 cells (50 delay buffers, 134 hold
 buffers) and 17.6 um2 (cell area 8,437.8 um2, utilization 54.10%), setup at
@@ -106,8 +119,9 @@ Open at this release: skew at the core_clk flops is 74.5 ps at SS and
 (section 14.5). The twin buffers of the tree step made the branches below
 them up to 40 ps early, and a trial that balanced the twins alone still
 left 70.6 ps. Timing and port skew pass with it (core_clk port-register
-skew 44.7 ps at SS in functional mode against 50 ps), and it stands in `signoff/pending`. The items that release 1.2 left
-open still stand.
+skew 44.7 ps at SS in functional mode against 50 ps), and it stood in
+`signoff/pending` until release 1.4 closed it. The items that release 1.2
+left open still stand.
 
 ## Release 1.2
 
@@ -259,40 +273,46 @@ power views are estimates.
 | Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | 9fc9017, O6 |
 | Unknown control outputs after reset | none | none | 9fc9017, O6 |
 
-The 1 GHz grade, release 1.3, is held to the same targets at its own
-periods and port budgets (FERRET-ISER Specification, section 14.7). The
-table gives its final layout, A8.
+The 1 GHz grade is held to the same targets at its own periods and port
+budgets (FERRET-ISER Specification, section 14.7), and release 1.4 to the
+allowances of its clock ECO as well (section 15.2). The table gives release
+1.4, layout E3 of record `runs/E3.rst`, from the release runs in a fresh
+clone of commit 72da363 (record `runs/S39.rst`). Release 1.3's figures are in
+`runs/S27.rst`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup slack, SS, TT and FF, both modes | >= 0 | +49.4 ps (func, SS) | b424d88, S23 |
-| Hold slack, SS, TT and FF, both modes | >= 0, 6 ps kept for the chip | +8.9 ps (func and shift, FF) | b424d88, S23 |
-| Port-register skew, core_clk | <= 50 ps | 46.6 ps | b424d88, S23 |
-| Clock-pin slew at TT, sign-off | <= 60 ps | 38.0 ps | b424d88, S23 |
-| Slew at every clock-tree pin at TT, own check | <= 60 ps | 56.1 ps, none over | b424d88, O9 |
-| Tree loads out of their buffer's way, own check | <= 45 um | 38.6 um | b424d88, O9 |
-| Skew at the core_clk flops, SS and FF | <= 42 ps, <= 26 ps | 74.5 ps, 43.0 ps, open | b424d88, O9 |
-| Register files' write clock ahead of read clock, SS | <= 10 ps | none ahead, write 0.6 and 0.7 ps after read | b424d88, O9 |
-| Static IR drop at 1.25 times full load, judged target | <= 3% | 1.12% (VSS), 1.10% (VDD), estimate | b424d88, O9 |
-| Static IR drop at full load, sign-off | <= 2.4% | 0.92%, estimate | b424d88, S23 |
-| DRC and LVS | clean | 0 markers, LVS 7 of 7 | b424d88, S23 |
-| Ports, pins, pin order and outline of release 1.2 | unchanged | unchanged | b424d88, S23 |
-| Utilization, cells, taps and macros over the core | 54% within 0.2 points | 54.04% | b424d88, O9 |
-| Added leakage at TT, sign-off's leakage row | <= 0.35 mW | +0.0002 mW | b424d88, S23 |
-| SLVT share of cells | <= 32% | 1.8% | b424d88, O9 |
-| Commands per 1000 cycles | >= 125 | 194.5 | b424d88, S23 (run throughput) |
-| Work requests per 1000 cycles | >= 1000 | 1000 | b424d88, S23 (run throughput) |
-| Completion-to-response latency | <= 9 cycles | 7 | b424d88, S23 (run throughput) |
-| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | b424d88, S23 |
-| Line and branch coverage | >= 90% | 99.3%, 98.1% | b424d88, S23 |
-| Faults of ECO 1 caught by the bench | 2 of 2 | 2 of 2 | b424d88, S23 |
-| Synthesized cells | <= 100,000 | 48,237 | b424d88, S23 |
-| Idle over full-load standard-cell power | <= 15% | 9.9% | b424d88, O9 |
-| Quarter over full-load standard-cell power | <= 40% | 37.4% | b424d88, O9 |
-| Flops behind a functional clock gate | >= 95% | 99.8% | b424d88, O9 |
-| SRAMs enabled or clocked in an idle cycle | none | none of 12 | b424d88, O9 |
-| Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | b424d88, O9 |
-| Unknown control outputs after reset | none | none | b424d88, O9 |
+| Setup slack, SS, TT and FF, both modes | >= 0 | +23.9 ps (func, SS) | 72da363, S33 |
+| Hold slack, SS, TT and FF, both modes | >= 0, 6 ps kept for the chip | +8.2 ps (func and shift, FF) | 72da363, S33 |
+| Port-register skew, core_clk, func mode | <= 50 ps, aim 35 ps | 18.2 ps (SS) | 72da363, S33 |
+| Clock-pin slew at TT, sign-off | <= 60 ps | 38.1 ps | 72da363, S33 |
+| Skew at the core_clk flops, SS and FF | <= 42 ps, <= 26 ps | 38.9 ps, 22.0 ps | 72da363, O13 |
+| Mean arrival of the core_clk flops against release 1.3, SS and FF | within 10 ps | +3.6 ps, +2.0 ps | 72da363, O13 |
+| Register files' write clock ahead of read clock, SS | <= 10 ps | none ahead, write 0.7 ps after read | 72da363, O13 |
+| Slew at every clock-tree pin at TT, own check | <= 60 ps | 56.1 ps, none over | 72da363, O13 |
+| Tree loads out of their buffer's way, own check | <= 45 um | 37.6 um | 72da363, O13 |
+| Static IR drop at 1.25 times full load, judged target | <= 3% | 1.14% (VSS), 1.14% (VDD), estimate | 72da363, O13 |
+| Static IR drop at full load, sign-off | <= 2.4% | 0.94%, estimate | 72da363, S33 |
+| DRC and LVS | clean | 0 markers, LVS 7 of 7 | 72da363, S33 |
+| Ports, pins, pin order, outline, logic and placement of release 1.3 | unchanged | unchanged | 72da363, S33 |
+| ECO 3: cells added, removed, resized, moved | <= 200, 0, 10, 0 | 184, 0, 0, 0 | 72da363, S33 |
+| ECO 3: nets rerouted | <= 400 | 369 | 72da363, S33 |
+| Utilization, cells, taps and macros over the core | 54% within 0.2 points | 54.10% | 72da363, O13 |
+| Added leakage at TT, sign-off's leakage row | <= 0.35 mW | +0.0003 mW | 72da363, S33 |
+| SLVT share of cells | <= 32% | 1.8% | 72da363, O13 |
+| Commands per 1000 cycles | >= 125 | 194.5 | 72da363, S33 (run throughput) |
+| Work requests per 1000 cycles | >= 1000 | 1000 | 72da363, S33 (run throughput) |
+| Completion-to-response latency | <= 9 cycles | 7 | 72da363, S33 (run throughput) |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | 72da363, S33 |
+| Line and branch coverage | >= 90% | 99.3%, 98.1% | 72da363, S33 |
+| Faults of ECO 1 caught by the bench | 2 of 2 | 2 of 2 | 72da363, S33 |
+| Synthesized cells | <= 100,000 | 48,237 | 72da363, S33 |
+| Idle over full-load standard-cell power | <= 15% | 10.1% | 72da363, O13 |
+| Quarter over full-load standard-cell power | <= 40% | 37.5% | 72da363, O13 |
+| Flops behind a functional clock gate | >= 95% | 99.8% | 72da363, O13 |
+| SRAMs enabled or clocked in an idle cycle | none | none of 12 | 72da363, O13 |
+| Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | 72da363, O13 |
+| Unknown control outputs after reset | none | none | 72da363, O13 |
 
 The IR maps at 1.25 times full load are `runs/ir_map_VSS.png` and
 `runs/ir_map_VDD.png`, with the bumps of both rails and the worst point
