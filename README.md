@@ -430,7 +430,9 @@ and FF and in shift mode at SS and FF, SDC per mode and corner, SPEF,
 netlist, GDS) with their checks, after `make signoff`. Release 1.4's LEF is
 held to release 1.3's. `make own-checks` runs the own checks on release
 1.0's layout, and fails there by design: its tree is release 1.1's, which
-is the bad case of the clock detour check.
+is the bad case of the clock detour check. In the same way
+`make grade-own-checks` fails the clock skew check on release 1.3, its bad
+case.
 `make eco-bench` runs the ECO's testbench on the patched RTL, and
 `make model` the two Murphi models, outside CI. A stage is rebuilt only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
