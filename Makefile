@@ -32,10 +32,10 @@ include tools/tools.mk
 
 STAGE := python3 scripts/stage.py
 
-.PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check \
+.PHONY: all synth floorplan place cts route finish views eco checks equiv early floorplan-check global-route-trial \
         bench model signoff release record own-checks eco-own-checks eco2-own-checks ci-eco-bench ci-eco2-bench ci ci-bench ci-place ci-checks ci-equiv ci-early ci-floorplan-check
 
-all: finish eco1 eco2 grade eco3
+all: finish eco1 eco2 grade eco3 compact
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -89,7 +89,7 @@ BACK_END_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/corners.tcl flow/held_nets
 
 cts: place
 	@$(STAGE) cts $(PNR_DIR)/cts.key \
-	  --inputs $(PLACED).odb flow/cts.tcl $(CTS_POST_TREE_TCL) $(BACK_END_COMMON) \
+	  --inputs $(PLACED).odb flow/cts.tcl $(CTS_ROOT_TCL) $(CTS_POST_TREE_TCL) $(BACK_END_COMMON) \
 	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
 	  --outputs $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def \
 	  --log $(PNR_DIR)/logs/cts.log \
@@ -266,9 +266,36 @@ define VIEWS_LEF_CHECK
 	exit $$status
 endef
 
-.PHONY: eco2-views grade-views grade-abstract eco3-views
+# A derivative's abstract keeps release 1.2's pins, layers, edges and order
+# along each edge in an outline of its own; the comparison is first seen to
+# fail on four altered copies and to pass on release 1.2's pins moved along
+# their edges into the new outline
+define VIEWS_LEF_ORDER_CHECK
+	rm -rf $(VIEWS_WORK)/lef_cases $(PNR_DIR)/reports/views_lef.rpt
+	mkdir -p $(VIEWS_WORK)/lef_cases
+	status=0; \
+	tclsh tests/cases/views_lef/bad_lefs_derivative.tcl $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef $(VIEWS_WORK)/lef_cases || status=1; \
+	for case in other_edge swapped_along_edge changed_layer dropped_pin; do \
+	  if tclsh flow/views_lef_compare.tcl -derivative $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases/$$case.lef \
+	       $(VIEWS_WORK)/lef_cases/$$case.rpt > $(PNR_DIR)/logs/views_lef_$$case.log 2>&1; then \
+	    echo "LEF order compare passed its bad case $$case"; status=1; \
+	  fi; \
+	done; \
+	grep -H -m 1 'edge where the reference has it on' $(VIEWS_WORK)/lef_cases/other_edge.rpt || status=1; \
+	grep -H -m 1 'order along the .* edge differs' $(VIEWS_WORK)/lef_cases/swapped_along_edge.rpt || status=1; \
+	grep -H -m 1 'has layers .* where the reference has' $(VIEWS_WORK)/lef_cases/changed_layer.rpt || status=1; \
+	grep -H -m 1 'of the reference is missing' $(VIEWS_WORK)/lef_cases/dropped_pin.rpt || status=1; \
+	tclsh flow/views_lef_compare.tcl -derivative $(LEF_REFERENCE) $(VIEWS_WORK)/lef_cases/scaled_reference.lef \
+	  $(VIEWS_WORK)/lef_cases/scaled_reference.rpt > $(PNR_DIR)/logs/views_lef_scaled_reference.log 2>&1 || status=1; \
+	tclsh flow/views_lef_compare.tcl -derivative $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef $(PNR_DIR)/reports/views_lef.rpt \
+	  > $(PNR_DIR)/logs/views_lef_compare.log 2>&1 || status=1; \
+	sed -n -E '/^(PASS|FAIL)$$/,$$p' $(PNR_DIR)/reports/views_lef.rpt || tail -n 5 $(PNR_DIR)/logs/views_lef_compare.log; \
+	exit $$status
+endef
 
-views: eco2-views eco3-views
+.PHONY: eco2-views grade-views grade-abstract eco3-views compact-views
+
+views: eco2-views eco3-views compact-views
 
 # Release 1.2's views come from ECO 2's layout and its sign-off run
 eco2-views: private PNR_DIR = $(ECO2_PNR)
@@ -322,6 +349,19 @@ eco3-views: eco3 grade-abstract
 	$(VIEWS_LEF_CHECK)
 	$(VIEWS_TIMING)
 
+# The derivative's views, its LEF held to release 1.2's pins and order
+compact-views: private SYNTH_DIR = $(ECO_SYNTH)
+compact-views: private PNR_DIR = $(COMPACT_PNR)
+compact-views: private FINAL = $(COMPACT_FINAL)
+compact-views: private VIEWS = $(COMPACT_PNR)/views
+compact-views: private VIEWS_WORK = $(COMPACT_PNR)/views_work
+compact-views: private SIGNOFF_OUT = $(COMPACT_SIGNOFF_OUT)
+compact-views: private LEF_REFERENCE = $(ECO2_PNR)/views/$(TOP).lef
+compact-views: compact eco2-views
+	$(VIEWS_ABSTRACT)
+	$(VIEWS_LEF_ORDER_CHECK)
+	$(VIEWS_TIMING)
+
 # ---------------------------------------------------------------------------
 # Checks on the placed block
 # ---------------------------------------------------------------------------
@@ -372,10 +412,35 @@ EARLY_OUT      ?= $(BUILD)/signoff/early
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(EARLY_OUT)
 
-# The check is first seen to fail on its own bad cases
+# A floorplan judged at global route, from the tree step's database:
+# overflow by layer, a congestion map, cell density by region and the worst
+# paths at SS after the routing stage's own repair
+global-route-trial: cts
+	if python3 scripts/route_density.py --def $(PLACED).def --guide tests/cases/route_density/truncated.guide \
+	     --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --adjust M2=0.5,M3=0.35,M4=0.2,M5=0.25,M6=0.15,M7=0.2 \
+	     --out-prefix $(PNR_DIR)/route_density_bad_case > $(PNR_DIR)/route_density_bad_case.log 2>&1; then \
+	  echo "route density report passed its bad case, a truncated guide"; exit 1; fi
+	grep -H -m 1 'unparsed guide line' $(PNR_DIR)/route_density_bad_case.log
+	@$(STAGE) global_route_trial $(PNR_DIR)/global_route_trial.key \
+	  --inputs $(PNR_DIR)/4_cts.odb flow/global_route_trial.tcl scripts/route_density.py $(BACK_END_COMMON) \
+	  --settings "$(LAYOUT_ENV) $(TOOL_VERSIONS)" \
+	  --outputs $(PNR_DIR)/5_1_trial.def $(PNR_DIR)/reports/5_1_trial.rpt \
+	  --log $(PNR_DIR)/logs/global_route_trial.log \
+	  -- $(LAYOUT_RUN) flow/global_route_trial.tcl
+
+# The check is first seen to fail on its own bad cases. A derivative gives
+# its outline and utilization, and its layout is first seen to fail against
+# release 1.0's.
+FLOORPLAN_CHECK_ARGS ?=
+
 floorplan-check: place
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/test_check_floorplan.py
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(PLACED).def
+	if [ -n "$(FLOORPLAN_CHECK_ARGS)" ]; then \
+	  if PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(PLACED).def > $(PNR_DIR)/floorplan_check_release.log; then \
+	    echo "floorplan check passed the derivative against release 1.0's outline"; exit 1; fi; \
+	  grep -H -m 1 'frozen outline' $(PNR_DIR)/floorplan_check_release.log; \
+	fi
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(PLACED).def $(FLOORPLAN_CHECK_ARGS)
 
 # ---------------------------------------------------------------------------
 # Simulation, model and sign-off
@@ -393,17 +458,18 @@ model:
 
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
-# Releases 1.0 to 1.4 are rebuilt and signed off two configurations at a
-# time, and the project's own checks run on release 1.2's layout and on
-# ECO 3's, which is release 1.4. The own checks are no sign-off run, so they
-# share the machine with the sign-off runs; their output follows at the end.
-# Sign-off's own thread count does not change its figures.
+# Releases 1.0 to 1.5 are rebuilt and signed off two configurations at a
+# time, and the project's own checks run on release 1.2's layout, on ECO 3's,
+# which is release 1.4, and on the compact derivative's, which is release
+# 1.5. The own checks are no sign-off run, so they share the machine with the
+# sign-off runs; their output follows at the end. Sign-off's own thread count
+# does not change its figures.
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/$(TOP)_eco1
 ECO2_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco2
 SIGNOFF_JOBS     := 8
 SIGNOFF_PAIR_JOBS := 6
 
-signoff: finish eco1 eco2 grade eco3
+signoff: finish eco1 eco2 grade eco3 compact
 	status=0; \
 	signoff run signoff/$(TOP)_1ghz_eco3.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO3_SIGNOFF_OUT) \
 	  > $(ECO3_DIR)/signoff.log 2>&1 & eco3_run=$$!; \
@@ -421,19 +487,29 @@ signoff: finish eco1 eco2 grade eco3
 	wait $$grade_run || status=1; \
 	wait $$release_run || status=1; \
 	tail -n 1 $(GRADE_DIR)/signoff.log $(PNR_DIR)/signoff.log; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks > $(COMPACT_DIR)/own_checks.log 2>&1 & compact_checks=$$!; \
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_PAIR_JOBS) --out $(COMPACT_SIGNOFF_OUT) \
+	  > $(COMPACT_DIR)/signoff.log 2>&1 & compact_run=$$!; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO_SIGNOFF_OUT) \
+	  > $(ECO_DIR)/signoff.log 2>&1 & eco1_run=$$!; \
+	wait $$compact_run || status=1; \
+	wait $$eco1_run || status=1; \
+	tail -n 1 $(COMPACT_DIR)/signoff.log $(ECO_DIR)/signoff.log; \
 	wait $$eco3_checks || status=1; \
 	wait $$eco2_checks || status=1; \
-	cat $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log; \
+	wait $$compact_checks || status=1; \
+	cat $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log $(COMPACT_DIR)/own_checks.log; \
 	exit $$status
 
-# The release bars on release 1.2's layout and on ECO 3's, one after the
-# other. The release compares its figures with runs/signoff.csv, which a run
-# of its own writes (make record, make eco3-record).
-release: eco2 eco3
+# The release bars on release 1.2's layout, on ECO 3's and on the compact
+# derivative's, one after the other. The release compares its figures with
+# runs/signoff.csv, which a run of its own writes (make record, make
+# eco3-record, make compact-record).
+release: eco2 eco3 compact
 	status=0; \
 	signoff run signoff/$(TOP)_eco2.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release || status=1; \
 	signoff run signoff/$(TOP)_1ghz_eco3.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_1ghz_eco3 || status=1; \
+	signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_compact || status=1; \
 	exit $$status
 
 record: eco2
@@ -449,6 +525,10 @@ grade-record: grade
 eco3-record: eco3
 	signoff run signoff/$(TOP)_1ghz_eco3.toml --record --only $(GRADE_RECORDED) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/record_1ghz_eco3
+
+compact-record: compact
+	signoff run signoff/$(TOP)_compact.toml --record --only $(GRADE_RECORDED) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/record_compact
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final layout
@@ -472,6 +552,9 @@ OWN_DESIGN ?= design.json
 OWN_SKEW_ALLOWANCE ?= ss 45 ff 28
 OWN_MEAN_REFERENCE ?=
 OWN_SKEW_BAD_CASE  ?=
+# Utilization target of a derivative, and the release's target as its bad case
+OWN_UTILIZATION          ?=
+OWN_UTILIZATION_BAD_CASE ?=
 OWN_LAYOUT_RUN = $(subst FLOW_BUILD=$(PNR_DIR),FLOW_BUILD=$(OWN_PNR),$(LAYOUT_RUN))
 
 own-checks: finish
@@ -490,7 +573,12 @@ own-checks: finish
 	python3 scripts/sram_idle.py --netlist $(OWN_FINAL).v --saif $(OWN)/activity/workload_idle.saif || status=1; \
 	python3 scripts/gated_flops.py $(OWN_FINAL).v || status=1; \
 	python3 scripts/slvt_share.py $(OWN_FINAL).v || status=1; \
-	python3 scripts/utilization.py $(OWN_FINAL).def || status=1; \
+	python3 scripts/utilization.py $(OWN_FINAL).def $(OWN_UTILIZATION) || status=1; \
+	if [ -n "$(OWN_UTILIZATION_BAD_CASE)" ]; then \
+	  if python3 scripts/utilization.py $(OWN_FINAL).def $(OWN_UTILIZATION_BAD_CASE) > $(OWN)/utilization_bad_case.log; then \
+	    echo "utilization check passed its bad case, target $(OWN_UTILIZATION_BAD_CASE)"; status=1; fi; \
+	  grep -H -m 1 '^FAIL' $(OWN)/utilization_bad_case.log || status=1; \
+	fi; \
 	python3 scripts/ir_drop.py --def $(OWN_FINAL).def --spef $(OWN_FINAL)_tt.spef --saif $(OWN)/activity/workload_full.saif \
 	  --sources $(PNR_DIR)/power_sources.toml --out $(OWN)/ir || status=1; \
 	python3 scripts/test_checks.py --simulator '$(GATE_SIM_RUN)' --activity '$(GATE_SIM_ACTIVITY)' \
@@ -842,6 +930,65 @@ eco3-own-checks: eco3 grade
 	  OWN_SKEW_ALLOWANCE="ss 42 ff 26" OWN_MEAN_REFERENCE="$(ECO3_MEAN_REFERENCE)" OWN_SKEW_BAD_CASE=$(GRADE_PNR)
 
 # ---------------------------------------------------------------------------
+# Compact derivative: release 1.1's netlist in an outline at 64% utilization
+# ---------------------------------------------------------------------------
+
+# The derivative runs release 1.0's flow in a folder of its own, from
+# release 1.1's synthesis, with release 1.2's constraints, in its own
+# outline. Its tree step brings each register file's write clock to its read
+# clock, moves loads out of their buffer's way, and evens the tree out.
+COMPACT_DIR    := $(BUILD)/compact
+COMPACT_PNR    ?= $(COMPACT_DIR)/pnr
+COMPACT_FINAL  := $(COMPACT_PNR)/6_final
+COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_compact
+
+# Outline in um (specification, section 16)
+COMPACT_DIE ?= 178.4 148.7
+COMPACT_UTILIZATION   := 0.64
+COMPACT_PLACED_GROWTH := 0.038
+COMPACT_ROOT ?= flow/clock_root.tcl
+COMPACT_TREE ?= flow/regfile_clocks.tcl
+
+COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) PNR_DIR=$(COMPACT_PNR) \
+                 CHECK_DIR=$(COMPACT_DIR)/checks EQUIV_DIR=$(COMPACT_DIR)/equiv RTL_FILES="$(ECO_RTL)" \
+                 DIE_SIZE="$(COMPACT_DIE)" CTS_ROOT_TCL="$(COMPACT_ROOT)" CTS_POST_TREE_TCL="$(COMPACT_TREE)" \
+                 SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_COMMON=signoff/$(TOP)_compact.common.toml \
+                 EARLY_OUT=$(BUILD)/signoff/early_compact \
+                 FLOORPLAN_CHECK_ARGS="--die $(COMPACT_DIE) --utilization $(COMPACT_UTILIZATION) --placed-growth $(COMPACT_PLACED_GROWTH)" \
+                 OWN=$(COMPACT_DIR)/own_checks OWN_DESIGN=$(ECO_DESIGN) OWN_SKEW_ALLOWANCE="ss 45 ff 28" \
+                 OWN_UTILIZATION=$(COMPACT_UTILIZATION) OWN_UTILIZATION_BAD_CASE=0.54
+
+.PHONY: compact-place compact-cts compact-global-route compact-checks compact-equiv compact-early \
+        compact-floorplan-check compact compact-own-checks compact-record ci-compact-bench
+
+compact-place: eco-synth
+	$(COMPACT_MAKE) place
+
+compact-cts: eco-synth
+	$(COMPACT_MAKE) cts
+
+compact-global-route: eco-synth
+	$(COMPACT_MAKE) global-route-trial
+
+compact-checks: eco-synth
+	$(COMPACT_MAKE) checks
+
+compact-equiv: eco-synth
+	$(COMPACT_MAKE) equiv
+
+compact-early: eco-synth
+	$(COMPACT_MAKE) early
+
+compact-floorplan-check: eco-synth
+	$(COMPACT_MAKE) floorplan-check
+
+compact: eco-synth
+	$(COMPACT_MAKE) finish
+
+compact-own-checks: compact
+	$(COMPACT_MAKE) own-checks
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -860,6 +1007,9 @@ ci-grade-bench: eco-sources
 ci-eco3-bench: eco-sources
 	signoff run signoff/$(TOP)_1ghz_eco3.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1ghz_eco3_bench
 
+ci-compact-bench: eco-sources
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench --out $(BUILD)/signoff/ci_compact_bench
+
 ci-place: place
 ci-checks: checks
 ci-equiv: equiv
@@ -868,4 +1018,5 @@ ci-floorplan-check: floorplan-check
 
 ci: | $(BUILD)
 	bash scripts/ci_steps.sh ci-bench ci-eco-bench ci-eco2-bench ci-grade-bench ci-eco3-bench synth ci-place ci-checks ci-equiv \
-	  ci-early ci-floorplan-check grade-place grade-early
+	  ci-early ci-floorplan-check grade-place grade-early ci-compact-bench compact-place compact-checks compact-early \
+	  compact-floorplan-check

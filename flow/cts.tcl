@@ -97,6 +97,13 @@ clock_tree_synthesis \
     -root_buf $tree_buffer \
     {*}$::env(CTS_ARGS)
 
+# Changes to the tree's root that a layout makes before the clocks are related
+if {[info exists ::env(CTS_ROOT_TCL)]} {
+    foreach script $::env(CTS_ROOT_TCL) {
+        source $script
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Related clocks
 # ---------------------------------------------------------------------------

@@ -32,9 +32,14 @@ proc master_area {master} {
 
 # Frozen at RTL freeze from the routed area at 54% and an aspect of 1.2. The
 # die snaps to the site in x and to the row in y, with the core 8 rows inside
-# it on every side.
+# it on every side. A derivative names its own outline in DIE_SIZE (width and
+# height in um); every other object below is found from the outline by the
+# same rules.
 set die_width  193.6
 set die_height 161.3
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
 
 set tap    [$db findMaster TAPCELL_ASAP7_75t_R]
 set site   [$tap getSite]

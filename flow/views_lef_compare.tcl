@@ -6,8 +6,18 @@
 # abstract's macro, outline or pins differ from the reference's, or when
 # either file holds a statement that the reader does not know. Obstructions
 # and antenna figures belong to each layout and are not compared.
+#
+# With -derivative the outline may differ. Each pin must then keep its
+# direction, use and layers, the edge that its shapes touch in its own
+# macro's outline, and its place in the order along that edge. Shapes may
+# move along the edge, and the order of PIN statements in the file is free.
+set derivative 0
+if {[lindex $argv 0] eq "-derivative"} {
+    set derivative 1
+    set argv [lrange $argv 1 end]
+}
 if {[llength $argv] != 3} {
-    puts stderr "usage: tclsh views_lef_compare.tcl REFERENCE ABSTRACT REPORT"
+    puts stderr "usage: tclsh views_lef_compare.tcl ?-derivative? REFERENCE ABSTRACT REPORT"
     exit 2
 }
 lassign $argv reference abstract report
@@ -237,7 +247,11 @@ if {[dict get $actual units] != $units} {
 }
 
 set faults {}
-set lines [list "LEF abstract $abstract against $reference" "" \
+set title "LEF abstract $abstract against $reference"
+if {$derivative} {
+    append title " as a derivative: new outline, same pins, edges, layers and order"
+}
+set lines [list $title "" \
     [format "%-8s %-32s %-32s %s" item reference abstract result]]
 
 proc microns {values} {
@@ -258,6 +272,9 @@ foreach field {macro class foreign size origin} {
     set result pass
     if {$wanted ne $found} {
         set result FAIL
+    }
+    if {$derivative && $field in {size origin}} {
+        set result [expr {$wanted eq $found ? "same" : "differs"}]
     }
     if {$field eq "size"} {
         set wanted [join [microns $wanted] " BY "]
@@ -295,17 +312,19 @@ set result [expr {[llength $missing] || [llength $extra] ? "FAIL" : "pass"}]
 lappend lines [format "%-8s %-32s %-32s %s" pins [llength $reference_order] [llength $abstract_order] $result]
 
 set common [lmap name $reference_order { if {$name in $missing} continue; set name }]
-set result pass
-set position 0
-foreach wanted $common found [lmap name $abstract_order { if {$name in $extra} continue; set name }] {
-    incr position
-    if {$wanted ne $found} {
-        lappend faults "pins are in another order, first at pin $position of [llength $common]: $found where the reference has $wanted"
-        set result FAIL
-        break
+if {!$derivative} {
+    set result pass
+    set position 0
+    foreach wanted $common found [lmap name $abstract_order { if {$name in $extra} continue; set name }] {
+        incr position
+        if {$wanted ne $found} {
+            lappend faults "pins are in another order, first at pin $position of [llength $common]: $found where the reference has $wanted"
+            set result FAIL
+            break
+        }
     }
+    lappend lines [format "%-8s %-32s %-32s %s" order "[llength $common] pins in common" "" $result]
 }
-lappend lines [format "%-8s %-32s %-32s %s" order "[llength $common] pins in common" "" $result]
 
 # ---------------------------------------------------------------------------
 # Each pin's attributes and shapes, in order
@@ -333,6 +352,7 @@ foreach name $common {
             dict incr layer_counts [lindex $shape 0]
         }
     }
+    if {$derivative} continue
     if {[llength $wanted_ports] != [llength $found_ports]} {
         lappend pin_faults "PIN $name has [llength $found_ports] PORT groups, the reference [llength $wanted_ports]"
         continue
@@ -363,14 +383,192 @@ foreach name $common {
         }
     }
 }
+
+# ---------------------------------------------------------------------------
+# Derivative: layers, edges and the order along each edge
+# ---------------------------------------------------------------------------
+
+# Outline in the macro's own coordinates, which ORIGIN shifts
+proc outline {lef} {
+    set origin [dict get $lef origin]
+    if {$origin eq ""} {
+        set origin {0 0}
+    }
+    lassign $origin x y
+    lassign [dict get $lef size] width height
+    return [list [expr {-$x}] [expr {-$y}] [expr {$width - $x}] [expr {$height - $y}]]
+}
+
+# Edge label of a pin and its place along that edge, the smallest sum of
+# the two ends of its shapes there. A pin that touches no edge, or several,
+# has no place and is left out of the order.
+proc edge_place {pin bounds} {
+    lassign $bounds left bottom right top
+    set places {}
+    foreach port [dict get $pin ports] {
+        foreach shape $port {
+            set values [lindex $shape 2]
+            set xs [lmap {x y} $values { set x }]
+            set ys [lmap {x y} $values { set y }]
+            set x0 [tcl::mathfunc::min {*}$xs]
+            set x1 [tcl::mathfunc::max {*}$xs]
+            set y0 [tcl::mathfunc::min {*}$ys]
+            set y1 [tcl::mathfunc::max {*}$ys]
+            if {$x0 <= $left} {
+                dict lappend places west [expr {$y0 + $y1}]
+            }
+            if {$x1 >= $right} {
+                dict lappend places east [expr {$y0 + $y1}]
+            }
+            if {$y1 >= $top} {
+                dict lappend places north [expr {$x0 + $x1}]
+            }
+            if {$y0 <= $bottom} {
+                dict lappend places south [expr {$x0 + $x1}]
+            }
+        }
+    }
+    switch [dict size $places] {
+        0 { return {none {}} }
+        1 { return [list [dict keys $places] [tcl::mathfunc::min {*}[dict values $places]]] }
+        default { return [list [join [dict keys $places] +] {}] }
+    }
+}
+
+proc edge_text {label} {
+    switch -glob -- $label {
+        none    { return "no edge" }
+        *+*     { return "the [join [split $label +] { and }] edges" }
+        default { return "the $label edge" }
+    }
+}
+
+proc pin_layers {pin} {
+    set layers {}
+    foreach port [dict get $pin ports] {
+        foreach shape $port {
+            lappend layers [lindex $shape 0 0]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+# Names by place, ties by name
+proc by_place {names places} {
+    set entries [lmap name $names { list $name [lindex [dict get $places $name] 1] }]
+    return [lmap entry [lsort -integer -index 1 [lsort -index 0 $entries]] { lindex $entry 0 }]
+}
+
+if {$derivative} {
+    set result [expr {[llength $pin_faults] ? "FAIL" : "pass"}]
+    lappend lines [format "%-8s %-32s %-32s %s" type "direction, use, shape" "" $result]
+
+    set labels {west east north south none}
+    foreach side {expected actual} {
+        set bounds [outline [set $side]]
+        set places_$side {}
+        set counts_$side {}
+        dict for {name pin} [dict get [set $side] pins] {
+            set place [edge_place $pin $bounds]
+            dict set places_$side $name $place
+            dict incr counts_$side [lindex $place 0]
+            if {[lindex $place 0] ni $labels} {
+                lappend labels [lindex $place 0]
+            }
+        }
+    }
+
+    set layer_result pass
+    set edge_result pass
+    set edge_results {}
+    set along {}
+    set abstract_layer_counts {}
+    foreach name $common {
+        set wanted_layers [pin_layers [dict get $expected pins $name]]
+        set found_layers  [pin_layers [dict get $actual pins $name]]
+        if {$wanted_layers ne $found_layers} {
+            lappend pin_faults "PIN $name has layers [join $found_layers] where the reference has [join $wanted_layers]"
+            set layer_result FAIL
+        }
+        lassign [dict get $places_expected $name] wanted_edge
+        lassign [dict get $places_actual $name] found_edge place
+        if {$wanted_edge ne $found_edge} {
+            lappend pin_faults "PIN $name lies on [edge_text $found_edge] where the reference has it on [edge_text $wanted_edge]"
+            set edge_result FAIL
+            dict set edge_results $wanted_edge FAIL
+            dict set edge_results $found_edge FAIL
+        } elseif {$place ne ""} {
+            dict lappend along $found_edge $name
+        }
+        foreach port [dict get $actual pins $name ports] {
+            foreach shape $port {
+                dict incr abstract_layer_counts [lindex $shape 0]
+            }
+        }
+    }
+    lappend lines [format "%-8s %-32s %-32s %s" layers "[llength $common] pins in common" "" $layer_result]
+    lappend lines [format "%-8s %-32s %-32s %s" edges "[llength $common] pins in common" "" $edge_result]
+
+    # Only the pins that an edge holds in both files are ordered, so that a
+    # pin moved to another edge is reported once, as such.
+    set order_faults {}
+    set edge_counts {}
+    foreach label $labels {
+        set names {}
+        if {[dict exists $along $label]} {
+            set names [dict get $along $label]
+        }
+        set position 0
+        foreach wanted [by_place $names $places_expected] found [by_place $names $places_actual] {
+            incr position
+            if {$wanted ne $found} {
+                set axis [expr {$label in {west east} ? "y" : "x"}]
+                set at [format %.3f [expr {[lindex [dict get $places_actual $found] 1] / 2.0 / $units}]]
+                lappend order_faults "order along the $label edge differs first at place $position of [llength $names]: $found at $axis $at um where the reference has $wanted"
+                dict set edge_results $label FAIL
+                break
+            }
+        }
+        set wanted_count [expr {[dict exists $counts_expected $label] ? [dict get $counts_expected $label] : 0}]
+        set found_count  [expr {[dict exists $counts_actual $label] ? [dict get $counts_actual $label] : 0}]
+        set result pass
+        if {$wanted_count != $found_count || [dict exists $edge_results $label]} {
+            set result FAIL
+        }
+        lappend lines [format "%-8s %-32s %-32s %s" $label "$wanted_count pins" "$found_count pins" $result]
+        if {$label eq "none"} {
+            set names [lmap name $common { if {[lindex [dict get $places_expected $name] 0] ne "none"} continue; set name }]
+            set text "on no edge $wanted_count"
+            if {$wanted_count && $wanted_count <= 8} {
+                append text " ([join $names])"
+            }
+        } else {
+            set text "$label $wanted_count"
+        }
+        lappend edge_counts $text
+    }
+}
+
 lappend faults {*}[lrange $pin_faults 0 19]
 if {[llength $pin_faults] > 20} {
     lappend faults "[expr {[llength $pin_faults] - 20}] more pin faults"
 }
-set shape_count [tcl::mathop::+ 0 {*}[dict values $layer_counts]]
-set result [expr {[llength $pin_faults] ? "FAIL" : "pass"}]
-lappend lines [format "%-8s %-32s %-32s %s" shapes "$shape_count in pins in common" "" $result]
-lappend lines "" "Reference pin shapes by layer: [join [lsort -stride 2 $layer_counts] { }]"
+if {$derivative} {
+    lappend faults {*}$order_faults
+    lassign [microns [dict get $expected size]] reference_width reference_height
+    lassign [microns [dict get $actual size]] width height
+    lappend lines "" [format "Outline %.3f by %.3f um (%.1f um2), the reference's %.3f by %.3f um (%.1f um2), %.1f%% of its area" \
+        $width $height [expr {$width * $height}] \
+        $reference_width $reference_height [expr {$reference_width * $reference_height}] \
+        [expr {100.0 * $width * $height / ($reference_width * $reference_height)}]]
+    lappend lines "Reference pin shapes by layer: [join [lsort -stride 2 $layer_counts] { }]"
+    lappend lines "Abstract pin shapes by layer:  [join [lsort -stride 2 $abstract_layer_counts] { }]"
+} else {
+    set shape_count [tcl::mathop::+ 0 {*}[dict values $layer_counts]]
+    set result [expr {[llength $pin_faults] ? "FAIL" : "pass"}]
+    lappend lines [format "%-8s %-32s %-32s %s" shapes "$shape_count in pins in common" "" $result]
+    lappend lines "" "Reference pin shapes by layer: [join [lsort -stride 2 $layer_counts] { }]"
+}
 
 # ---------------------------------------------------------------------------
 # Verdict
@@ -379,6 +577,8 @@ lappend lines "" "Reference pin shapes by layer: [join [lsort -stride 2 $layer_c
 lappend lines ""
 if {[llength $faults]} {
     lappend lines "FAIL" {*}$faults
+} elseif {$derivative} {
+    lappend lines "PASS" "The abstract holds the reference's [llength $common] pins with the same direction, use and layers, on the same edges and in the same order along each edge: [join $edge_counts {, }]."
 } else {
     lappend lines "PASS"
 }

@@ -224,7 +224,7 @@ def grid_steps(layout):
     return site, row_height(layout)
 
 
-def check_outline(layout, masters, units):
+def check_outline(layout, masters, units, die_um=DIE_UM, target=UTILIZATION, growth=PLACED_GROWTH):
     x0, y0, x1, y1 = layout["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
     site, row = (value / units for value in grid_steps(layout))
@@ -234,13 +234,13 @@ def check_outline(layout, masters, units):
     # The die snaps to the site in x and to the row in y, so each side lies
     # within half a step of the frozen figure, and the aspect within what
     # those steps move it
-    aspect_tolerance = (site / 2 + ASPECT * row / 2) / DIE_UM[1]
-    if abs(width - DIE_UM[0]) > site / 2 or abs(height - DIE_UM[1]) > row / 2:
-        miss(text + ", frozen outline %.1f x %.1f um" % DIE_UM)
+    aspect_tolerance = (site / 2 + ASPECT * row / 2) / die_um[1]
+    if abs(width - die_um[0]) > site / 2 or abs(height - die_um[1]) > row / 2:
+        miss(text + ", frozen outline %.1f x %.1f um" % tuple(die_um))
     elif abs(aspect - ASPECT) > aspect_tolerance:
         miss(text + ", target %.2f within %.4f" % (ASPECT, aspect_tolerance))
     else:
-        passed(text + ", frozen %.1f x %.1f um, aspect within %.4f of %.2f" % (DIE_UM + (aspect_tolerance, ASPECT)))
+        passed(text + ", frozen %.1f x %.1f um, aspect within %.4f of %.2f" % (tuple(die_um) + (aspect_tolerance, ASPECT)))
 
     cx0, cy0, cx1, cy1 = core_box(layout)
     used = 0.0
@@ -255,8 +255,8 @@ def check_outline(layout, masters, units):
         used += master["size"][0] * master["size"][1]
     core_area = (cx1 - cx0) * (cy1 - cy0) / units ** 2
     utilization = used / core_area
-    low = UTILIZATION - PLACED_GROWTH - UTILIZATION_TOLERANCE
-    high = UTILIZATION + UTILIZATION_TOLERANCE
+    low = target - growth - UTILIZATION_TOLERANCE
+    high = target + UTILIZATION_TOLERANCE
     text = "utilization %.1f%% of a %.1f um2 core, placed range %.1f%% to %.1f%%" % (
         100 * utilization, core_area, 100 * low, 100 * high)
     if not low <= utilization <= high:
@@ -437,7 +437,8 @@ def check_settings(flow):
         for low, high in re.findall(r"-(?:signal|clock)\s+(M\d)-(M\d)", setting):
             if high not in SIGNAL_LAYERS or low not in SIGNAL_LAYERS:
                 miss("routing layers %s-%s reach beyond M7" % (low, high))
-    passed("settings: die %s x %s um, layers %s" % (frozen[0], frozen[1], "; ".join(layers)), start)
+    passed("settings: release 1.0's die %s x %s um in the floorplan script, layers %s" % (
+        frozen[0], frozen[1], "; ".join(layers)), start)
 
 
 def check_chains(layout, masters):
@@ -607,6 +608,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--flow", default=os.path.join(root, "flow"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    # A derivative's outline, its routed utilization and the growth from
+    # placement to routing that its placed band allows; release 1.0's by default
+    parser.add_argument("--die", nargs=2, type=float, default=list(DIE_UM), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--placed-growth", type=float, default=PLACED_GROWTH)
     options = parser.parse_args()
 
     lef = os.path.join(options.platform, "lef")
@@ -617,7 +623,7 @@ def main():
     units = layout["units"]
 
     check_settings(options.flow)
-    check_outline(layout, masters, units)
+    check_outline(layout, masters, units, options.die, options.utilization, options.placed_growth)
     check_macros(layout, masters, units)
     check_pins(layout, units)
     check_layers(layout)

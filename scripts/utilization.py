@@ -14,9 +14,11 @@ LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "a
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: utilization.py DEF")
+    # A derivative names its own target (utilization.py DEF 0.64)
+    if len(sys.argv) not in (2, 3):
+        print("usage: utilization.py DEF [TARGET]")
         return 2
+    target = float(sys.argv[2]) if len(sys.argv) == 3 else UTILIZATION
     masters = read_lef([os.path.join(PLATFORM, "lef", name) for name in LEFS])
     layout = read_def(sys.argv[1])
     units = layout["units"]
@@ -37,10 +39,10 @@ def main():
     if core <= 0 or area["cells"] <= 0:
         raise RuntimeError("no core or no cells in %s" % sys.argv[1])
     used = sum(area.values()) / core
-    verdict = "PASS" if abs(used - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
+    verdict = "PASS" if abs(used - target) <= UTILIZATION_TOLERANCE else "FAIL"
     print("%s  utilization (%s): %.2f%% of a %.1f um2 core, target %.0f%% within %.1f points "
           "(cells %.1f, taps %.1f, macros %.1f um2)"
-          % (verdict, os.path.basename(sys.argv[1]), 100 * used, core, 100 * UTILIZATION,
+          % (verdict, os.path.basename(sys.argv[1]), 100 * used, core, 100 * target,
              100 * UTILIZATION_TOLERANCE, area["cells"], area["taps"], area["macros"]))
     return 0 if verdict == "PASS" else 1
 
