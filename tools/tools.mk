@@ -50,7 +50,8 @@ LAYOUT_ENV = $(strip FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SD
              SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
              CTS_ARGS='$(CTS_ARGS)' $(if $(CTS_POST_TREE_TCL),CTS_POST_TREE_TCL='$(CTS_POST_TREE_TCL)') \
              $(if $(ROUTE_POST_REPAIR_TCL),ROUTE_POST_REPAIR_TCL='$(ROUTE_POST_REPAIR_TCL)') \
-             $(if $(HOLD_MARGIN),HOLD_MARGIN=$(HOLD_MARGIN)) $(if $(DIE_SIZE),DIE_SIZE='$(DIE_SIZE)') $(if $(CTS_ROOT_TCL),CTS_ROOT_TCL='$(CTS_ROOT_TCL)'))
+             $(if $(HOLD_MARGIN),HOLD_MARGIN=$(HOLD_MARGIN)) $(if $(DIE_SIZE),DIE_SIZE='$(DIE_SIZE)') $(if $(CTS_ROOT_TCL),CTS_ROOT_TCL='$(CTS_ROOT_TCL)') \
+             $(if $(PORT_BUFFERS_HELD),PORT_BUFFERS_HELD=$(PORT_BUFFERS_HELD)))
 LAYOUT_RUN = env $(LAYOUT_ENV) laypnr -threads $(THREADS) -exit
 
 # Messages of a read_sdc that names nothing
