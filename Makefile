@@ -935,15 +935,16 @@ eco3-own-checks: eco3 grade
 
 # The derivative runs release 1.0's flow in a folder of its own, from
 # release 1.1's synthesis, with release 1.2's constraints, in its own
-# outline. Its tree step brings each register file's write clock to its read
-# clock, moves loads out of their buffer's way, and evens the tree out.
+# outline. Its port buffers stay at their pins, and its tree step buffers
+# each clock port beside its pin and brings each register file's write clock
+# to its read clock.
 COMPACT_DIR    := $(BUILD)/compact
 COMPACT_PNR    ?= $(COMPACT_DIR)/pnr
 COMPACT_FINAL  := $(COMPACT_PNR)/6_final
 COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_compact
 
 # Outline in um (specification, section 16)
-COMPACT_DIE ?= 178.4 148.7
+COMPACT_DIE ?= 178.74 149.04
 COMPACT_UTILIZATION   := 0.64
 COMPACT_PLACED_GROWTH := 0.038
 COMPACT_ROOT ?= flow/clock_root.tcl
@@ -952,6 +953,7 @@ COMPACT_TREE ?= flow/regfile_clocks.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) PNR_DIR=$(COMPACT_PNR) \
                  CHECK_DIR=$(COMPACT_DIR)/checks EQUIV_DIR=$(COMPACT_DIR)/equiv RTL_FILES="$(ECO_RTL)" \
                  DIE_SIZE="$(COMPACT_DIE)" CTS_ROOT_TCL="$(COMPACT_ROOT)" CTS_POST_TREE_TCL="$(COMPACT_TREE)" \
+                 PORT_BUFFERS_HELD=1 \
                  SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_COMMON=signoff/$(TOP)_compact.common.toml \
                  EARLY_OUT=$(BUILD)/signoff/early_compact \
                  FLOORPLAN_CHECK_ARGS="--die $(COMPACT_DIE) --utilization $(COMPACT_UTILIZATION) --placed-growth $(COMPACT_PLACED_GROWTH)" \

@@ -54,7 +54,7 @@ set core_w [expr {($die_w - 2 * $margin) / double($dbu)}]
 set core_h [expr {($die_h - 2 * $margin) / double($dbu)}]
 
 puts ""
-puts [format "Die %s x %s um (frozen %.1f x %.1f um), %.1f um2, aspect %.4f" [um $die_w] [um $die_h] \
+puts [format "Die %s x %s um (frozen %g x %g um), %.1f um2, aspect %.4f" [um $die_w] [um $die_h] \
   $die_width $die_height [expr {$die_w * $die_h / double($dbu * $dbu)}] [expr {double($die_w) / $die_h}]]
 puts [format "Core %.3f x %.3f um, %d rows, %.1f um2" $core_w $core_h $rows [expr {$core_w * $core_h}]]
 puts ""

@@ -174,6 +174,44 @@ foreach name {scan_en test_mode} {
     -buffer_name ${name}_port -net_name ${name}_port
 }
 
+# A layout may hold each port buffer at its pin. The timing-driven placement
+# can rebuffer a port beside a far load before buffer_ports runs, and design
+# repair can do so after it, so that the port drives a long wire of its own:
+# in the compact outline rx_tdata[232] reached a buffer 116 um away, and the
+# port's shift-mode Liberty view read 9 ps more hold slack than the netlist.
+# Each port's own buffer moves beside its pin and is kept there.
+if {[info exists ::env(PORT_BUFFERS_HELD)] && $::env(PORT_BUFFERS_HELD)} {
+  set core [$block getCoreArea]
+  set held_buffers 0
+  set moved_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffer ""
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {([$bterm getIoType] eq "INPUT" && [llength $iterms] == 1) || [$iterm isOutputSignal]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} continue
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) > 5 * [$block getDbUnitsPerMicron]} {
+      $buffer setLocation $x $y
+      incr moved_buffers
+    }
+    $buffer setDoNotTouch 1
+    incr held_buffers
+  }
+  puts "Port buffers held at their pins: $held_buffers, of which $moved_buffers moved there"
+}
+
 # ============================================================================
 # Design repair
 # ============================================================================

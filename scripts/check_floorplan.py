@@ -236,11 +236,11 @@ def check_outline(layout, masters, units, die_um=DIE_UM, target=UTILIZATION, gro
     # those steps move it
     aspect_tolerance = (site / 2 + ASPECT * row / 2) / die_um[1]
     if abs(width - die_um[0]) > site / 2 or abs(height - die_um[1]) > row / 2:
-        miss(text + ", frozen outline %.1f x %.1f um" % tuple(die_um))
+        miss(text + ", frozen outline %g x %g um" % tuple(die_um))
     elif abs(aspect - ASPECT) > aspect_tolerance:
         miss(text + ", target %.2f within %.4f" % (ASPECT, aspect_tolerance))
     else:
-        passed(text + ", frozen %.1f x %.1f um, aspect within %.4f of %.2f" % (tuple(die_um) + (aspect_tolerance, ASPECT)))
+        passed(text + ", frozen %g x %g um, aspect within %.4f of %.2f" % (tuple(die_um) + (aspect_tolerance, ASPECT)))
 
     cx0, cy0, cx1, cy1 = core_box(layout)
     used = 0.0
