@@ -40,6 +40,11 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FU
 # root gate per unit, are its own options
 CTS_ARGS := -max_skew 30 -max_slew 60 -no_gate_clones
 
+# The compact derivative's tree aims 10 ps under the 60 ps bar: at 60 its
+# leaves on the task manager's slot clock gates read up to 84 ps at TT once
+# extracted, where the builder had estimated 61.5 ps
+COMPACT_CTS_ARGS := -max_skew 30 -max_slew 50 -no_gate_clones
+
 # Clock ECO 3's repairs leave every placed cell where it stands, and its hold
 # repair pads only the ends that miss the margin. Both are the router's own
 # options.
