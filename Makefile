@@ -471,33 +471,33 @@ SIGNOFF_PAIR_JOBS := 6
 
 signoff: finish eco1 eco2 grade eco3 compact
 	status=0; \
-	signoff run signoff/$(TOP)_1ghz_eco3.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO3_SIGNOFF_OUT) \
-	  > $(ECO3_DIR)/signoff.log 2>&1 & eco3_run=$$!; \
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO2_SIGNOFF_OUT) \
-	  > $(ECO2_DIR)/signoff.log 2>&1 & eco2_run=$$!; \
-	wait $$eco3_run || status=1; \
-	wait $$eco2_run || status=1; \
-	tail -n 1 $(ECO3_DIR)/signoff.log $(ECO2_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 & eco3_checks=$$!; \
-	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & eco2_checks=$$!; \
-	signoff run signoff/$(TOP)_1ghz.toml -j $(SIGNOFF_PAIR_JOBS) --out $(GRADE_SIGNOFF_OUT) \
-	  > $(GRADE_DIR)/signoff.log 2>&1 & grade_run=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_PAIR_JOBS) --out $(SIGNOFF_OUT) \
-	  > $(PNR_DIR)/signoff.log 2>&1 & release_run=$$!; \
-	wait $$grade_run || status=1; \
-	wait $$release_run || status=1; \
-	tail -n 1 $(GRADE_DIR)/signoff.log $(PNR_DIR)/signoff.log; \
-	$(MAKE) --no-print-directory compact-own-checks > $(COMPACT_DIR)/own_checks.log 2>&1 & compact_checks=$$!; \
 	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_PAIR_JOBS) --out $(COMPACT_SIGNOFF_OUT) \
 	  > $(COMPACT_DIR)/signoff.log 2>&1 & compact_run=$$!; \
+	signoff run signoff/$(TOP)_1ghz_eco3.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO3_SIGNOFF_OUT) \
+	  > $(ECO3_DIR)/signoff.log 2>&1 & eco3_run=$$!; \
+	wait $$compact_run || status=1; \
+	wait $$eco3_run || status=1; \
+	tail -n 1 $(COMPACT_DIR)/signoff.log $(ECO3_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory compact-own-checks > $(COMPACT_DIR)/own_checks.log 2>&1 & compact_checks=$$!; \
+	$(MAKE) --no-print-directory eco3-own-checks > $(ECO3_DIR)/own_checks.log 2>&1 & eco3_checks=$$!; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO2_SIGNOFF_OUT) \
+	  > $(ECO2_DIR)/signoff.log 2>&1 & eco2_run=$$!; \
+	signoff run signoff/$(TOP)_1ghz.toml -j $(SIGNOFF_PAIR_JOBS) --out $(GRADE_SIGNOFF_OUT) \
+	  > $(GRADE_DIR)/signoff.log 2>&1 & grade_run=$$!; \
+	wait $$eco2_run || status=1; \
+	wait $$grade_run || status=1; \
+	tail -n 1 $(ECO2_DIR)/signoff.log $(GRADE_DIR)/signoff.log; \
+	$(MAKE) --no-print-directory eco2-own-checks > $(ECO2_DIR)/own_checks.log 2>&1 & eco2_checks=$$!; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_PAIR_JOBS) --out $(SIGNOFF_OUT) \
+	  > $(PNR_DIR)/signoff.log 2>&1 & release_run=$$!; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_PAIR_JOBS) --out $(ECO_SIGNOFF_OUT) \
 	  > $(ECO_DIR)/signoff.log 2>&1 & eco1_run=$$!; \
-	wait $$compact_run || status=1; \
+	wait $$release_run || status=1; \
 	wait $$eco1_run || status=1; \
-	tail -n 1 $(COMPACT_DIR)/signoff.log $(ECO_DIR)/signoff.log; \
+	tail -n 1 $(PNR_DIR)/signoff.log $(ECO_DIR)/signoff.log; \
+	wait $$compact_checks || status=1; \
 	wait $$eco3_checks || status=1; \
 	wait $$eco2_checks || status=1; \
-	wait $$compact_checks || status=1; \
 	cat $(ECO2_DIR)/own_checks.log $(ECO3_DIR)/own_checks.log $(COMPACT_DIR)/own_checks.log; \
 	exit $$status
 
@@ -953,7 +953,7 @@ COMPACT_TREE ?= flow/regfile_clocks.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) PNR_DIR=$(COMPACT_PNR) \
                  CHECK_DIR=$(COMPACT_DIR)/checks EQUIV_DIR=$(COMPACT_DIR)/equiv RTL_FILES="$(ECO_RTL)" \
                  DIE_SIZE="$(COMPACT_DIE)" CTS_ROOT_TCL="$(COMPACT_ROOT)" CTS_POST_TREE_TCL="$(COMPACT_TREE)" \
-                 PORT_BUFFERS_HELD=1 \
+                 PORT_BUFFERS_HELD=1 CTS_ARGS="$(COMPACT_CTS_ARGS)" \
                  SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_COMMON=signoff/$(TOP)_compact.common.toml \
                  EARLY_OUT=$(BUILD)/signoff/early_compact \
                  FLOORPLAN_CHECK_ARGS="--die $(COMPACT_DIE) --utilization $(COMPACT_UTILIZATION) --placed-growth $(COMPACT_PLACED_GROWTH)" \
