@@ -58,19 +58,19 @@ ferret_iser_compact,bench_load_end_ns,47557
 ferret_iser_compact,bench_load_start_ns,4917
 ferret_iser_compact,bench_response_latency_cycles,7
 ferret_iser_compact,bench_wr_per_kcycle,1000
-ferret_iser_compact,cell_area_um2,8463.63
-ferret_iser_compact,core_area_um2,25148.2
-ferret_iser_compact,die_area_um2,26542.9
+ferret_iser_compact,cell_area_um2,8554.03
+ferret_iser_compact,core_area_um2,25242.1
+ferret_iser_compact,die_area_um2,26639.4
 ferret_iser_compact,excepted_endpoints,4734
 ferret_iser_compact,exceptions,9
-ferret_iser_compact,hold_slack_ns,0.0114
+ferret_iser_compact,hold_slack_ns,0.014303
 ferret_iser_compact,max_delays_ns,5.69999
 ferret_iser_compact,period_ns,1.06666
-ferret_iser_compact,power_mw,16.2092
-ferret_iser_compact,setup_slack_ns,0.047177
+ferret_iser_compact,power_mw,16.154
+ferret_iser_compact,setup_slack_ns,0.045095
 ferret_iser_compact,synth_cells,47227
 ferret_iser_compact,timed_endpoints,46054
-ferret_iser_compact,wire_length_um,521069
+ferret_iser_compact,wire_length_um,527647
 ferret_iser_eco1,bench_cmd_per_kcycle,194.5
 ferret_iser_eco1,bench_load_end_ns,47557
 ferret_iser_eco1,bench_load_start_ns,4917
