@@ -607,3 +607,96 @@ files' clock offset holds if a delay goes above their shared leaf net; an
 inserted ``BUFx2`` gives about 40 ps at SS for 0.073 um2. It did not check
 the count of endpoints that need repair, which the first trial gives,
 routing congestion around the new cells, or the CI time.
+
+6 Review of the Compact Derivative
+==================================
+
+The plan of the compact derivative (FERRET-ISER Specification, section 16)
+was reviewed before its trial, by a reader who had no part in it, against
+the requirements, the released floorplan script, the specification's
+sections on the outline and the floorplan, the sign-off settings of the
+937.5 MHz grade, release 1.2's floorplan figures and the derivative's draft
+limits, and its budgets were recomputed. Rows D1 and D2 of this section were
+folded into the plan and the locked limits before the trial. They are not
+row D1 of section 1.
+
+.. list-table:: Review findings of the compact derivative
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Covered by
+   * - D1
+     - Serious
+     - The plan had the derivative include the shared sign-off settings of
+       the 937.5 MHz grade, whose power sources list eight bumps a rail,
+       four of them at y = 150 um. The derivative's die is about 148.7 um
+       tall, so its floorplan writes six bumps a rail. The source
+       comparison of ``make checks`` would fail on both rails, and sign-off's
+       IR check would be fed at four points on no wire. An included file
+       cannot override another.
+     - The derivative has shared settings of its own, with the six bumps a
+       rail that its floorplan writes.
+     - The source comparison of ``make compact-checks``, in which the 12
+       bump points agree. Sign-off's IR check on layout C5, fed at 6
+       points a rail, 1.14% (VDD) and 1.17% (VSS) at full load against
+       2.4% (run S44).
+   * - D2
+     - Moderate
+     - The plan fixed the outline from the trial's area, and the trial
+       stops at global routing. Sized from the placed area (about
+       15,139 um2), the die is about 25,008 um2, and the routed block then
+       fills about 68%. The draft limits bounded the die only from above
+       (26,800 um2), so sign-off would pass it.
+     - The outline is sized from the routed instance area (the placed area
+       plus the 950 um2 of tree and repair that release 1.2 measured). The
+       locked die goal is two-sided, 26,100 to 26,900 um2, which admits
+       1.5% of instance area either way at 64% within 0.2 points. The
+       placed band becomes 60.0% to 64.2%.
+     - Sign-off's die area goal, 26,639 um2 (run S44). The project's
+       utilization check on layout C5, 64.04% (run O17). The floorplan
+       check's placed band in CI. Layout C5 places 61.07%.
+
+The layouts later measured the case of row D2. At the trial outline of
+178.4 x 148.7 um the block placed 15,419.8 um2 and routed 16,074.1 um2 with
+free port buffers (runs C1 and C2), so the tree and the repair added 654.3
+um2 and not 950 um2. Held port buffers then raised the routed area to
+16,148.7 um2, 64.21% of that core, over the band (run C3), and the outline
+was sized again from that routed area, as the fix of row D2 requires, to
+178.74 x 149.04 um. On it layout C5 places 15,416.0 um2 and routes 16,164.7
+um2, 64.04%. Sized from its placed area alone, the die would be 25,453 um2
+and the block would route at 67.11%. Sized with release 1.2's 950 um2, the
+die would be 26,978 um2, over the locked band, and the block would route at
+63.21% (FERRET-ISER Specification, section 16.1).
+
+The review recomputed the following and found them to hold: the outline at
+64% (core 174.1 x 144.4 um, die 178.4 x 148.7 um, 15.0% smaller), the macro
+row of 132.2 um with a west strip of 41.9 um, a band of 60.4 um between the
+banks and channels of 16.2 um, a standard-cell density of about 51% of the
+free rows against about 40% in release 1.2, the 954 west pins on 18% of the
+M4 and M6 tracks, six bumps a rail with a static drop near 1.4%, the
+unchanged clock, hold and slew bars, the ``[frozen]`` keys ``ports`` and
+``pin_order``, and the release steps. The release outline is one row and
+six sites larger. Its west strip is 42.2 um and its band 60.7 um wide, the
+global-route trial on layout C5 read 49.9% over the core and 51.6% in the
+west strip (run C1), and run O17 read a drop of 1.35% (VDD) and 1.39% (VSS).
+
+The review did not check routing congestion in the west strip and the band,
+which the trial was to give. The router left no overflow at either outline.
+At the trial outline no congested gcell lay in the west strip, and on
+layout C5 two lie there beside the session table (FERRET-ISER
+Specification, section 16.2). Nor did it check timing at the smaller
+outline, which layouts C2 and C5 measured (setup at SS +45.1 ps and hold at
+FF +14.3 ps in run S44). The CI time and the duration of a ``make signoff``
+over six configurations were neither checked nor measured.
+
+The review came before the trial, so it did not see three later changes:
+the outline sized again after layout C3, each port buffer held beside its
+pin after the views check of run V9 failed, and the tree builder's slew aim
+lowered to 50 ps after the clock slew check of run O16 failed
+(FERRET-ISER Specification, sections 16.1, 16.3 and 16.5). The first
+follows the fix of row D2. The other two change only the derivative's
+layout flow.

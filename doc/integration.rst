@@ -1091,3 +1091,266 @@ estimates.
 Hold inside the block at FF keeps 8.2 ps, of which 6 ps are kept for flat
 timing at the chip. The delay buffers run in idle cycles only where no root
 gate lies above them, so idle clock power rose by 0.022 mW.
+
+15 Release 1.5, the Compact Derivative
+======================================
+
+Release 1.5 is a compact derivative of the 937.5 MHz block in 15% less die
+area (FERRET-ISER Specification, section 16). It is laid out anew from
+release 1.1's synthesis in a smaller outline, with release 1.2's clocks,
+constraints, port budgets, port list, pin edges and pin order, and release
+1.1's function, resets and interface. Its layout is C5. Sign-off holds its
+ports and their order along each edge to release 1.2's final DEF (run S44),
+and the views check holds the LEF's pins, edges, layers and order to
+release 1.2's LEF (run V10). The outline and the pin positions change, so it
+is not a drop-in replacement for release 1.2.
+
+15.1 What the chip changes
+--------------------------
+
+The chip takes the derivative's views (``build/compact/pnr/views``) and
+changes the following.
+
+* The block's place in the chip's floorplan, for the outline of section
+  15.2.
+* The wires to the pins, which keep their edges, layers and order but move
+  along each edge (section 15.3).
+* The bump sites over the block and the grid's connection to its M8 and M9
+  straps (section 15.4).
+* The timing views, and with them the clock latencies, which are shorter
+  than release 1.2's (sections 15.5 and 15.6).
+
+The ports, the SDC settings and port budgets of section 5, the clock ports
+and the phase rule of section 3, the resets of section 4, the test mode of
+section 8 and the function are those of release 1.2. Each port's own buffer
+sits beside its pin (FERRET-ISER Specification, section 16.3).
+
+15.2 Outline
+------------
+
+The outline of release 1.5 is listed below with release 1.2's, as the
+floorplan log gives them. Sign-off run S44 reports the same die and core.
+
+.. table:: Outline of release 1.2 and release 1.5
+
+   =========== ============ ============
+   Item        Release 1.2  Release 1.5
+   =========== ============ ============
+   Die width   193.590 um   178.740 um
+   Die height  161.190 um   149.040 um
+   Die area    31,204.8 um2 26,639.4 um2
+   Core width  189.270 um   174.420 um
+   Core height 156.870 um   144.720 um
+   Core area   29,690.8 um2 25,242.1 um2
+   Cell rows   581          536
+   Utilization 54.19% (O6)  64.04% (O17)
+   =========== ============ ============
+
+The core lies 8 rows (2.16 um) inside the die on every side, and every
+coordinate counts from the lower left corner of the die, as in section 1.
+
+15.3 Pins
+---------
+
+The pin groups of release 1.5 are listed below against release 1.2's, in the
+order of section 2, as ``scripts/pin_groups.py`` reads them from the two
+final DEFs. A position runs along the edge from the origin and is given for
+the first and the last pin of the group.
+
+.. table:: Pin groups of release 1.2 and release 1.5 (um)
+
+   ===== ============================= ==== ============== ============== ======
+   Edge  Group                         Pins Release 1.2    Release 1.5    Layers
+   ===== ============================= ==== ============== ============== ======
+   West  ``rx_`` receive stream        299  158.9 to 109.9 146.8 to 101.6 M4, M6
+   West  ``tc_`` transport completions 66   109.8 to 99.1  101.4 to 91.5  M4, M6
+   West  ``wr_`` work requests         258  98.9 to 56.7   91.4 to 52.4   M4, M6
+   West  ``rs_`` response sends        331  56.5 to 2.2    52.2 to 2.2    M4, M6
+   North scan pairs 0 to 7             16   2.4 to 9.2     2.3 to 7.4     M5, M7
+   North ``axil_`` control port        106  9.7 to 57.9    7.7 to 43.1    M5, M7
+   North ``test_mode``                 1    94.9           80.0           M5
+   North ``ctrl_rst_n``                1    97.2           82.4           M7
+   North ``ctrl_clk``                  1    99.6           84.7           M5
+   North ``core_clk``                  1    101.9          87.1           M7
+   North ``core_rst_n``                1    104.3          89.4           M5
+   North ``scan_en``                   1    106.6          91.7           M7
+   North scan pairs 8 to 15            16   128.7 to 189.4 113.8 to 174.5 M5, M7
+   East  ``cq_`` command queue         258  122.5 to 66.8  116.4 to 60.6  M4, M6
+   East  ``cs_`` command status        130  66.5 to 38.5   60.4 to 32.5   M4, M6
+   ===== ============================= ==== ============== ============== ======
+
+The west groups still spread over the whole height of the core, and the east
+groups lie beside the command queue, centred on the core's height. On the
+north edge the scan pairs 0 to 7 and the control port lie west of task bank
+0 and the scan pairs 8 to 15 east of it. The test, reset and clock pins sit
+over the channel between bank 0's pair and its third macro (x = 77.8 to 94.0
+um), 14.9 um west of their place in release 1.2. The transport engine's pins
+must face the west pins in the same order.
+
+15.4 Supply straps and bumps
+----------------------------
+
+The straps keep the arrangement of section 6.1 on the smaller die. The M9
+straps are release 1.2's, 16 a rail at the same x, and run from y = 2.151 to
+146.889 um. The row of bump sites at y = 150 um lies above the die, so each
+rail has 6 M8 straps, VDD at y = 3.16, 23.5, 48.5, 73.5, 98.5 and 123.5 um
+with VSS 3.0 um above each. The VDD straps on M8 run from x = 2.16 to 166.43
+um and the VSS straps from 4.69 to 167.23 um. The abstract has 12 M8 and
+32 M9 supply pin shapes, against 14 and 32 in release 1.2, and obstructs M8
+and M9 elsewhere, as in section 7.1 (run V10).
+
+The bump sites over the block are the 12 below, 6 a rail, on the grid of
+section 6.2. Each feeds the IR analysis through one source on the M9 strap
+of its rail, and the current is the project's IR check at full load (run
+O17).
+
+.. table:: Bump sites and IR sources (release 1.5)
+
+   ========= ==== ================= =========================
+   Site (um) Rail Source on M9 (um) Current at full load (mA)
+   ========= ==== ================= =========================
+   0, 0      VDD  3.160, 2.151      1.95
+   0, 50     VSS  6.160, 50.000     4.32
+   0, 100    VDD  3.160, 100.000    4.84
+   50, 0     VSS  48.500, 2.151     2.47
+   50, 50    VDD  51.500, 50.000    5.12
+   50, 100   VSS  48.500, 100.000   7.09
+   100, 0    VDD  101.500, 2.151    2.92
+   100, 50   VSS  98.500, 50.000    4.17
+   100, 100  VDD  101.500, 100.000  5.34
+   150, 0    VSS  148.500, 2.151    1.37
+   150, 50   VDD  151.500, 50.000   2.86
+   150, 100  VSS  148.500, 100.000  3.60
+   ========= ==== ================= =========================
+
+The chip must place the block in R0 with its origin on a VDD site. Sites
+above the die and beyond its east edge also feed the chip's grid but are not
+counted, so the analysis is pessimistic near the north and east edges. The
+worst points of both rails lie at the north edge (section 15.7). The
+currents add up to 23.0 mA a rail, which is the full-load power of 16.12 mW
+at 0.70 V.
+
+15.5 Insertion delay and skew
+-----------------------------
+
+The clock figures of release 1.5 are listed below in ps, from the clock
+report of layout C5 with extracted parasitics and one corner a session (run
+O17).
+
+.. table:: Clock insertion delay and skew in ps (release 1.5)
+
+   ===== ======== ======== ========= ===== ===== ===== ===== ==== ===== ===== ===== ====
+   Mode  Clock    Port     Sinks     Count SS    SS    SS    SS   FF    FF    FF    FF
+                                           min   mean  max   skew min   mean  max   skew
+   ===== ======== ======== ========= ===== ===== ===== ===== ==== ===== ===== ===== ====
+   func  core_clk core_clk Flops     9526  349.6 368.1 384.7 35.1 191.3 202.2 211.9 20.6
+   func  core_clk core_clk SRAM pins 14    365.4 373.5 382.5 17.1 198.9 203.9 210.4 11.5
+   func  ctrl_clk ctrl_clk Flops     707   387.0 396.0 398.2 11.3 215.0 217.4 220.4 5.4
+   shift scan_clk both     Flops     10233 349.6 370.0 398.2 48.6 191.3 203.3 220.4 29.1
+   ===== ======== ======== ========= ===== ===== ===== ===== ==== ===== ===== ===== ====
+
+Against release 1.2, the core_clk flops arrive 24.4 ps earlier at SS and 13.5
+ps earlier at FF, and the ctrl_clk flops 22.1 ps and 13.1 ps earlier. The
+port budgets count from these means (section 5), so the chip's timing must
+take the new latencies from the derivative's views. The mean of ctrl_clk
+lies 27.9 ps after that of core_clk at SS and 15.2 ps after it at FF, within
+the 53 ps of the FERRET-ISER Specification, section 5.3. Skew at the
+core_clk flops is within the allowance of 45 ps at SS and 28 ps at FF. The
+SRAM figures rest on the macros' typical-only views and are estimates. With
+the derate applied in full, the earliest early arrival at a core_clk flop is
+319.7 ps at SS and 175.7 ps at FF, and the latest late arrival 416.8 ps at
+SS and 229.0 ps at FF.
+
+15.6 Port registers
+-------------------
+
+The port registers of each interface arrive as below in functional mode, in
+ps, from the same report. Every interface lies within 16.2 ps of its clock's
+mean at SS, and sign-off's port-register skew is 18.4 ps for core_clk and
+8.6 ps for ctrl_clk at SS, against 53.3 ps and 106.7 ps (run S44).
+
+.. table:: Port-register arrivals by interface in ps (release 1.5)
+
+   ========= ===== =================== ===================
+   Interface Count SS min, mean, max   FF min, mean, max
+   ========= ===== =================== ===================
+   ``rx_``   299   351.9, 355.7, 366.6 192.6, 195.4, 206.4
+   ``wr_``   211   358.1, 363.7, 370.7 196.9, 199.5, 206.3
+   ``tc_``   22    360.9, 366.8, 369.6 199.9, 204.9, 206.4
+   ``rs_``   185   357.3, 361.0, 366.5 196.9, 199.3, 206.3
+   ``cq_``   246   359.2, 364.2, 378.7 195.2, 199.6, 208.9
+   ``cs_``   92    357.1, 360.0, 362.9 196.5, 199.7, 204.3
+   ``axil_`` 95    387.0, 394.1, 396.7 215.3, 216.7, 217.8
+   ========= ===== =================== ===================
+
+15.7 Timing, power and IR drop
+------------------------------
+
+The figures below are those of layout C5 (runs S44 and O17). Power and IR
+drop rest on the SRAMs' typical-only views and are estimates.
+
+.. table:: Release 1.2 and release 1.5 figures
+
+   ============================================ =========================== ==============================
+   Figure                                       Release 1.2                 Release 1.5
+   ============================================ =========================== ==============================
+   Setup slack, func mode, SS                   +47.5 ps (S19)              +45.1 ps (S44)
+   Hold slack, FF, both modes                   +8.1 ps (S19)               +14.3 ps (S44)
+   Full-load power at TT                        16.12 mW (O6)               16.12 mW (O17), 16.15 mW (S44)
+   Standard cells at TT, full, quarter, idle    8.217, 3.064, 0.780 mW (O6) 8.213, 3.049, 0.835 mW (O17)
+   Static drop at 1.25 x full load, VDD, VSS    1.05%, 1.07% (O6)           1.35%, 1.39% (O17)
+   Static drop at full load, sign-off, VDD, VSS 0.86%, 0.90% (S19)          1.14%, 1.17% (S44)
+   Placed cells, cell area                      59,726, 8,464.4 um2 (S19)   61,253, 8,554.0 um2 (S44)
+   ============================================ =========================== ==============================
+
+The project's IR check puts the worst drop of both rails at the north edge
+of the core, at (78.95, 146.61) um on VDD and (78.95, 146.34) um on VSS,
+over the channel west of bank 0's third macro and about 47 um from the bump
+row at y = 100 um. Sign-off's check at full load finds the worst VSS point
+beside it, at (79.14, 146.34) um, and the worst VDD point at (42.55, 120.15)
+um, at the west edge of bank 0's pair. Hold inside the block at FF keeps
+14.3 ps, of which 6 ps are kept for flat timing at the chip.
+
+15.8 Hand-off views
+-------------------
+
+``make compact-views`` writes the views of release 1.5 into
+``build/compact/pnr/views`` with the names, scripts and checks of section 7,
+and holds the SDC views to sign-off run S44. The LEF has the new outline,
+178.74 by 149.04 um. Its check holds it to release 1.2's LEF, and found the
+same 1,488 pins with the same direction, use and layers, on the same edges
+and in the same order along each edge: 954 on the west, 388 on the east,
+144 on the north, none on the south, and VDD and VSS on no edge. The check
+is first seen to fail on four altered copies of the LEF (a pin dropped, a
+pin moved to another layer, a pin moved to another edge, and two pins
+swapped along their edge), and to pass on release 1.2's LEF scaled to the
+new outline. The abstract and port checks pass with the port counts of
+section 7.3, and the hand-off SDC read back gives sign-off's worst slack in
+every mode and at every corner within 0.001 ps (run V10).
+
+The shift-mode views are held to the netlist as in section 7.3.1. The port
+of the largest difference at each corner and check is listed below. Every
+port lies within the 5 ps of optimism and the 15 ps of pessimism that the
+check allows.
+
+.. table:: Shift-mode views against the netlist, slack in ps (release 1.5, run V10)
+
+   ====== ====== ===== ================ ========= ========= ==========
+   Corner Check  Ports Port             Netlist   View      Difference
+   ====== ====== ===== ================ ========= ========= ==========
+   SS     Setup  1181  ``rx_tlast``     2559.307  2548.787  -10.520
+   SS     Hold   1181  ``rx_tlast``     74.501    66.945    -7.556
+   FF     Setup  1181  ``wr_tready``    2690.186  2684.842  -5.344
+   FF     Hold   1181  ``rx_tlast``     27.715    24.187    -3.528
+   ====== ====== ===== ================ ========= ========= ==========
+
+Run V9 on the first layout at the trial outline had failed this check at
+``rx_tdata[232]``, whose views read hold 9.1 ps above the netlist at SS and
+5.9 ps at FF. The port then drove a 116 um wire to a buffer beside its
+flop. Each port buffer is now held beside its pin (FERRET-ISER
+Specification, section 16.3). The resets in shift mode are still timed flat
+from the netlist, as in section 7.3.1.
+
+The items of section 10 stay unchecked for release 1.5 as well. The views
+of the release are written again from the fresh clone, and record S53 gives
+that run.

@@ -1968,3 +1968,438 @@ into flops lifted less. The worst path runs from the ``tc_`` input stage,
 whose flops rose by about 28 ps at SS, into the response builder. Every
 branch kept at least 10 ps of launch slack on the flow's extraction, and
 sign-off reads 23.9 ps.
+
+16 Compact Derivative
+=====================
+
+Release 1.5 is a derivative of the 937.5 MHz grade that does the same work
+in about 15% less die area. It takes release 1.1's RTL, testbench and
+synthesis, and release 1.2's clocks, modes, constraints, port budgets, port
+list, pin edges and pin order. The outline changes, and with it the macro
+places, the pin positions, the straps of the power grid, the bumps over the
+block and the clock tree, and every port buffer is held beside its pin. The
+block is laid out anew in ``build/compact`` (``make compact``), and its
+sign-off configuration is ``ferret_iser_compact``. Releases 1.0 to 1.4 stay
+as they are. The findings of its review are part of this section
+(FERRET-ISER Design Review, section 6).
+
+The derivative's layouts are listed below. Layout C5 is the release's.
+
+.. table:: Layouts of the derivative
+
+   ==== ================= ============ ========== =========== ==================================
+   Run  Outline (um)      Port buffers Tree slew  Utilization Outcome
+                                       aim (ps)   routed
+   ==== ================= ============ ========== =========== ==================================
+   C1   178.4 x 148.7     Free         60         Not routed  Global route only, arrangement
+                                                              of the macros kept
+   C2   178.4 x 148.7     Free         60         63.92%      Views check fails at
+                                                              ``rx_tdata[232]`` (run V9)
+   C3   178.4 x 148.7     Held         60         64.21%      Over the band, outline sized
+                                                              again
+   C4   178.74 x 149.04   Held         60         64.10%      Tree slew 83.9 ps at TT (run O16)
+   C5   178.74 x 149.04   Held         50         64.04%      Release layout
+   ==== ================= ============ ========== =========== ==================================
+
+16.1 Outline
+------------
+
+The die stays a rectangle 1.2 times as wide as it is tall, with the core 8
+rows inside it on every side, and the routed block must fill 64% of the core
+within 0.2 points, counting cells, taps and macros as the utilization check
+does. The outline is sized from the routed instance area of a trial and
+never from the placed area alone (FERRET-ISER Design Review, section 6, row
+D2).
+
+The trial outline of 178.4 x 148.7 um is the one that release 1.2's routed
+area of 16,089 um2 gives at 64%. The floorplan snaps it to a die of 178.416
+x 148.770 um and a core of 25,148.2 um2. Its placement holds 15,419.8 um2 of
+instances, 61.32% (run C1). Routed with free port buffers, the block took
+16,074.1 um2 or 63.92% (run C2). With the port buffers held at their pins
+(section 16.3), the same placement flow gave 15,419.0 um2 placed and 16,148.7
+um2 routed, 64.21%, which lies over the band (run C3). The outline was
+therefore sized again from run C3's routed area.
+
+A die of height *H* has a core of (1.2 *H* - 4.32) x (*H* - 4.32) um
+(section 6.2). At 64%, run C3's 16,148.7 um2 needs a core of 25,232.3 um2,
+which a die of about 178.76 x 148.97 um gives. The setting of 178.74 x
+149.04 um is that die on whole sites (0.054 um) and rows (0.27 um). The
+table below sizes the outline at 64% from each estimate of the instance area
+and gives the share of each core that the release layout's routed 16,164.7
+um2 would fill.
+
+.. table:: Outline at 64% from each estimate
+
+   ===================== ======== ========== ================= ========= ============
+   Instance area taken   um2      Core (um2) Die (um)          Die (um2) Layout C5
+   ===================== ======== ========== ================= ========= ============
+   Placed alone (C5)     15,416.0 24,087.5   174.77 x 145.64   25,453    67.11%
+   Placed plus 950 um2   16,366.0 25,571.9   179.93 x 149.94   26,978    63.21%
+   Routed (C3)           16,148.7 25,232.3   178.76 x 148.97   26,630    64.06%
+   Release outline                25,242.1   178.740 x 149.040 26,639.4  64.04%
+   ===================== ======== ========== ================= ========= ============
+
+The locked die band is 26,100 to 26,900 um2. The placed area alone gives a
+die under the band, and release 1.2's growth of 950 um2 a die over it. Both
+would miss 64% within 0.2 points.
+
+The release outline has a core of 174.420 x 144.720 um (2.16 to 176.58 um by
+2.16 to 146.88 um, 536 rows, 25,242.1 um2), one row and six sites more than
+the trial outline. The die is 26,639.4 um2 (aspect 1.1993), 14.6% less than
+release 1.2's 31,204.8 um2, and the core 15.0% less than its 29,690.8 um2.
+Layout C5 places 7,805.3 um2 of cells, 120.1 um2 of taps and 7,490.6 um2 of
+macros, 15,416.0 um2 or 61.07%. Routed, its cells take 8,554.0 um2 and the
+block 16,164.7 um2, 64.04% (run O17). At this core, 63.8% to 64.2% is
+16,104.5 to 16,205.4 um2 of instances, which leaves the block 60.2 um2 above
+the floor of the band and 40.7 um2 below its ceiling. The tree and the
+repair added 748.7 um2, 3.0 points of the core, against 654.3 um2 in layout
+C2 and 950 um2 (3.2 points at 54%) in release 1.2. The placed band of the
+floorplan check is 60.0% to 64.2%, the routed band less the 950 um2 planned
+for tree and repair, which are 3.8 points of this core.
+
+16.2 Floorplan
+--------------
+
+The released rules of sections 6.4 and 6.5 stay. The data flow runs from the
+west edge into the task banks and back west, and the command queue stands on
+the east edge with its output stage. Macros are mirrored and never rotated.
+Every pin edge of a macro faces at least 14 um of rows, gaps narrower than a
+channel get hard blockages, and channel mouths get soft blockages. The
+floorplan script takes the outline as a setting and finds every object by
+query. From the east edge the macro row still takes 132.2 um of the core's
+width, so the west strip and the band between the banks shrink. The regions
+of layout C5 below are read from its floorplan log, in um from the die's
+origin.
+
+.. table:: Regions (um)
+
+   ====================== ================================= =================================
+   Region                 Release 1.2                       Release 1.5
+   ====================== ================================= =================================
+   Core, x and y          2.16 to 191.43, 2.16 to 159.03    2.16 to 176.58, 2.16 to 146.88
+   West strip, x          2.16 to 59.22 (57.06)             2.16 to 44.37 (42.21)
+   Session table, x and y 18.36 to 26.72, 52.51 to 108.59   18.36 to 26.72, 46.42 to 102.50
+   Bank pair, x           59.22 to 92.66                    44.37 to 77.81
+   Third bank macro, x    108.86 to 125.58                  94.01 to 110.73
+   Command queue, x and y 141.79 to 175.23, 38.50 to 122.59 126.94 to 160.38, 32.40 to 116.50
+   Band between banks, y  44.16 to 117.02 (72.86)           44.16 to 104.88 (60.72)
+   ====================== ================================= =================================
+
+Every channel is 16.2 um wide. None is narrow enough to be closed, and the
+six channel mouths are kept sparse.
+
+The trial was first routed globally at 178.4 x 148.7 um, and its congestion
+map, unit placement and worst paths were read before detailed routing (run
+C1). The router left no overflow there, 27 gcells were congested, all
+between x = 92.9 and 122.0 um, and setup and hold met the trial's gates
+after the routing stage's repair (setup at least -20 ps, hold at least -5
+ps). The released arrangement was therefore kept, and no second
+arrangement, such as the third bank macros beside the command queue, was
+built. The trial was run again on layout C5's tree (run C1), and those
+figures follow.
+
+The router leaves no overflow. At the first global route 72 gcell edges go
+over their adjusted capacity, by 74 tracks in all, and after the repair 43
+edges by 43 tracks, and each keeps free tracks. The congestion report names
+41 gcells, 37 horizontal and 4 vertical. Of these, 28 lie along the east
+edges of the two third bank macros (x = 108.9 to 110.6 um, y = 99.2 to
+120.3 um at bank 0 and 33.6 to 37.6 um at bank 1), 5 at the mouth of the
+channel from bank 0's third macro to the command queue, 6 at the east end
+of the band and 2 in the west strip beside the session table (x = 25.7 um,
+y = 82.1 to 84.9 um). The density of the free rows (rows less the macros and
+their halos) after the routing stage's repair is listed below.
+
+.. table:: Standard-cell density by region at global route (run C1 on layout C5)
+
+   ==================== ================================ =========== =============== =======
+   Region               Box (um)                         Cells (um2) Free rows (um2) Density
+   ==================== ================================ =========== =============== =======
+   West strip           2.16 to 44.37, full height       2,788.9     5,407.8         51.6%
+   Band                 44.37 to 110.73, 44.16 to 104.88 2,574.1     3,960.3         65.0%
+   Third macro to queue 110.73 to 126.94, full height    1,426.8     2,156.2         66.2%
+   East of the queue    160.38 to 176.58, full height    438.2       2,252.3         19.5%
+   Core                                                  8,457.5     16,942.3        49.9%
+   ==================== ================================ =========== =============== =======
+
+At global route, setup at SS reads -37.8 ps (TNS -59.0 ps) with 183 slew
+violations, and hold at FF -1.8 ps in both modes. After the routing stage's
+repair they read +22.3, +10.8 and +10.8 ps, with no slew or capacitance
+violation. The worst path at SS runs from a task slot's state into the slot
+allocator, and the next from a session table register file into the bypass
+of section 2.4.
+
+16.3 Pins
+---------
+
+The pins keep their groups, layers and order along each edge (section 6.3)
+and move with the outline. The span of each group along its edge in layout
+C5 is listed below, in um from the origin.
+
+.. table:: Pin spans by edge (um)
+
+   ===== ================================== ==== ====== ================ ================
+   Edge  Groups                             Pins Layers Release 1.2      Release 1.5
+   ===== ================================== ==== ====== ================ ================
+   West  ``rx_``, ``tc_``, ``wr_``, ``rs_`` 954  M4, M6 2.19 to 158.94   2.19 to 146.80
+   East  ``cq_``, ``cs_``                   388  M4, M6 38.54 to 122.46  32.46 to 116.36
+   North Scan pairs 0 to 7, ``axil_``       122  M5, M7 2.36 to 57.87    2.32 to 43.09
+   North Clocks, resets, test               6    M5, M7 94.91 to 106.58  80.03 to 91.73
+   North Scan pairs 8 to 15                 16   M5, M7 128.65 to 189.39 113.82 to 174.54
+   ===== ================================== ==== ====== ================ ================
+
+The 954 west pins use 18% of the 3,015 M4 and 2,261 M6 tracks along the
+core's 144.72 um (17% in release 1.2). The east pins stay beside the command
+queue, and the north-west group uses 8% of the tracks over the 42.2 um west
+of bank 0. The clocks, resets and test controls enter over the channel
+between bank 0's pair and its third macro (x = 77.81 to 94.01 um), near the
+middle of the north edge at 89.37 um.
+
+Every port has one buffer of its own, the single buffer load of an input or
+the buffer that drives an output. In the derivative the placement step
+moves each such buffer that lies more than 5 um from its pin to the pin and
+marks every one do-not-touch, so that no later repair removes, moves or
+resizes it. Layout C5 holds 1,383 port buffers, of which 16 were moved (18
+in layout C3). Releases 1.0 to 1.4 leave the setting off, and the
+placements of releases 1.0 and 1.3 come out unchanged.
+
+The rule answers the views check of run V9 on layout C2, which failed at
+``rx_tdata[232]``. Its shift-mode Liberty view read 112.695 ps of hold slack
+at SS against 103.608 ps in the netlist with its SPEF, 9.1 ps optimistic,
+and 51.168 ps against 45.261 ps at FF, 5.9 ps optimistic, where the check
+allows 5 ps (FERRET-ISER Integration Notes, section 7.3.1). The
+timing-driven global placement had already buffered that port before the
+port buffers were inserted. Its only load was a buffer at (114.26, 113.40)
+um beside the flop ``u_rx_parser.stage_data[232]``, 116 um from the pin, so
+the port drove a 116 um wire itself. The netlist gave that wire 49.9 ps at
+SS, and the view gave the pin 23.1 fF. Layout C2 had 15 ports with a load
+more than 20 um from the pin. Release 1.2 has 14 (worst 104.2 um, at
+``rx_tdata[228]``) and releases 1.3 and 1.4 have 17 (worst 94.9 um, at
+``rx_tdata[232]``), and their views pass, so a long port wire does not by
+itself fail the check. Marking only the 1,170 buffers that the port step
+inserts did not help, because the buffer of ``rx_tdata[232]`` came from the
+placement and stayed 116.25 um away. With the rule, no port of layout C3
+has a load more than 7 um from its pin. On layout C5 the views check
+passes, and no port's shift-mode view is more than 5 ps optimistic (run
+V10).
+
+16.4 Power grid and bumps
+-------------------------
+
+The grid keeps the layers, widths and pitches of section 7.1, and its M8 and
+M9 straps follow the bump lines that cross the die. On the bump grid of
+section 7.2 the derivative lies under the columns x = 0, 50, 100 and 150 um
+and the rows y = 0, 50 and 100 um. The row y = 150 um lies 0.96 um above the
+die, so the block has 6 bumps a rail against 8, and 6 M8 straps a rail
+against 7, while the M9 straps stay at 16 a rail. The floorplan script
+writes one IR source a bump, on the M9 strap of its rail under the site. The
+VDD sources lie at (3.160, 2.151), (3.160, 100.000), (51.500, 50.000),
+(101.500, 2.151), (101.500, 100.000) and (151.500, 50.000) um, and the VSS
+sources at (6.160, 50.000), (48.500, 2.151), (48.500, 100.000), (98.500,
+50.000), (148.500, 2.151) and (148.500, 100.000) um. The trial outline had
+the same 12 sources.
+
+The derivative's shared sign-off settings are its own and list these 12
+points, since those of the 937.5 MHz grade list 8 bumps a rail, four of them
+at y = 150 um, and an included file cannot override another (FERRET-ISER
+Design Review, section 6, row D1). ``make compact-checks`` compares the two
+lists and fails when they disagree. The static drop must stay at most 3% per
+rail at 1.25 times full-load power, judged on the project's IR check
+(section 7.3). On layout C5 it reads 1.35% on VDD and 1.39% on VSS, from
+16.12 mW at full load (run O17, estimate). Fewer bumps feed the same
+current, and the worst points of both rails lie at the north edge of the
+core at x = 78.95 um, about 47 um from the bump row y = 100 um.
+
+At the trial outline the floorplan log reported 14 places on VSS along the
+north edge of the command queue (y = 116.31 um) where no via was placed
+between M5 and M6. At the release outline it reports none, and release 1.2's
+log reports none either. The cause was not looked into.
+
+16.5 Clock tree
+---------------
+
+The tree builder aims at 50 ps of slew at the registers, where releases 1.0
+to 1.4 aim at 60 ps. After it, the derivative's tree step puts a buffer
+beside the pin of each clock whose farthest load lies more than 50 um from
+the pin (``flow/clock_root.tcl``). This comes before ctrl_clk is balanced to
+core_clk (section 5.3), so that the balance counts the new buffer. The
+register files' write gates then move onto their read gates' leaf net, and
+the write data nets are held, as in section 14.3. No load moves to a twin
+buffer. The allowances are release 1.2's (sections 13.3 and 14.5), and hold
+at FF keeps +6 ps for flat timing at the chip.
+
+The step was chosen from five trials on one placement in the trial outline
+(runs C-A to C-E, record C2), listed below. Skew at the tree step is an
+estimate on the global routes.
+
+.. table:: Tree step trials
+
+   === ============================ ================ ==============================================
+   Run Step after the tree builder  Skew SS, FF (ps) Outcome
+   === ============================ ================ ==============================================
+   C-A Register file clocks and     42.9, 33.7       Four twins and two gates one size up.
+       twins, as in the 1 GHz grade                  Segmenter gate 2 went from ICGx1 to ICGx2 and
+                                                     its branch ran early (mean 376.4 against 392.7
+                                                     ps), so FF was over 28 ps
+   C-B C-A, then the router's own   42.9, 33.7       No round kept a change (Tools, section 5)
+       tree repair, four rounds
+   C-C Register file clocks         30.2, 23.7       Routed: skew 36.8 and 24.6 ps, detour 42.2 um,
+                                                     write clock 1.0 ps after read, but 63.4 ps at
+                                                     TT at ``clkbuf_0_core_clk/A`` on a port net of
+                                                     100 um
+   C-D None, as in release 1.0      30.2, 23.7       Write clock 7.6 ps ahead of read
+   C-E Clock pin buffers, then      About 30         Chosen, the same layout as C2
+       register file clocks
+   === ============================ ================ ==============================================
+
+In run C-A the twins and the larger gates put FF skew over its allowance,
+and run C-C kept every load within 45 um without them, so the step has no
+twin and none can be left early. Run C-C missed only the slew at the root
+buffer, which the tree builder puts at the middle of the loads, 100 um from
+the core_clk pin. A buffer beside the pin drives that wire instead and
+delays every register of the clock alike. In layout C5 core_clk's farthest
+load lay 58.1 um from its pin and ctrl_clk's 71.1 um, so both got one.
+ctrl_clk then took five root buffers, at a mean latency of 402.3 ps against
+392.6 ps for core_clk at the tree step. The register file step moved the
+write gate from ``clknet_leaf_10_core_clk`` to ``clknet_leaf_11_core_clk``
+and held 128 write data nets.
+
+The slew aim was set on the release outline. Layout C4 kept the aim of 60
+ps, and its tree read 83.9 ps at TT at ``clockgate$_169/CLK``, with 428 of
+its 23,768 tree pins over 60 ps (run O16). All of them hang on the leaves of
+the task manager's gated clock (``u_clock_control.u_gate_task_manager``).
+Seven leaves drive 19 to 35 loads each, every load reads over 60 ps, and the
+leaves' inputs read 30 to 37 ps, so the leaves themselves are overloaded.
+One leaf drives 34 slot clock gates spread over x = 91 to 134 um and y = 3
+to 57 um. The tree builder had estimated 61.5 ps at the registers. Layout C3
+had read 55.0 ps with the same settings on the trial outline, one row
+smaller, so the way the
+leaves cluster moves with the placement. Two trials on layout C4's placement
+then aimed lower, as listed below.
+
+.. table:: Slew aim of the tree builder on the release outline
+
+   ======== ======== ============== ========================================= ================ ===========
+   Run      Aim (ps) Estimate at    Worst tree pin at TT                      Skew SS, FF (ps) Utilization
+                     registers (ps)
+   ======== ======== ============== ========================================= ================ ===========
+   C4       60       61.5           83.9 ps, 428 pins over 60 ps              40.4, 27.2       64.10%
+   C-G      55       55.3           75.3 ps, 368 pins over 60 ps              32.1, 19.1       63.87%
+   C-F (C5) 50       50.4           56.6 ps at ``clkbuf_3_5__f__011019_/A``   35.1, 20.6       64.04%
+   ======== ======== ============== ========================================= ================ ===========
+
+An aim of 55 ps still left leaves of the same gated clock over the bar, at
+up to 75.3 ps. On both failing trees the builder's estimate at the
+registers lay about 20 ps under the worst routed pin (61.5 against 83.9 ps,
+55.3 against 75.3 ps), so the margin must be taken in the aim. At 50 ps the worst routed pin reads
+56.6 ps, 3.4 ps under the bar. No aim between 50 and 55 ps and none under 50
+ps was tried.
+
+Run C-F gave layout C5, byte for byte. Its worst tree pin reads 56.6 ps at
+TT over 23,778 pins, the skew 35.1 ps at SS and 20.6 ps at FF, and the
+write clock of the register files comes 3.6 ps after the read clock (run
+O17). The worst detour is 45.0 um, at the limit, where
+``clkbuf_leaf_0__011018_`` on segmenter gate 2's clock reaches its load
+``clkbuf_leaf_11__011018_``. The slew check reads every corner and judges
+TT only, as for the released layouts. At SS the worst tree pin reads 70.1
+ps.
+
+16.6 Budgets
+------------
+
+The derivative keeps release 1.2's bars and adds those of its outline. The
+table below gives both releases, each limit with the measured figure and the
+run that made it. The release 1.5 figures are those of layout C5. The skew
+rows are core_clk's, the port-register skew is taken at SS in functional
+mode, the IR row gives VDD and then VSS, and the power ratios are of
+standard-cell power over full load. Figures that rest on the SRAMs'
+typical-only views are estimates.
+
+.. table:: Budgets of release 1.2 and the derivative
+
+   ========================= ==================== ================== ==================== ===================
+   Item                      Release 1.2 limit    Release 1.2        Release 1.5 limit    Release 1.5
+   ========================= ==================== ================== ==================== ===================
+   Die area                  31,100 to 31,300 um2 31,205 um2 (S19)   26,100 to 26,900 um2 26,639 um2 (S44)
+   Utilization, routed       54% within 0.2       54.19% (O6)        64% within 0.2       64.04% (O17)
+   Utilization, placed       50.6% to 54.2%       Not recorded       60.0% to 64.2%       61.07% (C5)
+   Global-route overflow     0                    0 (L7)             0                    0 (C1)
+   Setup at SS               0 or more            +47.5 ps (S19)     0 or more            +45.1 ps (S44)
+   Hold at FF                0, ECO 2 kept 5 ps   +8.1 ps (S19)      +6 ps or more        +14.3 ps (S44)
+   Port-register skew        53.3 ps              20.2 ps (S19)      53.3 ps              18.4 ps (S44)
+   Flop skew, SS and FF      45 ps, 28 ps         34.1, 21.7 ps (O6) 45 ps, 28 ps         35.1, 20.6 ps (O17)
+   Tree pin slew at TT       60 ps                55.8 ps (O6)       60 ps                56.6 ps (O17)
+   Tree detour               45 um                42.7 um (A8)       45 um                45.0 um (O17)
+   Write clock ahead of read None set                                10 ps                3.6 ps after (O17)
+   Bumps, VDD and VSS        8, 8                                    6, 6
+   IR at 1.25 x full load    3% per rail          1.05%, 1.07% (O6)  3% per rail          1.35%, 1.39% (O17)
+   SLVT cells                32%                  1.8% (O6)          32%                  2.5% (O17)
+   Idle, quarter load        15%, 40%             9.5%, 37.3% (O6)   15%, 40%             10.2%, 37.1% (O17)
+   Gated flops               95%                  99.8% (O6)         95%                  99.8% (O17)
+   SRAMs in idle cycles      None                 None (O6)          None                 None (O17)
+   ========================= ==================== ================== ==================== ===================
+
+Every figure meets its limit. The tree detour lies at its limit
+(section 16.5). The worst setup path at SS runs from a session table
+register file into the bypass of section 2.4, and the worst hold path at FF
+lies on the scan path between two task queue entries. Against layout C2
+(runs S40 and O15) setup fell by 2.1 ps and hold rose by 2.9 ps. Idle power
+rose from 9.0% to 10.2% of full load, mostly in the clock network, whose
+idle power went from 0.554 mW to 0.627 mW. The cause of that rise was not
+looked into.
+
+16.7 Sign-off
+-------------
+
+The configuration ``ferret_iser_compact`` includes the derivative's locked
+limits, which hold release 1.2's bars with the die band of section 16.1, and
+its own shared settings with the sources of section 16.4. Its design file
+and testbench are release 1.1's, and the two faults of ECO 1 must still fail
+the testbench. Its ``[frozen]`` table starts from release 1.2's final DEF
+and keeps the ports and the pin order, so the chip connects the derivative
+as it connects release 1.2. The locked list of open items has one row,
+``*``.
+
+Every project check runs on the derivative's layout (``make
+compact-own-checks``), and the utilization check at 64% is first seen to
+fail at a target of 54%. CI runs the derivative's lock, design and bench
+checks, its placement with the placed checks and the early sign-off, and the
+floorplan check with its outline and placed band. The runs of the working
+build on each layout are listed below.
+
+.. table:: Sign-off, project checks and views by layout
+
+   ====== ================== ==================================================
+   Layout Runs               Outcome
+   ====== ================== ==================================================
+   C2     S40, S41, O15, V9  S40 passed 30 checks and failed only the record
+                             check, since the recorded figures held no row of
+                             the derivative yet, and S41 recorded them.
+                             O15 passed. V9 failed the shift-mode view check at
+                             ``rx_tdata[232]`` (section 16.3)
+   C3     \-                 Routed at 64.21%, over the band (section 16.1).
+                             Its clock checks passed, with 55.0 ps of tree
+                             slew at TT
+   C4     O16                Failed the clock slew check, 83.9 ps at TT
+                             (section 16.5)
+   C5     O17, S43, S44, V10 O17 passed. S43 (``make compact-record``)
+                             recorded the figures again. S44 gave SIGNOFF PASS,
+                             with 31 checks passed and antenna, rebuilt views
+                             and levels not applicable. V10 wrote the views,
+                             and every views check passed (section 16.3)
+   ====== ================== ==================================================
+
+In run O17 all 16 scan chains shift on the placed and the final netlist
+(3,417 shifts through 10,229 flops), no control output is unknown after
+reset on the RTL or the final netlist over 247 cycles, and none of the 12
+SRAMs is enabled or clocked in the idle window. The bad cases of the
+detour check (release 1.1's tree) and of the register file clocks (read
+clocks 600 ps late) fail as they must, and the 16 cases of the checks' own
+tests give the expected result. In run S44 the DRC deck ran on 54 of the
+die's 270 windows, 44,594 markers lie in the 16 rules that stock blocks
+break too, and LVS traced the metal to the cells' pins, since the kit has
+no LVS deck. The testbench catches 27 of 30 mutants (90%) and 15 of 20
+control mutants (75%).
+
+Release 1.5 is made from a fresh clone, with release 1.2, release 1.4 and
+the derivative under the release bars, and the release's figures are those
+of record S53.
