@@ -10,9 +10,80 @@ Invalidate. It is one flat block in ASAP7 with 12 SRAM macros on a die of
 193.59 x 161.19 um, in two speed grades with the same outline, pins and
 function: 937.5 MHz (release 1.2, 59,726 placed instances) and 1 GHz
 (release 1.3, 59,354 placed instances, and release 1.4, its clock ECO,
-59,538).
+59,538). Release 1.5 is a compact derivative of the 937.5 MHz grade, with
+the same function, ports, pin edges and pin order on a die of
+178.74 x 149.04 um (61,253 placed instances).
 
 ![Routed layout of release 1.2, cells coloured by unit](runs/layout.png)
+
+## Release 1.5
+
+Release 1.5 is commit 63767fc: the compact derivative of the 937.5 MHz
+grade, release 1.1's RTL and synthesis laid out anew in its own build
+folder (`make compact`, `build/compact`) at 64% utilization, where release
+1.2 sits at 54.19% (FERRET-ISER Specification, section 16). It keeps
+release 1.2's clocks, modes, constraints, port budgets, ports, pin edges
+and pin order. Its sign-off configuration, `signoff/ferret_iser_compact.toml`,
+includes the locked compact limits and shared settings of its own with the
+six bumps a rail that its floorplan writes, and holds the ports and the pin
+order to release 1.2's final DEF. Releases 1.0 to 1.4 stay as they were and
+still rebuild byte for byte.
+
+![Routed layout of release 1.5, cells coloured by unit](runs/layout_compact.png)
+
+The floorplan script takes the outline as a setting and places macros,
+channels, pins, grid and bumps by the released rules, found by query. A
+trial at the planned outline of 178.4 x 148.7 um was judged at global route
+(record `runs/C1.rst`): no overflow, timing met after the routing stage's
+repair, so the released macro arrangement stays. The outline was then fixed
+from the routed instance area, measured by routing the trial through, at
+178.74 x 149.04 um (26,639 um2). Three changes came out of the trials
+(records `runs/C2.rst` and `runs/C3.rst`): each clock port gets a tree
+buffer beside its pin before the clocks are related, since the port alone
+gave 63.4 ps at the root buffer's input at TT; each port's own buffer is
+held beside its pin, since a placement rebuffer 116 um away made the port's
+shift-mode Liberty view 9.1 ps optimistic on hold; and the tree builder aims
+at 50 ps of slew, since at 60 ps the task manager's leaves read up to
+83.9 ps at TT. The tree has no twins, so none can be left early.
+
+From a fresh clone of 63767fc into an empty build folder, `make signoff`
+rebuilt the six layouts, each DEF byte for byte that of the working build,
+and signed off the six configurations; `make release` gave SIGNOFF PASS
+under the release bars on releases 1.2, 1.4 and 1.5; and `make views` wrote
+and checked the views of all three, with release 1.5's LEF holding release
+1.2's 1,488 pins in the same order on the same edges and layers. `make
+signoff` took 112 minutes. The first `make release` and `make views` stopped
+when the disk filled and were run again on the same build folder. The runs
+and their durations are in record `runs/S53.rst`, and CI passed its 18
+steps on a clean clone of 63767fc.
+
+What the derivative saved and cost against release 1.2, from the sign-off
+run S45 and the project's own checks O18 on release 1.5, and runs S19 and
+O6 on release 1.2:
+
+| Figure | Release 1.2 | Release 1.5 | Change |
+|---|---|---|---|
+| Die | 193.59 x 161.19 um, 31,205 um2 | 178.74 x 149.04 um, 26,639 um2 | -4,565 um2 (-14.6%) |
+| Core | 29,690.8 um2 | 25,242.1 um2 | -4,448.7 um2 (-15.0%) |
+| Utilization, cells, taps and macros | 54.19% | 64.04% | +9.85 points |
+| Placed instances | 59,726 | 61,253 | +1,527 |
+| Cell area | 8,464.4 um2 | 8,554.0 um2 | +89.6 um2 (+1.1%) |
+| Signal wire | 515,197 um | 527,647 um | +2.4% |
+| Setup slack, func, SS | +47.5 ps | +45.1 ps | -2.4 ps |
+| Hold slack, FF | +8.1 ps | +14.3 ps | +6.2 ps |
+| Standard-cell power at TT, full / quarter / idle | 8.217 / 3.064 / 0.780 mW | 8.213 / 3.049 / 0.835 mW | idle 10.2% of full (9.5%) |
+| Sign-off power, full load | 16.148 mW | 16.154 mW | +0.006 mW |
+| Static IR drop at 1.25 times full load, VDD / VSS | 1.05% / 1.07% | 1.35% / 1.39% | six bumps a rail for eight |
+| Skew at the core_clk flops, SS / FF | 34.1 / 21.7 ps | 35.1 / 20.6 ps | |
+
+The derivative meets every target of the specification's section 16: the outline within the
+locked die band at 64% within 0.2 points, no overflow before detailed
+routing, the clock tree within the skew allowance, the slew bar and the
+detour limit from its first build, and `signoff/pending` empty. Open or
+near a limit: the worst tree load lies 45.0 um out of its buffer's way, at
+the limit of 45 um; utilization reads 64.04%, 0.16 points under the band's
+top; the static drop rises by about a third with six bumps a rail. The
+items open from earlier releases stay open (below).
 
 ## Release 1.4
 
@@ -314,6 +385,45 @@ clone of commit 72da363 (record `runs/S39.rst`). Release 1.3's figures are in
 | Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | 72da363, O13 |
 | Unknown control outputs after reset | none | none | 72da363, O13 |
 
+The compact derivative is held to release 1.2's targets in its own
+outline (FERRET-ISER Specification, section 16). The table gives release
+1.5, layout C5 of record `runs/C3.rst`, from the release runs in a fresh
+clone of commit 63767fc (record `runs/S53.rst`).
+
+| Target | Limit | Measured | Commit, run |
+|---|---|---|---|
+| Setup slack, SS, TT and FF, both modes | >= 0 | +45.1 ps (func, SS) | 63767fc, S45 |
+| Hold slack, SS, TT and FF, both modes | >= 0, 6 ps kept for the chip | +14.3 ps (func and shift, FF) | 63767fc, S45 |
+| Port-register skew, core_clk and ctrl_clk, func mode | <= 53.3 ps, <= 106.7 ps | 18.4 ps, 8.6 ps (SS) | 63767fc, S45 |
+| Clock-pin slew at TT, sign-off | <= 60 ps | 33.0 ps | 63767fc, S45 |
+| Skew at the core_clk flops, SS and FF | <= 45 ps, <= 28 ps | 35.1 ps, 20.6 ps | 63767fc, O18 |
+| Register files' write clock ahead of read clock, SS | <= 10 ps | none ahead, write 3.6 ps after read | 63767fc, O18 |
+| Slew at every clock-tree pin at TT, own check | <= 60 ps | 56.6 ps, none over | 63767fc, O18 |
+| Tree loads out of their buffer's way, own check | <= 45 um | 45.0 um | 63767fc, O18 |
+| Static IR drop at 1.25 times full load, judged target | <= 3% | 1.39% (VSS), 1.35% (VDD), estimate | 63767fc, O18 |
+| Static IR drop at full load, sign-off | <= 2.4% | 1.17% (VSS), 1.14% (VDD), estimate | 63767fc, S45 |
+| DRC and LVS | clean | 0 markers, LVS 7 of 7 | 63767fc, S45 |
+| Die area | 26,100 to 26,900 um2 | 26,639 um2 (178.74 x 149.04 um) | 63767fc, S45 |
+| Utilization, cells, taps and macros over the core | 64% within 0.2 points | 64.04% | 63767fc, O18 |
+| Utilization after placement | 60.0% to 64.2% | 61.1% | 63767fc, CI (compact-floorplan-check) |
+| Global-route overflow before detailed routing | 0 | 0 (43 gcell edges over the adjusted capacity, all with free tracks) | 63767fc, C5 |
+| Ports and pin order of release 1.2 | unchanged | unchanged | 63767fc, S45 |
+| Power sources against the floorplan's bumps | 6 a rail, equal | 12 bump points agree | 63767fc, CI (compact-checks) |
+| Commands per 1000 cycles | >= 125 | 194.5 | 63767fc, S45 (run throughput) |
+| Work requests per 1000 cycles | >= 1000 | 1000 | 63767fc, S45 (run throughput) |
+| Completion-to-response latency | <= 9 cycles | 7 | 63767fc, S45 (run throughput) |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 75% | 63767fc, S45 |
+| Line and branch coverage | >= 90% | 99.3%, 98.1% | 63767fc, S45 |
+| Faults of ECO 1 caught by the bench | 2 of 2 | 2 of 2 | 63767fc, S45 |
+| Synthesized cells | <= 100,000 | 47,227 | 63767fc, S45 |
+| SLVT share of cells | <= 32% | 2.5% | 63767fc, O18 |
+| Idle over full-load standard-cell power | <= 15% | 10.2% | 63767fc, O18 |
+| Quarter over full-load standard-cell power | <= 40% | 37.1% | 63767fc, O18 |
+| Flops behind a functional clock gate | >= 95% | 99.8% | 63767fc, O18 |
+| SRAMs enabled or clocked in an idle cycle | none | none of 12 | 63767fc, O18 |
+| Scan chains that shift | 16 of 16 | 16 of 16, 10,229 flops | 63767fc, O18 |
+| Unknown control outputs after reset | none | none | 63767fc, O18 |
+
 The IR maps at 1.25 times full load are `runs/ir_map_VSS.png` and
 `runs/ir_map_VDD.png`, with the bumps of both rails and the worst point
 marked (run O6).
@@ -361,6 +471,20 @@ clock network at full load, 0.049 mW at quarter load and 0.022 mW in idle.
 | Standard cells | 8.990 | 3.367 (37.5%, limit 40%) | 0.905 (10.1%, limit 15%) |
 | SRAMs (estimate) | 8.325 | 3.245 | 1.547 |
 
+Release 1.5's workload power at TT on its final netlist, in mW, from run
+O18 in the release clone (the same figures as run O17 on the working
+build).
+
+| Figure | Full load | Quarter load | Idle |
+|---|---|---|---|
+| Activity window | 39,975 cycles (42,640 ns) | 43,972 cycles (46,904 ns) | 44,000 cycles (46,934 ns) |
+| Clock network (clock gates included) | 3.914 | 1.763 | 0.627 |
+| Registers | 2.491 | 0.810 | 0.160 |
+| Combinational logic | 1.779 | 0.447 | 0.017 |
+| Standard-cell leakage | 0.029 | 0.030 | 0.031 |
+| Standard cells | 8.213 | 3.049 (37.1%, limit 40%) | 0.835 (10.2%, limit 15%) |
+| SRAMs (estimate) | 7.906 | 3.140 | 1.547 |
+
 ## Clock tree
 
 Insertion delay from the clock port and skew at the sinks, in ps, from the
@@ -397,6 +521,17 @@ O12). Its flop skew is within the allowance.
 | ctrl_clk | 707 flops | 374.8 / 381.8 / 384.4 | 9.5 | 207.7 / 211.3 / 213.0 | 5.4 |
 | Both, shift mode | 10,233 flops | 339.9 / 360.0 / 384.4 | 44.5 | 182.9 / 195.6 / 213.0 | 30.1 |
 
+Release 1.5, the compact derivative, on its final layout (run O18). Each
+clock port has a tree buffer beside its pin, and ctrl_clk five root
+buffers, so its flops' mean lies 27.9 ps after core_clk's at SS.
+
+| Clock | Sinks | SS min / mean / max | SS skew | FF min / mean / max | FF skew |
+|---|---|---|---|---|---|
+| core_clk | 9,526 flops | 349.6 / 368.1 / 384.7 | 35.1 | 191.3 / 202.2 / 211.9 | 20.6 |
+| core_clk | 14 SRAM clock pins | 365.4 / 373.5 / 382.5 | 17.1 | 198.9 / 203.9 / 210.4 | 11.5 |
+| ctrl_clk | 707 flops | 387.0 / 396.0 / 398.2 | 11.3 | 215.0 / 217.4 / 220.4 | 5.4 |
+| Both, shift mode | 10,233 flops | 349.6 / 370.0 / 398.2 | 48.6 | 191.3 / 203.3 / 220.4 | 29.1 |
+
 ## Build and test
 
 The test command is
@@ -405,11 +540,14 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on release 1.0 and its lock, design and bench checks on both ECO
-configurations, on the 1 GHz grade and on clock ECO 3, synthesis, the
-layout through detailed placement with its checks, the equivalence proofs,
-the early sign-off on the placed design, the floorplan check, and the
-grade's synthesis and placement with the early sign-off on them. `.ci/run`
-installs what it needs and calls it (13 steps, about 13 minutes).
+configurations, on the 1 GHz grade, on clock ECO 3 and on the compact
+derivative, synthesis, the layout through detailed placement with its
+checks, the equivalence proofs, the early sign-off on the placed design,
+the floorplan check, the grade's synthesis and placement with the early
+sign-off on them, and the derivative's placement with its checks (the
+power sources against its bumps among them), early sign-off and floorplan
+check at its own outline. `.ci/run` installs what it needs and calls it (18
+steps, about 15 minutes of steps on a clean clone of 63767fc).
 
 `make` builds release 1.0's routed block to `build/pnr/6_final.*` (GDS,
 DEF, netlist, SPEF per corner, picture) through floorplan, placement, clock
@@ -418,17 +556,23 @@ tree, routing, the timing ECO stage and finish, then ECO 1 on it to
 `build/eco2/pnr/6_final.*` (release 1.2). `make grade` builds the 1 GHz
 grade (release 1.3) to `build/grade/pnr/6_final.*`, `make eco3` clock ECO 3
 on it to `build/eco3/pnr/6_final.*` (release 1.4), and `make grade-whatif`
-times release 1.2 at the grade's constraints. `make signoff` signs off the
-five configurations, two at a time, and runs the project's own checks on
-ECO 2's layout and on ECO 3's beside them, with the clock skew check first
-failing on release 1.3's layout as its bad case. `make release` runs the
-release bars on releases 1.2 and 1.4, `make record`, `make grade-record`
-and `make eco3-record` renew their figures in `runs/signoff.csv`, and
-`make views` writes the hand-off views of releases 1.2 and 1.4 in
-`build/eco2/pnr/views` and `build/eco3/pnr/views` (LEF, Liberty at SS, TT
-and FF and in shift mode at SS and FF, SDC per mode and corner, SPEF,
-netlist, GDS) with their checks, after `make signoff`. Release 1.4's LEF is
-held to release 1.3's. `make own-checks` runs the own checks on release
+times release 1.2 at the grade's constraints. `make compact` builds the
+compact derivative (release 1.5) to `build/compact/pnr/6_final.*`, and
+`make compact-global-route` judges its floorplan at global route (overflow,
+congestion map, cell density by region, worst paths). `make signoff` signs
+off the six configurations, two at a time, and runs the project's own
+checks on ECO 2's layout, on ECO 3's and on the derivative's beside them,
+with the clock skew check first failing on release 1.3's layout and the
+utilization check on the derivative at release 1.2's target, as their bad
+cases. `make release` runs the release bars on releases 1.2, 1.4 and 1.5,
+`make record`, `make grade-record`, `make eco3-record` and
+`make compact-record` renew their figures in `runs/signoff.csv`, and
+`make views` writes the hand-off views of releases 1.2, 1.4 and 1.5 in
+`build/eco2/pnr/views`, `build/eco3/pnr/views` and `build/compact/pnr/views`
+(LEF, Liberty at SS, TT and FF and in shift mode at SS and FF, SDC per mode
+and corner, SPEF, netlist, GDS) with their checks, after `make signoff`.
+Release 1.4's LEF is held to release 1.3's, and release 1.5's to release
+1.2's pins, layers, edges and order in its own outline. `make own-checks` runs the own checks on release
 1.0's layout, and fails there by design: its tree is release 1.1's, which
 is the bad case of the clock detour check. In the same way
 `make grade-own-checks` fails the clock skew check on release 1.3, its bad
