@@ -343,15 +343,15 @@ transfer-done notice.
 A started task of EDTL *L* bytes is split into *n* = ceil(*L* / 4096) work
 requests. Work request *k* (0 to *n* - 1) moves bytes 4096 *k* up to
 min(4096 (*k* + 1), *L*) - 1 of the task: its remote address is the base
-offset plus 4096 *k*, its local offset is 4096 *k*, and its length is
+offset plus 4096 *k* (mod 2^64), its local offset is 4096 *k*, and its length is
 min(4096, *L* - 4096 *k*). A read's work requests are RDMA Writes to the read
 STag, and a write's are RDMA Reads from the write STag. Only the last work
 request (*k* = *n* - 1) is signaled.
 
 Work requests of one task leave in order of *k*. Work requests of different
 tasks interleave in any order. A segmenter issues at most 16 work requests of
-one task before it turns to another task that is waiting, so no task waits
-behind more than 16 work requests of any other.
+one task before it turns to another task that is waiting. The bound holds
+within each segmenter, and tasks in the other segmenters issue meanwhile.
 
 6.2 Work request descriptor (wr_)
 ---------------------------------
@@ -469,7 +469,8 @@ the same update.
 Without other traffic, the first beat of a response (``rs_tvalid`` high)
 appears at most 9 cycles after the cycle in which the ``tc_`` report of the
 task's last work request is taken. Cycle 0 is the cycle of the ``tc_``
-transfer. The same bound holds from a final status taken on ``cs_``.
+transfer, so ``rs_tvalid`` is 1 at the ninth ``core_clk`` edge after the
+transfer's edge at the latest. The same bound holds from a final status taken on ``cs_``.
 
 8 Sessions, Resets and the Epoch
 ================================
@@ -486,7 +487,8 @@ so a window check waits while a response or a control operation is granted.
 Each update sees every earlier one. There is no stall: an update issued in
 the cycle after an update of the same session takes the entry just written
 through a bypass, and the open and closing flags are taken with the same
-bypass. Responses leave in the order of their updates. When a ``tc_`` report
+bypass. Responses leave in the order in which their last reports and final
+statuses were taken. When a ``tc_`` report
 and a ``cs_`` final status are taken in one cycle, the report's response goes
 first.
 
@@ -525,13 +527,18 @@ release, or later.
    ===================== ===================================================================
    core_rst_n alone      Closes every session, frees every slot, empties the command queue,
                          drops pending notices, work requests and responses in flight, and
-                         adds 1 (mod 16) to the epoch. Control registers, staging registers
-                         and counters keep their values. STATUS.core_reset is 1 meanwhile.
+                         adds 1 (mod 16) to the epoch. Packets, reports and statuses still
+                         in the core when it asserts are dropped uncounted. Control
+                         registers, staging registers and counters keep their values.
+                         STATUS.core_reset is 1 meanwhile.
    ctrl_rst_n alone      Clears the AXI4-Lite state, the staging and read-back registers,
                          STATUS bits other than core_reset and epoch, and the counters.
-                         Traffic in the core goes on. Events in the core during the control
+                         Traffic in the core goes on. Events in the core from the assertion
+                         to the end of the first ctrl_clk cycle after the domain leaves
                          reset are not counted. The epoch keeps its value.
-   both together         Both of the above, and the epoch returns to 0.
+   both together         Both of the above, and the epoch returns to 0. Resets that overlap
+                         for less than the minimum length leave the epoch at 0 or advanced
+                         by one, and the neighbours must treat them as both together.
    ===================== ===================================================================
 
 The transport engine's ends of ``rx_``, ``wr_``, ``tc_`` and ``rs_`` are reset
@@ -539,8 +546,8 @@ with ``core_rst_n``, so no packet is left half sent across a core reset.
 After both resets together the epoch repeats its earlier values, so the
 command processor and the transport engine must discard every earlier command,
 start and work request before both resets are released. After a core reset
-alone, STATUS.epoch takes its new value at the first ``ctrl_clk`` edge of the
-reset, while the reset is still asserted. The first ``rx_`` beat after a core
+alone, STATUS.epoch takes its new value at the first ``ctrl_clk`` edge after
+the first ``core_clk`` edge of the reset, while the reset is still asserted. The first ``rx_`` beat after a core
 reset is taken two cycles after release at the earliest.
 
 After 16 core resets alone the epoch repeats too. The command processor and
@@ -585,35 +592,35 @@ says otherwise.
 
 .. table:: Register map
 
-   ======= =================== ==== ============================================================
-   Address Name                Type Content
-   ======= =================== ==== ============================================================
-   0x000   ID                  RO   0x46490001
-   0x004   STATUS              RO   [0] core_reset, [7:4] epoch, [8] op_busy, [9] op_failed,
-                                    [10] op_dropped
-   0x010   SESSION_SEL         RW   [5:0] session for SESSION_CMD
-   0x014   STAGE_EXPCMDSN      RW   ExpCmdSN for open
-   0x018   STAGE_MAXCMDSN      RW   MaxCmdSN for open
-   0x01C   STAGE_STATSN        RW   StatSN for open
-   0x020   SESSION_CMD         WO   [1:0]: 1 open, 2 close, 3 read; 0 does nothing
-   0x030   OPEN_LO             RO   Open flags of sessions 0 to 31
-   0x034   OPEN_HI             RO   Open flags of sessions 32 to 63
-   0x038   CLOSING_LO          RO   Closing flags of sessions 0 to 31
-   0x03C   CLOSING_HI          RO   Closing flags of sessions 32 to 63
-   0x040   RB_EXPCMDSN         RO   Read-back ExpCmdSN
-   0x044   RB_MAXCMDSN         RO   Read-back MaxCmdSN
-   0x048   RB_STATSN           RO   Read-back StatSN
-   0x04C   RB_OUTSTANDING      RO   [9:0] read-back outstanding count
-   0x100   CMD_ACCEPTED        RC   Commands accepted
-   0x104   CMD_MALFORMED       RC   Packets dropped as malformed
-   0x108   CMD_WINDOW_DROP     RC   Commands dropped by the window check
-   0x10C   WR_ISSUED           RC   Work requests taken on wr_
-   0x110   RESP_SENT           RC   Responses whose last beat was taken on rs_
-   0x114   TC_ERROR            RC   Reports taken with error set
-   0x118   TC_DROPPED          RC   Reports dropped
-   0x11C   CS_DROPPED          RC   Command status beats dropped
-   0x120   NOTICE_SENT         RC   Transfer-done notices taken on cq_
-   ======= =================== ==== ============================================================
+   ======= =================== ================== ===================================================================
+   Address Name                Type               Content
+   ======= =================== ================== ===================================================================
+   0x000   ID                  RO                 0x46490001
+   0x004   STATUS              RO                 [0] core_reset, [7:4] epoch, [8] op_busy, [9] op_failed,
+                                                  [10] op_dropped
+   0x010   SESSION_SEL         RW                 [5:0] session for SESSION_CMD, [31:6] reserved
+   0x014   STAGE_EXPCMDSN      RW                 ExpCmdSN for open
+   0x018   STAGE_MAXCMDSN      RW                 MaxCmdSN for open
+   0x01C   STAGE_STATSN        RW                 StatSN for open
+   0x020   SESSION_CMD         WO, reads return 0 [1:0]: 1 open, 2 close, 3 read; 0 does nothing. [31:2] reserved
+   0x030   OPEN_LO             RO                 Open flags of sessions 0 to 31 (a closing session reads 1 here too)
+   0x034   OPEN_HI             RO                 Open flags of sessions 32 to 63 (a closing session reads 1 here too)
+   0x038   CLOSING_LO          RO                 Closing flags of sessions 0 to 31
+   0x03C   CLOSING_HI          RO                 Closing flags of sessions 32 to 63
+   0x040   RB_EXPCMDSN         RO                 Read-back ExpCmdSN
+   0x044   RB_MAXCMDSN         RO                 Read-back MaxCmdSN
+   0x048   RB_STATSN           RO                 Read-back StatSN
+   0x04C   RB_OUTSTANDING      RO                 [9:0] read-back outstanding count
+   0x100   CMD_ACCEPTED        RC                 Commands accepted
+   0x104   CMD_MALFORMED       RC                 Packets dropped as malformed
+   0x108   CMD_WINDOW_DROP     RC                 Commands dropped by the window check
+   0x10C   WR_ISSUED           RC                 Work requests taken on wr_
+   0x110   RESP_SENT           RC                 Responses whose last beat was taken on rs_
+   0x114   TC_ERROR            RC                 Reports taken with error set
+   0x118   TC_DROPPED          RC                 Reports dropped
+   0x11C   CS_DROPPED          RC                 Command status beats dropped
+   0x120   NOTICE_SENT         RC                 Transfer-done notices taken on cq_
+   ======= =================== ================== ===================================================================
 
 A write to SESSION_CMD with a value of 1, 2 or 3 starts the operation on the
 session in SESSION_SEL and sets STATUS.op_busy, and clears op_failed and

@@ -403,7 +403,9 @@ first sees the synchronized core reset while the control domain itself is
 not in reset. It is cleared at any ctrl_clk edge at which both synchronized
 resets are active. A control reset alone leaves it unchanged. Both resets
 held low together for the minimum length therefore leave an epoch of 0,
-whichever asserts first.
+whichever asserts first. Resets that overlap for less than the minimum
+length leave the epoch at 0 or advanced by one, and the neighbours must
+treat them as both together.
 
 After both resets together the epoch repeats its earlier values, so the
 command processor and the transport engine must discard all earlier work
