@@ -134,12 +134,20 @@ set_output_delay {*}$core_outside -min 0   $scan_out_ports
 # Resets
 # ---------------------------------------------------------------------------
 
-# The resets assert asynchronously at the preset and clear of their two-flop
-# synchronizers, whose outputs also hold the valid and ready outputs low at
-# once. Each reset is bounded at one period of its own clock, which covers
-# both the synchronizer inputs and those outputs.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $ctrl_period -from [get_ports ctrl_rst_n]
-# Assertion and release are both taken by the synchronizers, so the resets
-# have no hold requirement.
-set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
+# Each reset reaches only the clear of the first stage and the preset of the
+# second stage of its two-flop synchronizer. The logic and the handshake
+# output masks take the synchronizer output through one more flop of the same
+# clock, so they are timed as clocked paths.
+set core_reset_pins [get_pins {u_clock_control.u_core_reset_sync.u_stage1/RESETN
+                               u_clock_control.u_core_reset_sync.u_stage2/SETN}]
+set ctrl_reset_pins [get_pins {u_clock_control.u_ctrl_reset_sync.u_stage1/RESETN
+                               u_clock_control.u_ctrl_reset_sync.u_stage2/SETN}]
+
+# The assertion is asynchronous at those pins, so it is bounded at one period
+# of the reset's own clock
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $core_reset_pins
+set_max_delay -ignore_clock_latency $ctrl_period -from [get_ports ctrl_rst_n] -to $ctrl_reset_pins
+# The synchronizers take the release at their clock, so those pins have no
+# hold requirement
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
+set_false_path -hold -from [get_ports ctrl_rst_n] -to $ctrl_reset_pins

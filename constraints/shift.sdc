@@ -81,8 +81,9 @@ set_output_delay {*}$scan_outside -min 0    $data_out
 # ---------------------------------------------------------------------------
 
 # In test mode the resets bypass their synchronizers and reach the synchronous
-# resets of the flops directly. The tester holds them still through the shift,
-# so their delay is bounded at half the scan period.
+# resets of the flops, and the session table's grant and session select,
+# directly. The tester holds them still through the shift, so their delay is
+# bounded at half the scan period.
 set_max_delay -ignore_clock_latency 2500 -from [get_ports {core_rst_n ctrl_rst_n}]
 # The resets do not change while the scan clock runs, so they have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

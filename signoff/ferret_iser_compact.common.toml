@@ -58,8 +58,11 @@ output_ns = [0.0, 2.0]
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ctrl_rst_n"]
+to     = ["u_clock_control.u_core_reset_sync.u_stage1", "u_clock_control.u_core_reset_sync.u_stage2",
+          "u_clock_control.u_ctrl_reset_sync.u_stage1", "u_clock_control.u_ctrl_reset_sync.u_stage2"]
 modes  = ["func"]
-reason = "each reset asserts asynchronously at its two-flop synchronizer and is released through it"
+stages = 3
+reason = "each reset asserts at the clear and preset of its two-flop synchronizer and is released through it. The synchronizer output feeds only core_reset_q or ctrl_reset_q, from which the logic and the handshake output masks take the reset, so the chain has three stages."
 
 [[crossing]]
 scheme = "other"
