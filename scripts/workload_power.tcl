@@ -1,21 +1,14 @@
 # ===========================================================================
-# workload_power.tcl -- power of one workload at TT from its activity
+# workload_power.tcl -- power of one workload from its activity
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
-# Typical views, netlist and parasitics
+# Views of one corner, netlist and parasitics
 # ---------------------------------------------------------------------------
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                      OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                      SEQ_${vt}_TT_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$name
-    }
+foreach path $::env(POWER_LIBERTY) {
+    read_liberty $path
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
 
 read_verilog $::env(POWER_NETLIST)
 link_design ferret_iser
@@ -52,4 +45,33 @@ set handle [open $::env(POWER_OUT).gates w]
 puts $handle "gates $count"
 puts $handle "clocked $clocked"
 puts $handle "dynamic $dynamic"
+close $handle
+
+# ---------------------------------------------------------------------------
+# Power by master cell, clock cells apart
+# ---------------------------------------------------------------------------
+
+set totals [dict create]
+foreach inst [get_cells *] {
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction==output"]
+    set clock [expr {[llength $outputs] > 0}]
+    foreach pin $outputs {
+        if {![sta::is_clock $pin]} {
+            set clock 0
+        }
+    }
+    lassign [sta::instance_power $inst $scene] internal switching leakage
+    set key "[get_property $inst ref_name] $clock"
+    if {[dict exists $totals $key]} {
+        lassign [dict get $totals $key] number sum_internal sum_switching sum_leakage
+    } else {
+        lassign {0 0.0 0.0 0.0} number sum_internal sum_switching sum_leakage
+    }
+    dict set totals $key [list [expr {$number + 1}] [expr {$sum_internal + $internal}] \
+                              [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}]]
+}
+set handle [open $::env(POWER_OUT).cells w]
+dict for {key values} $totals {
+    puts $handle "$key $values"
+}
 close $handle
