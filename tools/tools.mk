@@ -36,20 +36,21 @@ SYNTH_RUN = env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FU
 # Layout
 # ---------------------------------------------------------------------------
 
-# The tree builder's bounds on skew and slew, and its switch that keeps one
-# root gate per unit, are its own options
-CTS_ARGS := -max_skew 30 -max_slew 60 -no_gate_clones
+# The tree builder's bounds on skew and slew, its switch that keeps one
+# root gate per unit, its share of a buffer's capacitance limit that a tree
+# buffer may drive, and its longest way between two cells of the tree are
+# its own options. At a slew aim of 60 ps the task manager's leaves read
+# 84 ps at TT once extracted, where the builder had estimated 61.5 ps. At
+# 50 ps alone, tree nets of 170 to 220 um of wire to ten or more leaf
+# buffers read up to 66 ps at their farthest loads, 65 to 85 um away; half
+# the capacitance limit and 60 um between cells of the tree keep every tree
+# pin under 55 ps.
+CTS_ARGS := -max_skew 30 -max_slew 50 -no_gate_clones -sink_buffer_max_cap_derate 0.5 -distance_between_buffers 60
 
-# The compact derivative's tree aims 10 ps under the 60 ps bar: at 60 its
-# leaves on the task manager's slot clock gates read up to 84 ps at TT once
-# extracted, where the builder had estimated 61.5 ps
-COMPACT_CTS_ARGS := -max_skew 30 -max_slew 50 -no_gate_clones
-
-# Clock ECO 3's repairs leave every placed cell where it stands, and its hold
-# repair pads only the ends that miss the margin. Both are the router's own
-# options.
-ECO_HOLD_ARGS     := -hold_missed_only -skip_cell_moves
-ECO_RECOVERY_ARGS := -skip_cell_moves
+# The 1 GHz grade's tree keeps no bound on the way between cells: with one
+# at 50 um its skew at SS rose from 26 to 39 ps against 42, and hold repair
+# took 30 um2 more, over the utilization band
+GRADE_CTS_ARGS := -max_skew 30 -max_slew 50 -no_gate_clones -sink_buffer_max_cap_derate 0.5
 
 LAYOUT_ENV = $(strip FLOW_BUILD=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/ferret_iser.v SDC_FUNC=$(SDC_FUNC) \
              SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
