@@ -11,8 +11,9 @@
 
 set build $::env(FLOW_BUILD)
 # Release 1.1's buffer sent loads 52.2 um out of the way; release 1.2's tree
-# sends none further than 42.7 um
-set limit 45.0
+# sends none further than 42.7 um. CLOCK_DETOUR_LIMIT gives the bad case its
+# own limit.
+set limit [expr {[info exists ::env(CLOCK_DETOUR_LIMIT)] ? $::env(CLOCK_DETOUR_LIMIT) : 45.0}]
 
 read_db $build/6_final.odb
 set block  [ord::get_db_block]
