@@ -700,3 +700,86 @@ lowered to 50 ps after the clock slew check of run O16 failed
 (FERRET-ISER Specification, sections 16.1, 16.3 and 16.5). The first
 follows the fix of row D2. The other two change only the derivative's
 layout flow.
+
+7 Reset Faults of Release 1.1
+=============================
+
+The five faults below were found in release 1.1's RTL, which releases 1.2
+to 1.5 carry, from the specification's reset rules. Four were seen at the
+ports in simulation. The third was found by reading, since a zero-delay
+simulation shows when an output changes but not against which edge. All
+five come from the way the resets reached the logic, and the mend is the
+RTL patch of releases 2.0 to 2.2 (FERRET-ISER Specification, sections 4.4
+to 4.6 and 5.7). Each run named below fails on release 1.1's RTL and passes
+on the mend, and each fault patch puts one fault back into the mended RTL
+for sign-off's testbench check to catch.
+
+.. list-table:: Reset faults of release 1.1
+   :header-rows: 1
+   :widths: 5 8 34 34 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - A control reset asserted within the core cycle after a SESSION_CMD
+       write's last transfer, with a no-data command on another session
+       whose second beat is taken two edges later. The grant was gated by
+       the synchronizer output, which falls at the port, and the session
+       choice was not, so the window check read and wrote the operation's
+       session. The command got no descriptor, or was accepted against the
+       other session, whose count then fell below 0.
+     - The session choice follows the grants, and the grants take the
+       registered control reset. No synchronizer output reaches core or
+       control logic other than ``core_reset_q`` and ``ctrl_reset_q``.
+     - Run ``reset_control_op_window``. Fault
+       ``reset_session_from_request``.
+   * - R2
+     - Serious
+     - A core reset asserted between the ctrl_clk edge at which the control
+       domain leaves reset and the next core edge cleared the epoch, since
+       the control reset's flop stood one ctrl_clk edge later than the core
+       reset's. Work of epoch 0 from up to 15 core resets back could then
+       be taken for a new task.
+     - The epoch takes both resets as they stood at the previous ctrl_clk
+       edge, the core reset through a second core_clk flop.
+     - Run ``reset_epoch_after_control``. Fault
+       ``reset_epoch_one_edge_late``.
+   * - R3
+     - Serious
+     - The handshake outputs were masked by the synchronizer outputs, so
+       they fell at an asynchronous moment, inside the setup and hold window
+       of a neighbour that keeps running through the reset.
+     - Each output is masked by ``core_reset_q`` or ``ctrl_reset_q``, so it
+       changes only just after an edge of its clock, and the port takes its
+       last transfer at the first edge after the assertion, in step with the
+       logic. The reset exceptions end at the synchronizers.
+     - Run ``reset_outputs_on_clock``. Fault ``reset_masks_asynchronous``.
+       Sign-off's crossing check with three stages, and its timing of the
+       outputs from the reset flops.
+   * - R4
+     - Moderate
+     - WR_ISSUED, RESP_SENT and NOTICE_SENT counted the beat that the
+       asynchronous mask had withheld, one more than the transfers taken.
+     - Each port event is taken from the masked valid that the port shows,
+       and its delayed copy has no reset, so a transfer at the first edge
+       after the assertion is counted at either ctrl_clk phase.
+     - Run ``reset_counters_masked_beat``. Fault
+       ``reset_issued_event_cleared``.
+   * - R5
+     - Moderate
+     - A read operation whose result met a core reset in the same ctrl_clk
+       cycle was reported dropped and still loaded the read-back registers.
+     - An operation ends only when no core reset meets it, so a dropped read
+       leaves the read-back registers unchanged.
+     - Run ``reset_readback_dropped``. Fault ``reset_dropped_read_loads``.
+
+The counters of events inside the core (CMD_ACCEPTED, CMD_MALFORMED,
+CMD_WINDOW_DROP, TC_ERROR, TC_DROPPED and CS_DROPPED) keep a delayed copy
+that the core reset clears. An event at the first core_clk edge after the
+assertion is therefore counted only when a ctrl_clk edge follows it at the
+next core edge. These events belong to packets, reports and statuses that
+the reset then drops, and no run covers them.

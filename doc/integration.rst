@@ -193,12 +193,15 @@ listed below.
                              cycles)                        edge after release
    ============ ============ ============================== ================================
 
-Assertion is asynchronous and acts at once. The minimum length covers the
-longest chain that a reset must clear, the core reset's effect on the epoch
-in 7 core_clk cycles, doubled and rounded up (FERRET-ISER Specification,
-section 4.5). The two synchronizer cycles after release come on top. While a
-domain is in reset no port of that domain accepts a transfer, and its valid
-and ready outputs fall at the assertion itself.
+Assertion is asynchronous. The block takes it at the first rising edge of
+the domain's clock after it, where each port of the domain takes its last
+transfer. The valid and ready outputs then fall just after that edge, and
+no port of the domain accepts a transfer until the domain leaves reset.
+Every valid and ready output changes only just after a rising edge of its
+own clock. The minimum length covers the longest chain that a reset must
+clear, the core reset's effect on the epoch in 8 core_clk cycles, doubled
+(FERRET-ISER Specification, section 4.5). The two synchronizer cycles after
+release come on top.
 
 At power-up, and for any reset of the whole block, the chip must follow the
 sequence below.
@@ -227,8 +230,8 @@ following rules around the resets.
 * The epoch wraps after 16 core resets alone. No neighbour may hold work
   from before the last 15 core resets.
 * The AXI4-Lite master must be reset with ``ctrl_rst_n``, or drop a
-  transaction in progress when it asserts, because the block's ready and
-  valid outputs fall at once.
+  transaction that is in progress after the first ``ctrl_clk`` edge after
+  the assertion, because the block takes no transfer from then on.
 
 After a core reset alone, late statuses on ``cs_`` and late reports on
 ``tc_`` carry an old epoch and are dropped by the block, so the command
@@ -292,11 +295,12 @@ Sign-off's means lie within 1.8 ps of those of section 3.3. No port register
 is over its limit, of 1,058 on core_clk, 95 on ctrl_clk and 1,153 in shift
 mode.
 
-The resets are asynchronous. Inside the block every path from
-``core_rst_n`` and ``ctrl_rst_n`` is bounded at one period of the reset's
-own clock in functional mode (1,066.665 ps and 2,133.33 ps) and at 2.5 ns in
-shift mode, without a hold check, so the chip's reset tree needs no timing
-against the block's clocks. The block's timing assumes ``BUFx4_ASAP7_75t_R``
+The resets are asynchronous. In functional mode ``core_rst_n`` and
+``ctrl_rst_n`` reach only their synchronizers inside the block, bounded at
+one period of the reset's own clock (1,066.665 ps and 2,133.33 ps), and at
+2.5 ns in shift mode, without a hold check. Every output is launched by a
+flop of its clock, the masked valid and ready outputs included, so the
+chip's reset tree needs no timing against the block's clocks. The block's timing assumes ``BUFx4_ASAP7_75t_R``
 and 3 fF at the clock, reset and test ports as well. ``test_mode`` and
 ``scan_en`` are held constant by case analysis in each mode and are not
 timed, so the chip must change them only while the block's clocks are
@@ -1354,3 +1358,60 @@ from the netlist, as in section 7.3.1.
 The items of section 10 stay unchecked for release 1.5 as well. The views
 of the release are written again from the fresh clone, and record S53 gives
 that run.
+
+16 Releases 2.0 to 2.2
+======================
+
+Releases 2.0, 2.1 and 2.2 carry the reset mend of the FERRET-ISER
+Specification, sections 4.4 to 4.6 and 5.7, and replace releases 1.2, 1.4
+and 1.5, which keep the five reset faults of the FERRET-ISER Design Review,
+section 7. Each is laid out anew, with the ports, pins, pin order and
+outline of the release that it replaces (for release 2.2, its ports and pin
+order in its own outline), and with its clocks, constraints and port
+budgets.
+
+16.1 What the chip changes
+--------------------------
+
+The chip takes the new views of each release (``build/pnr/views``,
+``build/grade/pnr/views`` and ``build/compact/pnr/views``) and follows the
+reset rules of section 4, which changed in two places.
+
+* A port takes its last transfer at the first rising edge of its domain's
+  clock after the assertion, and its valid and ready outputs fall just after
+  that edge. The outputs change only just after a rising edge of their own
+  clock, so a command processor or AXI4-Lite master that keeps running
+  through a reset samples them as any other output.
+* The minimum reset length stays 16 core_clk cycles, which now covers a
+  chain of 8 cycles doubled.
+
+The chip's reset tree still needs no timing against the block's clocks. In
+the hand-off SDC the reset exceptions now end at the synchronizers' clear
+and preset pins, and every output, the masked valid and ready outputs
+included, carries an ordinary output delay against its clock.
+
+16.2 Clock arrivals
+-------------------
+
+The mean clock arrival at the registers of each interface and the largest
+port-register offset from it, in ps, in functional mode, as the sign-off
+runs S55, S54 and S56 measured them, are listed below. The port budgets of
+section 5 count from these means.
+
+.. table:: Mean clock arrival at the registers and port-register offset in ps
+
+   ======= ========= ======= ======= ======= ======= ======= ======= =======
+   Release Clock     SS      SS      TT      TT      FF      FF      Limit
+                     mean    offset  mean    offset  mean    offset
+   ======= ========= ======= ======= ======= ======= ======= ======= =======
+   2.0     core_clk  390.3   19.4    276.7   12.6    213.4   10.3    53.3
+   2.0     ctrl_clk  399.5   3.4     285.7   3.1     220.8   2.8     106.7
+   2.1     core_clk  401.8   14.1    289.7   11.1    226.1   10.4    50.0
+   2.1     ctrl_clk  421.0   1.8     301.0   2.3     232.7   2.4     100.0
+   2.2     core_clk  418.8   17.2    299.1   10.7    232.1   10.0    53.3
+   2.2     ctrl_clk  436.5   9.9     311.6   5.1     240.3   3.1     106.7
+   ======= ========= ======= ======= ======= ======= ======= ======= =======
+
+Hold at FF is at least +8.0 ps inside each block (release 2.1, run S54),
+against the 6 ps kept for flat timing at the chip (FERRET-ISER
+Specification, section 14.5). Flat timing at the chip was not run.

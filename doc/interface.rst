@@ -514,11 +514,14 @@ Session operations are issued through SESSION_CMD (section 9).
 
 Each reset is asserted asynchronously and released synchronously to its own
 clock. A reset must be held low for at least 16 ``core_clk`` cycles (8
-``ctrl_clk`` cycles) with both clocks running. While a domain is in reset, no
-port of that domain accepts a transfer and every output ``tvalid``,
-``axil_*ready``, ``axil_bvalid`` and ``axil_rvalid`` of that domain is 0.
-After release, a port may take its first transfer in the first cycle after
-release, or later.
+``ctrl_clk`` cycles) with both clocks running. The ports of a domain take
+their last transfers at the first rising edge of the domain's clock after the
+assertion. From that edge until the domain leaves reset, no port of the
+domain accepts a transfer, and every output ``tvalid``, ``tready``,
+``axil_*ready``, ``axil_bvalid`` and ``axil_rvalid`` of the domain is 0.
+These outputs change only just after a rising edge of their own clock, at
+the assertion as at any other time. After release, a port may take its first
+transfer in the first cycle after release, or later.
 
 .. table:: Effect of the resets
 
@@ -528,9 +531,11 @@ release, or later.
    core_rst_n alone      Closes every session, frees every slot, empties the command queue,
                          drops pending notices, work requests and responses in flight, and
                          adds 1 (mod 16) to the epoch. Packets, reports and statuses still
-                         in the core when it asserts are dropped uncounted. Control
-                         registers, staging registers and counters keep their values.
-                         STATUS.core_reset is 1 meanwhile.
+                         in the core after the first core_clk edge after the assertion are
+                         dropped uncounted. An event of the core's own counters at that
+                         edge is counted only when the next core_clk edge is a ctrl_clk
+                         edge. Control registers, staging registers and counters keep their
+                         values. STATUS.core_reset is 1 meanwhile.
    ctrl_rst_n alone      Clears the AXI4-Lite state, the staging and read-back registers,
                          STATUS bits other than core_reset and epoch, and the counters.
                          Traffic in the core goes on. Events in the core from the assertion
@@ -546,9 +551,9 @@ with ``core_rst_n``, so no packet is left half sent across a core reset.
 After both resets together the epoch repeats its earlier values, so the
 command processor and the transport engine must discard every earlier command,
 start and work request before both resets are released. After a core reset
-alone, STATUS.epoch takes its new value at the first ``ctrl_clk`` edge after
-the first ``core_clk`` edge of the reset, while the reset is still asserted. The first ``rx_`` beat after a core
-reset is taken two cycles after release at the earliest.
+alone, STATUS.epoch takes its new value at the second ``ctrl_clk`` edge
+after the assertion, while the reset is still asserted. The first ``rx_``
+beat after a core reset is taken two cycles after release at the earliest.
 
 After 16 core resets alone the epoch repeats too. The command processor and
 the transport engine must therefore deliver or discard every ``cs_`` and
@@ -574,9 +579,9 @@ cycles aligned to the control cycle. Core events are summed over each control
 cycle (0 to 2) before they reach the counters, so every event is counted once.
 A session operation is handed to the core in one cycle, so it is either taken
 whole or not at all. An operation that is pending or under way in the core when a core reset
-begins is dropped whole, and STATUS.op_dropped is set. An operation that is
-pending when a control reset begins, before the core has taken it, is dropped
-whole too. The control reset clears STATUS, so op_dropped is then 0. An
+begins is dropped whole, and STATUS.op_dropped is set. An operation that the
+core has not taken by the first ``ctrl_clk`` edge after a control reset
+asserts is dropped whole too. The control reset clears STATUS, so op_dropped is then 0. An
 operation that the core has taken completes even if a control reset follows,
 and its result is then lost.
 
@@ -689,8 +694,9 @@ below. Cycles are ``ctrl_clk`` cycles.
    Two clears in a row               Each write acts in its own cycle, at least three cycles apart, since
                                      the second write is taken only after the first response. The
                                      counter holds the events counted since the later clear acted.
-   Clear and control reset           The reset wins. A write that has not acted when ``ctrl_rst_n`` is
-                                     asserted is dropped, with no response, and every counter is 0.
+   Clear and control reset           The reset wins. A write that has not acted by the first ``ctrl_clk``
+                                     edge after ``ctrl_rst_n`` asserts is dropped, with no response,
+                                     and every counter is 0.
    Clear and core reset              The clear acts. An event that reaches the counter in the clear's
                                      cycle is counted after it.
    ================================= ===================================================================

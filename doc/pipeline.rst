@@ -265,9 +265,14 @@ cycle, so a core cycle ends on a ctrl_clk edge when the two agree.
 9 Resets
 ========
 
-Each reset is synchronized by two ``DFFASRHQNx1_ASAP7_75t_R`` flops. The
-synchronizer output gates the valid and ready outputs of its domain from the
-assertion on. The logic takes a registered copy one cycle later, so the
-synchronizer output has few loads. In test mode the logic takes the reset
-port directly. The epoch flops have no reset: a core reset alone adds 1 at
-the first ctrl_clk edge of the reset, and both resets together clear them.
+Each reset is synchronized by two ``DFFASRHQNx1_ASAP7_75t_R`` flops, whose
+output feeds one flop of the same clock, ``core_reset_q`` or
+``ctrl_reset_q``. That flop masks the valid and ready outputs of its domain
+from the first edge after the assertion on, and the logic takes its reset
+from it, so a port's last transfer and the logic's last normal edge fall
+together. In test mode the logic takes the reset port directly, and the
+masks still take the flop. The epoch flops have no reset. At each ctrl_clk
+edge they take both resets as they stood at the previous ctrl_clk edge, the
+core reset through ``core_reset_last_q``: a core reset alone adds 1 at the
+second ctrl_clk edge after its assertion, and both resets together clear
+them.

@@ -342,17 +342,23 @@ Each clock domain has its own reset, ``core_rst_n`` for the core and
 ``ctrl_rst_n`` for the control domain. Assertion is asynchronous at the port.
 Release is synchronized by a two-flop synchronizer on the domain's own clock
 (``DFFASRHQNx1_ASAP7_75t_R``). Every other flop uses synchronous reset,
-because the kit's scan flops have no asynchronous reset. A domain is in reset
-from the assertion at its port until the second rising edge of its clock
-after the port is released.
+because the kit's scan flops have no asynchronous reset. The synchronizer
+output feeds one flop of the same clock and nothing else (``core_reset_q``
+and ``ctrl_reset_q``), which is set at the first rising edge after the
+assertion. The logic takes its synchronous reset from that flop, so it acts
+normally at that edge and is reset from the next one. A domain is in reset
+from the first rising edge of its clock after the assertion at its port until
+the second rising edge after the port is released.
 
 Every clock gate of a domain is forced open while the domain is in reset, so
 the synchronous reset reaches every register. Every handshake output of a
 domain (each output ``tvalid`` and ``tready``, ``axil_*ready``,
-``axil_bvalid`` and ``axil_rvalid``) is masked by the domain's synchronized
-reset, which asserts with the port. The outputs therefore fall at the
-assertion itself, and no port accepts a transfer while the logic behind it is
-in reset. A port may take its first transfer in the first cycle after its
+``axil_bvalid`` and ``axil_rvalid``) is masked by the same flop. A port
+therefore takes its last transfer at the first edge after the assertion, in
+step with the logic behind it, and the outputs fall just after that edge.
+Every handshake output changes only just after a rising edge of its own
+clock, so a neighbour that keeps running through the reset samples it as any
+other output. A port may take its first transfer in the first cycle after its
 domain leaves reset.
 
 The effect of each reset at the ports and registers is given in the
@@ -375,18 +381,17 @@ each step, in core_clk cycles after the assertion at the port.
    Step                                                          core_clk
                                                                  cycles
    ============================================================= ============
-   Synchronized reset reaches every register through its tree    1
+   Registered reset set, and reaching every register             1
    Core gates forced open and one core edge taken                2
    Control gates forced open and one ctrl_clk edge taken         4
-   Control domain registers the core reset (one ctrl_clk edge)   2
+   Core reset registered again, then taken at a ctrl_clk edge    3
    Epoch enable flop set, then the epoch updated (two edges)     4
    ============================================================= ============
 
 The longest chain is the core reset's effect on the epoch, with the tree,
 the control domain's registering of the reset and the epoch update, which is
-1 + 2 + 4 = 7 core cycles. The control reset alone needs 1 + 4 = 5. The
-specification doubles the longest chain, to 14 cycles, and rounds it up to
-16. Each reset must be held low for at least 16 core_clk cycles
+1 + 3 + 4 = 8 core cycles. The control reset alone needs 1 + 4 = 5. The
+specification doubles the longest chain to 16 cycles. Each reset must be held low for at least 16 core_clk cycles
 (8 ctrl_clk cycles) with both clocks running, alone or together with the
 other. The synchronizer's two cycles after release come on top and are not
 part of this length.
@@ -398,10 +403,12 @@ The epoch is a 4-bit register in the control domain. It is carried in every
 command descriptor, notice and work request identifier, and every ``cs_``
 beat and ``tc_`` report whose epoch differs from it is dropped.
 
-The epoch adds 1 (mod 16) at the ctrl_clk edge at which the control domain
-first sees the synchronized core reset while the control domain itself is
-not in reset. It is cleared at any ctrl_clk edge at which both synchronized
-resets are active. A control reset alone leaves it unchanged. Both resets
+At each ctrl_clk edge the epoch takes both synchronized resets as they stood
+at the previous ctrl_clk edge, the core reset through two core_clk flops and
+the control reset through ``ctrl_reset_q``. It is cleared when both resets
+stood active at that edge. Otherwise it adds 1 (mod 16) when the core reset
+stood active at that edge and not at the edge before. A control reset alone
+leaves it unchanged. Both resets
 held low together for the minimum length therefore leave an epoch of 0,
 whichever asserts first. Resets that overlap for less than the minimum
 length leave the epoch at 0 or advanced by one, and the neighbours must
@@ -539,13 +546,14 @@ The register file's read clock and write clock must arrive with the flops of
 5.7 Exceptions
 --------------
 
-The reset ports are asynchronous inputs. In functional mode every path from
-them, to the synchronizers and through the masks of section 4.4 to the
-outputs, is bounded by a maximum delay of one period of the reset's own clock
-(1,066.665 ps for ``core_rst_n`` and 2,133.33 ps for ``ctrl_rst_n``),
-without a hold check. A tighter bound of 1.0 ns cannot hold, because the
-control reset masks ``axil_*`` outputs that carry a 1.07 ns output budget. Only assertion is asynchronous and release is
-resynchronized, so a bound is enough. In shift mode the resets bypass the
+The reset ports are asynchronous inputs. In functional mode each reaches only
+the clear of its synchronizer's first stage and the preset of its second
+stage, and those paths are bounded by a maximum delay of one period of the
+reset's own clock (1,066.665 ps for ``core_rst_n`` and 2,133.33 ps for
+``ctrl_rst_n``), without a hold check. Only assertion is asynchronous and
+release is resynchronized, so a bound is enough. Every other path of a reset
+starts at ``core_reset_q`` or ``ctrl_reset_q`` and is timed as a clocked
+path, the handshake outputs of section 4.4 included. In shift mode the resets bypass the
 synchronizers, and the tester holds them still while the clock runs, so
 their paths are bounded by 2.5 ns, half the shift period, again without a
 hold check.
@@ -1002,46 +1010,46 @@ clocked, and no core register but the ungated flops of section 8.1
 receives a clock.
 
 Standard-cell power is the power of the final netlist less the macros' power,
-at TT with extracted parasitics, from each workload's activity. Idle
-standard-cell power must be at most 15% of full-load standard-cell power,
-and quarter-load standard-cell power at most 40% of it.
+with extracted parasitics, from each workload's activity. Idle standard-cell
+power must be at most 15% of full-load standard-cell power, and quarter-load
+standard-cell power at most 40% of it, both at SS, 0.63 V, 100 C, the
+corner of the requirements. The project's power script reads the SS
+libraries of every threshold voltage there, and reports TT (0.70 V, 25 C)
+beside it. The kit has one set of extraction rules, so the parasitics are
+the same at both corners, and so is the activity. The clock network is the
+timer's clock group, which holds every cell whose outputs are all clocks
+(the clock-tree buffers and the clock gates) with the clock nets that they
+drive. Registers are the flops, with the power of their own clock pins. The
+SRAM views are typical only, so the ratios leave the SRAMs out and their
+figures are estimates.
 
-The table below gives the power of the final netlist of layout L7 (project
-checks O4 of release 1.0, table from ``scripts/workload_power.py``) with extracted
-parasitics at TT for each workload, from its activity over the window shown.
-The clock network is the timer's clock group, which holds every cell whose
-outputs are all clocks (the clock-tree buffers and the clock gates) with the
-clock nets that they drive. Registers are the flops, with the power of their
-own clock pins. The leakage of all standard cells is taken out of these groups
-into a row of its own. The SRAM figures rest on the macros' typical-only view
-and are estimates.
+The table below gives the standard-cell power of releases 2.0 to 2.2 at
+SS from the project checks O21 to O23, with TT beside it.
 
-.. table:: Workload power at TT, 0.70 V and 25 C (mW)
+.. table:: Standard-cell workload power of releases 2.0 to 2.2 (mW)
 
-   ===================================== ================= ================= =================
-   Figure                                Full load         Quarter load      Idle
-   ===================================== ================= ================= =================
-   Activity window (ns)                  42,640            46,904            46,934
-   Activity window (core_clk cycles)     39,975            43,972            44,000
-   Pins annotated from the activity      100.0% of 239,254 100.0% of 239,254 100.0% of 239,254
-   Clock network                         3.937             1.782             0.573
-   Clock gates, within the clock network 0.505             0.169             0.012
-   Registers                             2.490             0.808             0.158
-   Combinational logic                   1.754             0.440             0.017
-   Standard-cell leakage                 0.023             0.024             0.024
-   Standard cells                        8.205             3.054             0.772
-   Share of full load (limit)            100.0%            37.2% (40%)       9.4% (15%)
-   SRAMs, dynamic (estimate)             6.359             1.593             0.000
-   SRAMs, leakage (estimate)             1.547             1.547             1.547
-   SRAMs (estimate)                      7.906             3.140             1.547
-   Total (estimate)                      16.111            6.194             2.319
-   ===================================== ================= ================= =================
+   ========================= ========= ========= ======== ========= ========= ========
+   Figure                    2.0 SS    2.1 SS    2.2 SS   2.0 TT    2.1 TT    2.2 TT
+   ========================= ========= ========= ======== ========= ========= ========
+   Full load                 6.871     7.359     6.949    8.468     9.129     8.607
+   Quarter load              2.645     2.953     2.713    3.098     3.529     3.221
+   Idle                      0.806     1.035     0.850    0.748     1.079     0.839
+   Leakage, quarter load     0.232     0.200     0.201    0.026     0.020     0.020
+   Clock network, quarter    1.419     1.688     1.513    1.819     2.166     1.941
+   Quarter over full (40%)   38.5%     40.1%     39.0%    36.6%     38.7%     37.4%
+   Idle over full (15%)      11.7%     14.1%     12.2%    8.8%      11.8%     9.8%
+   ========================= ========= ========= ======== ========= ========= ========
 
-Quarter load takes 37.2% and idle 9.4% of full-load standard-cell power,
-within the limits of 40% and 15%. Idle power is mostly the clock network up
-to the root gates and the ungated flops. The four command-queue SRAMs are
-not accessed at full load, because a descriptor passes by the SRAM whenever
-none waits in it and the command processor keeps up.
+Leakage at SS, 100 C is 8 to 10 times that at TT. It takes 7 to 9% of the
+quarter load and 20 to 30% of the idle power at SS, so both ratios rise
+from TT to SS. Release 2.1 misses the quarter-load limit at SS by 0.1
+points, and the miss is listed open. Its clock network is the cause: its
+core_clk tree holds 72 buffers ahead of any gate, against 37 in release 2.0,
+and these run in every cycle of every workload (record N1). Idle power is
+mostly the clock network up to the root gates and the ungated flops. The
+four command-queue SRAMs are not accessed at full load, because a
+descriptor passes by the SRAM whenever none waits in it and the command
+processor keeps up.
 
 8.5 Threshold voltages
 ----------------------
@@ -1165,11 +1173,12 @@ slew, placement, routing, DRC and LVS apply as well and are not repeated.
                                                                    simulation
    SLVT share                       At most 32% of cells           Project script, final netlist
    Gating share                     At least 95% of flops          Project script, final netlist
-   Idle power                       At most 15% of full-load       Project power script, runs
-                                    standard-cell power            workload_idle and workload_full
-   Quarter-load power               At most 40% of full-load       Project power script, runs
-                                    standard-cell power            workload_quarter and
-                                                                   workload_full
+   Idle power                       At most 15% of full-load       Project power script at SS,
+                                    standard-cell power at SS,     runs workload_idle and
+                                    0.63 V, 100 C                  workload_full
+   Quarter-load power               At most 40% of full-load       Project power script at SS,
+                                    standard-cell power at SS,     runs workload_quarter and
+                                    0.63 V, 100 C                  workload_full
    SRAM in idle cycles              None enabled or clocked        Run workload_idle
    Static IR drop                   3% at 1.25 x full load (2.4%   Sign-off check ir with the bump
                                     at full load)                  sources, project IR script
@@ -1512,9 +1521,9 @@ share of the period. The table below gives both grades.
 
 Inside the block, the ports leave 568 ps after the west budget, 468 ps
 after the east budget and 968 ps after the control port's budget, with the
-uncertainty taken. The control reset's bound of 2,000 ps still covers the
-``axil_`` outputs that it masks, since they carry 1.0 ns. In shift mode the
-resets keep their bound of 2.5 ns.
+uncertainty taken. The control reset's bound of 2,000 ps ends at its
+synchronizer, as in section 5.7. In shift mode the resets keep their bound of
+2.5 ns.
 
 The root-gate estimate repeats the table of section 5.4 with the grade's
 period. It leaves 1,000 - 32 + 76 - 420 - 80 = 544 ps for the enable path,
@@ -2405,3 +2414,98 @@ control mutants (75%).
 Release 1.5 is made from a fresh clone, with release 1.2, release 1.4 and
 the derivative under the release bars, and the release's figures are those
 of record S53.
+
+17 Releases 2.0 to 2.2
+======================
+
+17.1 Content
+------------
+
+Releases 2.0 to 2.2 carry the reset mend of sections 4.4 to 4.6 and 5.7 in
+the RTL of the three layouts of the block. Release 2.0 is the 937.5 MHz
+grade, release 2.1 the 1 GHz grade of section 14 and release 2.2 the compact
+derivative of section 16. Each keeps the clocks, modes, constraints, port
+budgets, ports, pin edges and pin order of the release that it replaces,
+and the outline of that release. The RTL is release 1.0's with release
+1.1's patch and the mend's patch, and the testbench release 1.0's with
+release 1.1's patch and the patch of the mend's runs (FERRET-ISER Testbench
+and Reference Model, section 8). Synthesis of the mend adds 370 cells
+(21.1 um2) and one register, ``core_reset_last_q``, to release 1.1's.
+
+17.2 Flow
+---------
+
+The three layouts are new runs of one flow, each from its own synthesis:
+release 1.0's stages with the compact derivative's tree step (section
+16.5), held port buffers (section 16.3) and the routing stage's power
+recovery of section 14.4. Two changes come from the trials of record N1.
+
+* The tree builder gives a tree buffer at most half its capacitance limit,
+  and keeps at most 60 um between two cells of the tree. It aims its slew at
+  the registers' clock pins only. Without these bounds it left tree nets of
+  170 to 220 um of wire to ten or more leaf buffers, whose farthest inputs
+  read up to 66 ps at TT against the bar of 60 ps. The 1 GHz grade keeps the
+  first bound alone, because the second raised its skew at SS from 26 to 39
+  ps against 42 ps and its hold repair took it over the utilization band.
+* The tree step moves a tree buffer along the line to its parent's driver,
+  by at most 20 um, until no load lies more than 40 um out of its way, 5 um
+  inside the detour limit of section 14.5. The builder places a buffer at
+  the middle of its loads, and one that lay beside the buffer's parent left
+  a detour of 45.3 um in the derivative.
+
+17.3 Budgets
+------------
+
+The table below gives each release's limits and measured figures, with the
+run that made each figure. The skew rows are core_clk's, the port-register
+skew is taken at SS in functional mode, the IR rows give VDD and then VSS,
+and the power ratios are of standard-cell power at SS, 0.63 V, 100 C.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. table:: Budgets of releases 2.0 to 2.2
+
+   ========================= ===================== =================== =================== ===================
+   Item                      Limit                 2.0                 2.1                 2.2
+   ========================= ===================== =================== =================== ===================
+   Die area                  31,100 to 31,300 um2, 31,205 um2 (S55)    31,205 um2 (S54)    26,639 um2 (S56)
+                             2.2: 26,100 to 26,900
+   Utilization, routed       54% within 0.2, 2.2:  54.07% (O21)        54.13% (O22)        63.93% (O23)
+                             64%
+   Setup at SS               0 or more             +49.8 ps (S55)      +42.5 ps (S54)      +45.0 ps (S56)
+   Hold at FF                +6 ps or more         +11.7 ps (S55)      +8.0 ps (S54)       +12.3 ps (S56)
+   Port-register skew, SS    5% of the period      19.4 ps (S55)       14.1 ps (S54)       17.2 ps (S56)
+   Flop skew, SS and FF      45, 28 ps; 2.1: 42,   38.7, 21.5 ps (O21) 36.0, 19.2 ps (O22) 40.1, 22.5 ps (O23)
+                             26 ps
+   Tree pin slew at TT       60 ps                 54.4 ps (O21)       51.3 ps (O22)       48.6 ps (O23)
+   Tree detour               45 um                 30.0 um (O21)       37.5 um (O22)       39.4 um (O23)
+   Write clock ahead of read 10 ps                 0.5 ps (O21)        17.1 ps after (O22) 5.1 ps (O23)
+   IR at full load, sign-off 2.4% per rail         0.82%, 0.86% (S55)  0.86%, 0.87% (S54)  1.09%, 1.14% (S56)
+   IR at 1.25 x full load    3% per rail           0.96%, 1.04% (O21)  1.01%, 1.03% (O22)  1.27%, 1.35% (O23)
+   SLVT cells                32%                   1.9% (O21)          1.3% (O22)          1.2% (O23)
+   Quarter load at SS        40%                   38.5% (O21)         40.1% (O22), open   39.0% (O23)
+   Idle at SS                15%                   11.7% (O21)         14.1% (O22)         12.2% (O23)
+   Gated flops               95%                   99.8% (O21)         99.8% (O22)         99.8% (O23)
+   SRAMs in idle cycles      None                  None (O21)          None (O22)          None (O23)
+   ========================= ===================== =================== =================== ===================
+
+Every figure meets its limit but release 2.1's quarter-load power at SS
+(section 8.4). The worst setup paths at SS run from a session table
+register file into the bypass of section 2.4 (releases 2.1 and 2.2) and
+within a segmenter (release 2.0). In all three the handshake outputs are
+timed from ``core_reset_q`` and ``ctrl_reset_q`` like any clocked output.
+On release 2.1, for example, the worst output path of ``cs_tready`` at TT
+starts at ``core_reset_q``, with 237 ps of slack.
+
+17.4 Sign-off
+-------------
+
+Each release has one sign-off configuration, ``ferret_iser``,
+``ferret_iser_1ghz`` and ``ferret_iser_compact``, which includes that
+grade's locked limits and shared settings. The three share the design file
+``eco/reset_design.json`` (at the 1 GHz grade's periods
+``eco/reset_design_1ghz.json``). Each ``[frozen]`` table starts from
+release 1.0's floorplan, which ``make reference`` builds from the frozen RTL,
+and keeps the ports, pins, pin order and outline, or for the derivative the
+ports and pin order. The testbench must fail on both faults of ECO 1 and on
+each of the five reset faults, which ``tests/cases/faults`` puts back into
+the mended RTL one at a time.

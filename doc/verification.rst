@@ -763,3 +763,116 @@ counter reads 395 there, inside that range.
   same edge, so a clear after a control reset is taken one cycle early and
   ``counter_clear_after_reset`` fails. The sign-off command's bench check
   passes.
+
+8 Releases 2.0 to 2.2: Reset Faults
+===================================
+
+Releases 2.0 to 2.2 carry the reset mend (FERRET-ISER Design Review,
+section 7). The testbench and release 1.1's patch stay locked, so the five
+runs that cover the faults are the patch ``eco/reset_bench.patch``, applied
+after ``eco/bench.patch``, and the list of runs in ``eco/reset_design.json``.
+The twelve runs of release 1.1 give the same logs with and without it.
+
+8.1 Bench additions
+-------------------
+
+A reset can be asserted a given fraction of a period after a clock edge,
+optionally only once a named output is 1, and released between edges. The
+bench registers it at the next edge. After such an assertion in the second
+half of a cycle, the outputs are sampled again just before the next rising
+edge. A monitor, switched on in ``reset_outputs_on_clock`` only, fails when a
+handshake output changes at any time other than a rising edge of its own
+clock.
+
+8.2 Joined runs
+---------------
+
+The sign-off command's bench check takes at most twelve runs, and
+``eco/reset_design.json`` already holds twelve. Each new run is therefore
+joined after one of release 1.1's counter clear runs, which runs first and
+passes before it starts, as listed below.
+
+.. table:: Reset runs
+
+   =============================== ====================================================================
+   Run                             Content
+   =============================== ====================================================================
+   ``reset_control_op_window``     SESSION_CMD read, open and close on session B, with a control reset
+                                   0.25 or 0.75 cycle after the write's later transfer X, or one cycle
+                                   later, and a no-data command on session A whose second beat is
+                                   taken at X+2, and also at X, X+1, X+3 and X+4. The command gets its
+                                   descriptor and response, and A's ExpCmdSN becomes 1001. B is
+                                   unchanged or the operation took effect whole. With B in A's state,
+                                   A still closes at once. Joined after ``counter_clear_read``.
+   ``reset_epoch_after_control``   Epoch 0 and 5. A control reset alone, then a core reset 0 to 5
+                                   cycles, plus 0.25 or 0.75, after the control domain leaves reset.
+                                   STATUS.epoch reads e + 1, and the next descriptor carries it.
+                                   Joined after ``counter_clear_after_reset``.
+   ``reset_outputs_on_clock``      Every core and control handshake output at 1 when a reset asserts,
+                                   at three offsets each and both ctrl_clk phases, releases between
+                                   edges, and two cases of both resets. The monitor of section 8.1
+                                   passes. Joined after ``counter_clear_idle``.
+   ``reset_counters_masked_beat``  WR_ISSUED, RESP_SENT and NOTICE_SENT, each with a core reset 0.1 to
+                                   0.9 cycle after an edge at both ctrl_clk phases while a beat is
+                                   offered (30 points). Each counter rises by the beats that the bench
+                                   saw taken, and a beat taken at the first edge after the assertion
+                                   is accepted. Joined after ``counter_clear_core_reset``.
+   ``reset_readback_dropped``      A read of session S after a read of session O, with a core reset 0
+                                   to 6 cycles after the read acts, in quarter cycles. Either
+                                   op_dropped is 1 and the read-back registers hold O's values, or
+                                   op_dropped is 0 and they hold S's. op_failed is never set. Joined
+                                   after ``counter_clear_twice``.
+   =============================== ====================================================================
+
+8.3 Results
+-----------
+
+Each run was run alone in the simulator on release 1.1's RTL and on the
+mended RTL. On release 1.1 each fails on its own fault, as listed below,
+and the other seven entries pass. On the mend all twelve entries pass, and
+the sign-off command's design and bench checks in Verilator pass 14 of 14
+and 16 of 16 items, the twelve entries taking 14.4 s of the 40 s budget.
+
+.. table:: Reset runs on release 1.1's RTL
+
+   =============================== ============ ===========================================================
+   Run                             Mismatches   First mismatch
+   =============================== ============ ===========================================================
+   ``reset_control_op_window``     26           Control reset at X + 0.25, beat 2 at X+2: the command on A
+                                                is taken at the ports, and no descriptor follows within
+                                                300 cycles
+   ``reset_epoch_after_control``   4            Epoch 0, core reset at E + 0.25: STATUS.epoch reads 0,
+                                                1 expected
+   ``reset_outputs_on_clock``      92           cq_tvalid changed 0.107 ns after the last core_clk edge
+   ``reset_counters_masked_beat``  18           WR_ISSUED rose by 58 with 57 taken at the port, at one
+                                                ctrl_clk phase
+   ``reset_readback_dropped``      4            Core reset 2.75 cycles after the read of S acts:
+                                                op_dropped 1, and RB_EXPCMDSN reads S's 0x33330002
+   =============================== ============ ===========================================================
+
+On the mend the read of S is dropped for resets up to 2.75 cycles after it
+acts and completes from 3 cycles on, the operation on B is always dropped,
+and the beat at the first edge after the assertion is taken and counted.
+Each fault patch of section 7 of the design review puts one fault back into
+the mended RTL, and its run fails in the simulator: 26, 4, 92, 6 and 4
+mismatches in the order of the table. The sign-off configurations of
+releases 2.0 to 2.2 list the five patches, so that sign-off's faults check
+runs them too.
+
+8.4 Not Checked
+---------------
+
+* With the kit's cell models in Verilator, both flops of a reset
+  synchronizer take a release at the same edge, so ``reset_epoch_after_control``
+  passes on release 1.1 there. Sign-off's bench check uses its own cell
+  models and fails it.
+* A zero-delay simulation shows at which time an output changes, not its
+  setup and hold window at the neighbour. The outputs' timing rests on
+  sign-off's timing and crossing checks.
+* Whether a control reset that meets a SESSION_CMD write in the cycle in
+  which it acts drops the operation or lets it act whole. Both are accepted.
+* A second beat taken before X in ``reset_control_op_window``, and a stale
+  start or report of epoch 0 after the reset of ``reset_epoch_after_control``.
+  The run checks STATUS and the next descriptor only.
+* Events of the core's own counters at the first core_clk edge after a core
+  reset asserts (FERRET-ISER Interface Specification, section 8.3).
