@@ -331,6 +331,9 @@ endef
 
 .PHONY: main-views grade-views compact-views
 
+# Release 2.0's abstract, the reference of the other two
+MAIN_LEF := $(PNR_DIR)/views/$(TOP).lef
+
 views: main-views grade-views compact-views
 
 # Release 2.0's views, from the 937.5 MHz grade's layout and sign-off run
@@ -350,7 +353,7 @@ grade-views: private VIEWS = $(GRADE_PNR)/views
 grade-views: private VIEWS_WORK = $(GRADE_PNR)/views_work
 grade-views: private SIGNOFF_OUT = $(GRADE_SIGNOFF_OUT)
 grade-views: private SDC_FUNC = $(GRADE_SDC)
-grade-views: private LEF_REFERENCE = $(PNR_DIR)/views/$(TOP).lef
+grade-views: private LEF_REFERENCE = $(MAIN_LEF)
 grade-views: grade main-views
 	$(VIEWS_ABSTRACT)
 	$(VIEWS_LEF_CHECK)
@@ -362,7 +365,7 @@ compact-views: private FINAL = $(COMPACT_FINAL)
 compact-views: private VIEWS = $(COMPACT_PNR)/views
 compact-views: private VIEWS_WORK = $(COMPACT_PNR)/views_work
 compact-views: private SIGNOFF_OUT = $(COMPACT_SIGNOFF_OUT)
-compact-views: private LEF_REFERENCE = $(PNR_DIR)/views/$(TOP).lef
+compact-views: private LEF_REFERENCE = $(MAIN_LEF)
 compact-views: compact main-views
 	$(VIEWS_ABSTRACT)
 	$(VIEWS_LEF_ORDER_CHECK)

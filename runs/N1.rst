@@ -135,8 +135,8 @@ quarter load of 40.1% of full-load standard-cell power, over the limit of
 clock network takes 1.688 of the 2.953 mW at quarter load. Its tree
 buffers, which run at every cycle up to the root gates, are the difference:
 release 2.1's core_clk tree has 72 buffers ahead of any gate, against 37 in
-release 2.0 and 48 in release 2.2, and in the idle workload they draw
-0.855 mW at TT against 0.532 mW. Standard-cell leakage at SS is 0.200 mW
+release 2.0 and 48 in release 2.2, and in the idle workload, where only
+these run, the tree buffers draw 0.855 mW at TT against 0.532 mW. Standard-cell leakage at SS is 0.200 mW
 of the quarter load (6.8%).
 
 Two attempts followed, 09:05 to 09:25. N16 gave the 1 GHz grade the bound
@@ -148,6 +148,6 @@ ECO's goal of 40 ps, with the same footprints. It changed no cell, the
 layout came out byte for byte N10, and the step was dropped. The miss is
 listed in ``signoff/pending``.
 
-Nothing else was tried. The figures of N1 to N11 and N14 were read from
-the clock and utilization checks run by hand on each layout; their build
-folders were removed afterwards, apart from those of N4, N7, N11 and N12.
+Nothing else was tried. The figures of N1 to N17 were read from the clock
+and utilization checks run by hand on each layout and from the flow's
+reports, and the trials' build folders were removed afterwards.
