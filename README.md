@@ -59,15 +59,16 @@ also rebuilds releases 1.0 to 1.5.
 
 On the working build, every layout gave SIGNOFF PASS in its record run
 (runs S55, S54 and S56) and again under the release bars (S57 to S59), and
-`make views` wrote and checked their views (V12). The five reset
+`make views` wrote and checked their views (V13, after V12 had held two of
+the LEFs to themselves through a fault of the Makefile). The five reset
 faults, each put back into the mended RTL by a patch in `tests/cases/faults`,
 and both faults of ECO 1 fail the testbench in every sign-off run. The
 project's own checks pass on releases 2.0 and 2.2 (O21, O23) and on release
 2.1 but for one target (O22): at SS, 0.63 V, 100 C its quarter-load
 standard-cell power is 40.1% of full load, over the limit of 40%. That miss
 stands in `signoff/pending`, so release 2.1 is not signed off on it, and
-`make signoff` fails on it. No fresh clone of the release commit was signed
-off. The runs and their durations are in record `runs/S59.rst`.
+`make signoff` fails on it. A fresh clone rebuilt the three layouts byte for
+byte. The runs and their durations are in record `runs/S59.rst`.
 
 ## Targets and results
 
