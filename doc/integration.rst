@@ -442,8 +442,9 @@ view.
 7 Hand-off Views
 ================
 
-``make views`` writes the hand-off views of release 1.1, from the ECO's final
-layout, into ``build/eco1/pnr/views`` and checks them. None of them is kept in the repository.
+``make views`` writes the hand-off views of releases 2.0, 2.1 and 2.2 into
+``build/pnr/views``, ``build/grade/pnr/views`` and ``build/compact/pnr/views``
+and checks them. None of them is kept in the repository.
 Every timing session loads one corner only, because with several corners
 loaded the timer gives the fast corner the slow corner's clock arrival. The
 views are listed below with the script that writes each one and the check
@@ -452,7 +453,7 @@ that holds it.
 .. table:: Hand-off views
 
    ======== =========================================== ============================== ====================================
-   View     Files in ``build/eco1/pnr/views``           Written by                     Checked by
+   View     Files in each release's ``views`` folder    Written by                     Checked by
    ======== =========================================== ============================== ====================================
    GDS      ``ferret_iser.gds``                         Copy of ``6_final.gds``        Sign-off's drc and lvs, which read
                                                                                        ``6_final.gds``
@@ -468,12 +469,14 @@ that holds it.
    ======== =========================================== ============================== ====================================
 
 The checks write ``views_abstract.rpt``, ``views_ports.rpt``,
-``views_ports_shift.rpt`` and ``views_sdc.rpt`` in ``build/eco1/pnr/reports``, and
+``views_ports_shift.rpt`` and ``views_sdc.rpt`` in each layout's ``reports`` folder, and
 ``make views`` fails when any of them fails. The SDC check needs the report
 of a sign-off run on the same ``6_final.def`` and constraint files, so
 ``make signoff`` comes first. Release 1.0's views were checked by run V1 on
 layout L7, against sign-off run S9. Release 1.1's come from run V2 on the
-ECO's layout, against run S13, and every check of that run passed. Figures
+ECO's layout, against run S13, and every check of that run passed. Those of
+releases 2.0 to 2.2 come from run V13, against runs S55, S54 and S56, and
+every check passed. Figures
 marked L7 below come from V1, or from a ``make views`` on L7 by hand for the
 obstructions and the shift-mode views, which release 1.1 added.
 
