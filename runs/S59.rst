@@ -148,6 +148,13 @@ the shift-mode views timed against the netlists.
   whose layouts ``make`` built from the committed sources. A fresh clone of
   c53b0a3 rebuilt the three layouts in 8 minutes (10:28 to 10:36, ``make
   -j3 finish grade compact``), each ``6_final.def`` byte for byte that of the
-  working build (``52667021``, ``53387061`` and ``c1edf5f4``). @CLONE_SIGNOFF@
+  working build (``52667021``, ``53387061`` and ``c1edf5f4``). In
+  that clone, pulled to 16eed44 (a change of the views target only),
+  ``make signoff`` found the layouts up to date and gave SIGNOFF PASS with
+  31 checks passed on release 2.2 and release 2.1 (10:50 to 11:40, side by
+  side) and on release 2.0 (11:40 to 12:16). Its own checks of the three
+  were still running when these records were written, so that ``make
+  signoff`` has no exit status here; it must fail on release 2.1's
+  quarter-load power at SS, as O22 did.
 * Flat timing at the chip, and the SRAMs' timing and power at SS and FF,
   which rest on typical-only views.
