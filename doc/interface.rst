@@ -538,9 +538,10 @@ transfer in the first cycle after release, or later.
                          values. STATUS.core_reset is 1 meanwhile.
    ctrl_rst_n alone      Clears the AXI4-Lite state, the staging and read-back registers,
                          STATUS bits other than core_reset and epoch, and the counters.
-                         Traffic in the core goes on. Events in the core from the assertion
-                         to the end of the first ctrl_clk cycle after the domain leaves
-                         reset are not counted. The epoch keeps its value.
+                         Traffic in the core goes on. Events in the core after the assertion
+                         are not counted if they come before the first ctrl_clk edge after
+                         the domain leaves reset; a port transfer at that edge or later is
+                         counted. The epoch keeps its value.
    both together         Both of the above, and the epoch returns to 0. Resets that overlap
                          for less than the minimum length leave the epoch at 0 or advanced
                          by one, and the neighbours must treat them as both together.

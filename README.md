@@ -111,10 +111,9 @@ rest on the macros' typical-only timing and power views are estimates.
 | Scan chains that shift | 16 of 16 | 16 of 16, 10,230 flops (O21) | 16 of 16, 10,230 flops (O22) | 16 of 16, 10,230 flops (O23) |
 | Unknown control outputs after reset | none | none (O21) | none (O22) | none (O23) |
 
-Every figure comes from commit db7e24e's sources. The quarter-load ratio at
-SS lies 1.0 to 1.5 points under its limit: at that corner the standard
-cells' leakage is 10 to 16 times that at TT and takes 7 to 9% of the
-quarter-load power and 25 to 30% of the idle power.
+Every figure comes from commit db7e24e's sources. On releases 2.0 and 2.2
+the quarter-load ratio at SS lies 1.5 and 1.0 points under its limit
+(FERRET-ISER Specification, section 8.4).
 
 ## Earlier releases
 
