@@ -1041,7 +1041,7 @@ SS from the project checks O21 to O23, with TT beside it.
    ========================= ========= ========= ======== ========= ========= ========
 
 Leakage at SS, 100 C is 8 to 10 times that at TT. It takes 7 to 9% of the
-quarter load and 20 to 30% of the idle power at SS, so both ratios rise
+quarter load and 19 to 29% of the idle power at SS, so both ratios rise
 from TT to SS. Release 2.1 misses the quarter-load limit at SS by 0.1
 points, and the miss is listed open. Its clock network is the cause: its
 core_clk tree holds 72 buffers ahead of any gate, against 37 in release 2.0,

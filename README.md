@@ -155,7 +155,7 @@ Release 2.1 misses the quarter-load limit at SS by 0.1 points, which
 `signoff/pending` lists. Its core_clk tree holds 72 buffers ahead of any
 gate, against 37 in release 2.0, and these run in every cycle of every
 workload. Standard-cell leakage at SS is 8 to 10 times that at TT, so both
-ratios rise from TT to SS by 1.6 to 2.9 points. Two attempts at the miss
+ratios rise from TT to SS by 1.4 to 2.9 points. Two attempts at the miss
 are in record `runs/N1.rst`, section 5.
 
 ## Clock tree
